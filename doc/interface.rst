@@ -1,0 +1,491 @@
+Event reconstructor interface
+=============================
+
+The event reconstructor (top module ``reconstructor``) takes one event of 128 PMT
+records from the hit bus on its west edge, reconstructs the vertex, energy and
+pulse shape, and returns one 64-bit result per event on the result bus at its east
+edge. Configuration shares the hit bus. A TAP on the south edge starts the memory
+BIST and reads the status. This document gives everything that can be seen at the
+ports and is enough to verify the block from. The reference model
+(``model/reconstructor_model.py``) implements the same rules bit for bit.
+
+Ports
+-----
+
+Every port except ``res_ready`` and the clocks goes straight into a register.
+``hit_ready``, ``res_valid`` and ``res_data`` come straight from registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - port
+     - width
+     - dir
+     - description
+   * - ``clk``
+     - 1
+     - in
+     - core clock ``core_clk``, 106 MHz (9.433 ns); 25 MHz in scan shift
+   * - ``rst_n``
+     - 1
+     - in
+     - core reset, active low, asserted asynchronously, released through a
+       synchronizer
+   * - ``hit_data``
+     - 128
+     - in
+     - hit bus data: two PMT records, or one configuration command and word
+   * - ``hit_valid``
+     - 1
+     - in
+     - hit bus beat valid
+   * - ``hit_last``
+     - 1
+     - in
+     - marks beat 63 of an event; ignored on configuration beats
+   * - ``hit_config``
+     - 1
+     - in
+     - the beat is a configuration beat
+   * - ``hit_ready``
+     - 1
+     - out
+     - the block takes the beat; a beat transfers on a rising ``clk`` edge with
+       ``hit_valid`` and ``hit_ready`` both 1
+   * - ``res_data``
+     - 64
+     - out
+     - result word
+   * - ``res_valid``
+     - 1
+     - out
+     - result valid
+   * - ``res_ready``
+     - 1
+     - in
+     - the receiver takes the result; a result transfers on a rising ``clk``
+       edge with ``res_valid`` and ``res_ready`` both 1
+   * - ``tck``
+     - 1
+     - in
+     - TAP clock, 10 MHz, asynchronous to ``clk``
+   * - ``tms``, ``tdi``
+     - 1
+     - in
+     - TAP mode select and data in, sampled on the rising edge of ``tck``
+   * - ``trst_n``
+     - 1
+     - in
+     - TAP reset, active low, asynchronous
+   * - ``tdo``
+     - 1
+     - out
+     - TAP data out, changes on the falling edge of ``tck``
+   * - ``scan_en``
+     - 1
+     - in
+     - scan shift enable
+   * - ``test_mode``
+     - 1
+     - in
+     - scan test mode: bypasses the reset synchronizer and forces clock gates
+       open while shifting
+   * - ``scan_in``
+     - 8
+     - in
+     - scan chain inputs
+   * - ``scan_out``
+     - 8
+     - out
+     - scan chain outputs (0 in the RTL; the chains are stitched in the layout)
+
+In functional operation ``scan_en`` and ``test_mode`` are 0.
+
+Hit bus
+-------
+
+A beat with ``hit_config`` at 0 is an event beat. The block counts event beats from
+0. Beat ``b`` carries PMT ``2b`` in ``hit_data[63:0]`` and PMT ``2b+1`` in
+``hit_data[127:64]``. An event has exactly 64 beats, and ``hit_last`` is 1 on beat
+63 and on no other.
+
+PMT record
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - unit
+   * - 15:0
+     - charge
+     - ADC counts, unsigned
+   * - 31:16
+     - hit time 0
+     - 0.25 ns, unsigned, from the start of the event window
+   * - 47:32
+     - hit time 1
+     - as hit time 0
+   * - 63:48
+     - hit time 2
+     - as hit time 0
+
+A hit time of ``0xFFFF`` means that there is no hit. The three hits may come in any
+order.
+
+Malformed events
+~~~~~~~~~~~~~~~~
+
+An event is dropped, with no result, and counted once in the drop counter when:
+
+* ``hit_last`` is 1 on a beat before beat 63 (early). The next beat starts a new
+  event.
+* ``hit_last`` is 0 on beat 63 (late). The following event beats are discarded up
+  to and including the next beat with ``hit_last`` at 1. A configuration beat also
+  ends the discard.
+* a configuration beat arrives after beat 0 and before beat 63 (interrupted). The
+  configuration beat is then handled as any other.
+
+Configuration beats
+-------------------
+
+A configuration beat carries a command in ``hit_data[127:64]`` and a 64-bit word in
+``hit_data[63:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 79:64
+     - address
+   * - 83:80
+     - target: 0 control register, 1 calibration table, 2 grid table; other values
+       are ignored
+   * - 127:84
+     - reserved, write 0
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - target
+     - address
+     - word
+     - takes effect
+   * - 0 control
+     - register number (0 to 2); other numbers are ignored
+     - see `Control registers`_
+     - for every event whose first beat follows the configuration beat on the
+       hit bus
+   * - 1 calibration
+     - PMT number ``p`` (0 to 127); bits 15:7 are ignored
+     - see `Calibration word`_
+     - for every event whose first beat follows it; the beat waits until the
+       calibration of the event before it is complete
+   * - 2 grid table
+     - bits 12:10 lane, bits 9:0 word address; bits 15:13 are ignored
+     - see `Grid table`_
+     - for every event whose first beat follows it; the beat waits, with
+       ``hit_ready`` at 0, until every event taken before it has finished its
+       passes
+
+A configuration beat never waits for the result bus, except that a grid-table
+write waits for the passes of earlier events, and those can wait for a free result
+slot (see `Result bus`_).
+
+Control registers
+~~~~~~~~~~~~~~~~~
+
+Each event takes a copy of the control registers at its first beat and keeps it
+through its passes, waveform and division, so a write never changes an event whose
+first beat came before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - field
+     - reset
+   * - 0 search
+     - 2:0
+     - ``max_passes``: the most passes of the grid search; 0 counts as 1 and 7 as 6
+     - 6
+   * -
+     - 3
+     - ``early_stop``: stop when the same grid point wins two passes in a row
+     - 1
+   * - 1 waveform
+     - 6:0
+     - ``tail_start``: first waveform bin of the tail
+     - 8
+   * - 2 tables
+     - 0
+     - ``tables_valid``: the calibration and grid tables are loaded
+     - 0
+
+Other bits are ignored when written. While an event's copy of ``tables_valid`` is
+0, the event is dropped when its last beat arrives and counted.
+
+``rst_n`` and the memory BIST clear ``tables_valid``. After ``rst_n`` the contents
+of every table are undefined, because a reset that is asserted during an access can
+corrupt the addressed word. After either, every calibration and grid-table word
+must be written again before ``tables_valid`` is set.
+
+Calibration word
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - pedestal, ADC counts, unsigned
+   * - 31:16
+     - gain, unsigned with 12 fraction bits (``0x1000`` is 1.0)
+   * - 47:32
+     - time offset, two's complement, 0.25 ns
+   * - 53:48
+     - x position, unsigned, a quarter of a grid step
+   * - 59:54
+     - y position, as x
+   * - 63:60
+     - z position, as x
+
+PMT ``p`` is stored in ``cal_even`` at ``p/2`` when ``p`` is even and in
+``cal_odd`` at ``(p-1)/2`` when it is odd.
+
+Grid table
+~~~~~~~~~~
+
+The 256 grid points are ``(x, y, z)`` with ``x`` and ``y`` from 0 to 7 and ``z``
+from 0 to 3. Grid point ``(x, y, z)`` belongs to lane
+``k = 4(x mod 2) + 2(y mod 2) + (z mod 2)``, at point index
+``g = 8(x div 2) + 2(y div 2) + (z div 2)`` within the lane. The word for PMT ``p``
+is at address ``32g + (p div 4)`` of lane ``k``, and PMT ``p`` occupies bits
+``16(p mod 4) + 15`` to ``16(p mod 4)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of the PMT's 16
+     - field
+   * - 9:0
+     - time of flight from the grid point to the PMT, 0.25 ns, unsigned
+   * - 15:10
+     - acceptance: expected charge share of the PMT, unsigned, 0 to 63
+
+Reconstruction
+--------------
+
+This section defines every result bit. Integer division rounds down. ``clamp(v,
+lo, hi)`` is ``min(hi, max(lo, v))``.
+
+Calibration
+~~~~~~~~~~~
+
+For each PMT, with its calibration word:
+
+* corrected charge ``q = min(0xFFFF, ((charge - pedestal) * gain) >> 12)`` when
+  ``charge > pedestal``, else 0;
+* each present hit time ``h`` becomes ``clamp(h - offset, 0, 0xFFFE)``, where the
+  offset is signed; an absent hit stays ``0xFFFF``;
+* the first hit ``t`` is the smallest corrected hit time, ``0xFFFF`` if the PMT has
+  no hit.
+
+The event's earliest PMT ``e`` is the PMT with the smallest first hit, the lowest
+number on a tie; its first hit is ``t_e``. An event with no hit at all has ``e = 0``
+and ``t_e = 0xFFFF``.
+
+Coarse vertex
+~~~~~~~~~~~~~
+
+With ``Q`` the sum of ``q`` over all 128 PMTs, the charge centroid is
+``cx = (sum of q * x) / Q``, and likewise ``cy`` and ``cz``, in quarter grid steps.
+When ``Q`` is 0, ``cx = cy = 16`` and ``cz = 6``. The first cell's origin is
+
+* ``ox = min(6, max(0, cx - 2) div 4)``, ``oy`` likewise,
+* ``oz = min(2, max(0, cz - 2) div 4)``.
+
+Grid search
+~~~~~~~~~~~
+
+A cell with origin ``(ox, oy, oz)`` holds the eight grid points
+``(ox + i, oy + j, oz + l)``, ``i, j, l`` in 0 and 1, one in each lane. Lane ``k``'s
+candidate is ``x_k = ox + (k[2] xor ox[0])``, ``y_k = oy + (k[1] xor oy[0])``,
+``z_k = oz + (k[0] xor oz[0])``.
+
+Each pass scores the eight candidates. Lane ``k`` first takes its own event time
+``t0_k = t_e - f_k(e)`` when ``t_e >= f_k(e)``, else 0, where ``f_k(p)`` is the
+time of flight from the lane's candidate to PMT ``p``. The lane then adds, over
+all 128 PMTs:
+
+* for a PMT with no hit, its acceptance ``a_k(p)``;
+* for a PMT with first hit ``t``, ``P(clamp(t - f_k(p) - t0_k, -16, 47))``, with
+  ``P(r) = r`` for ``r >= 0`` and ``P(r) = min(255, 4 r^2)`` for ``r < 0``.
+
+The lowest score wins, and the lower lane wins a tie. The winner is
+``w = (x_w, y_w, z_w)``. The search stops after pass ``max_passes``, or, with
+``early_stop`` set, after a pass whose winner equals the winner of the pass before.
+Otherwise the next origin is ``ox' = clamp(ox + 1, 0, 6)`` when ``x_w = ox + 1``
+and ``ox' = clamp(ox - 1, 0, 6)`` when ``x_w = ox``; likewise ``oy'``, and ``oz'``
+clamped to 0 to 2. The winner of the last pass is the vertex, with lane ``k*`` and
+event time ``t0 = t0_k*`` of that pass.
+
+Waveform and energy
+~~~~~~~~~~~~~~~~~~~
+
+The waveform has ``WAVEFORM_BINS`` bins of 4 ns (64 in this design). Every present
+corrected hit ``h`` of every PMT, all three of them, gives ``d = h - f_k*(p) - t0``;
+when ``d >= 0`` and ``d div 16 < WAVEFORM_BINS`` it adds one to bin ``d div 16``.
+
+* ``total`` is the sum of all bins and ``tail`` the sum of bins ``tail_start`` and
+  above;
+* the tail-to-total ratio is ``min(0xFFFF, (tail << 16) / total)``, 0 when
+  ``total`` is 0;
+* with ``A`` the sum of ``a_k*(p)`` over all 128 PMTs, the energy is
+  ``min(0xFFFF, (Q << 4) / A)``, ``0xFFFF`` when ``A`` is 0.
+
+Result bus
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - vertex grid point, ``32 x_w + 4 y_w + z_w``
+   * - 23:8
+     - energy, unsigned with 4 fraction bits, in units of the acceptance's charge
+   * - 39:24
+     - tail-to-total ratio, unsigned with 16 fraction bits
+   * - 55:40
+     - event time ``t0``, 0.25 ns from the start of the event window
+   * - 63:56
+     - event tag: the number of well-formed events received since reset, modulo 256,
+       counting this one from 0
+
+Results leave in the order of their events. ``res_data`` and ``res_valid`` hold
+while ``res_valid`` is 1 and ``res_ready`` is 0. The block holds at most two
+results and starts an event's passes only when a result slot is reserved for it,
+so a receiver that stops taking results stops the passes, then the hit bus.
+Dropped events take no slot and give no result; their tags are skipped.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
+``0101``. Test-Logic-Reset, from ``trst_n`` or from five ``tms`` ones, selects
+IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - EXTEST
+     - ``0000``
+     - bypass (the chip's boundary register is in its pad ring)
+   * - SAMPLE/PRELOAD
+     - ``0001``
+     - bypass
+   * - IDCODE
+     - ``0010``
+     - 32-bit identification, ``0x1524_3001`` (version 1, part ``0x5243``,
+       manufacturer code 0 until the chip assigns one)
+   * - BIST_START
+     - ``1000``
+     - 1 bit; Update-DR with 1 requests a memory BIST run
+   * - BIST_STATUS
+     - ``1001``
+     - 34-bit status, captured at Capture-DR
+   * - BYPASS
+     - ``1111``
+     - bypass; every other code also selects bypass
+
+.. list-table:: Status word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 13:0
+     - BIST fail flags: ``grid_0`` to ``grid_7`` in bits 7:0, then ``cal_even``,
+       ``cal_odd``, ``event_a_low``, ``event_a_high``, ``event_b_low``,
+       ``event_b_high``
+   * - 14
+     - BIST done: the last run completed
+   * - 15
+     - BIST running
+   * - 16
+     - ``tables_valid``
+   * - 17
+     - core in reset
+   * - 33:18
+     - drop counter: dropped events since reset, saturating at ``0xFFFF``
+
+The status word seen by the TAP is at most about 1 us old. While the core is in
+reset (``rst_n`` asserted, or its release not yet seen in the ``tck`` domain) the
+status captures 1 in bit 17 and 0 elsewhere, and Update-DR of a user instruction
+does nothing.
+
+Memory BIST
+-----------
+
+A BIST start request is taken once the core is idle. From the request on,
+``hit_ready`` is 0 after the event in progress on the hit bus (if any) completes.
+Accepted events finish and their results must be taken. Then all 14 macros run a
+March C- test at ``core_clk`` speed through their BIST ports. The run clears the
+fail flags and done, sets running, and at its end sets done and the fail flag of
+every macro that read a wrong value. It clears ``tables_valid``, after which events
+are dropped and counted until configuration sets it again. ``hit_ready`` returns to
+1 after the run. ``rst_n`` aborts a run, and leaves running and done at 0. A request
+made while a run is pending or running is ignored.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n`` alone
+     - every core register, the ingest and all events in flight, results not yet
+       taken, the drop counter and event tag, ``tables_valid``, the control
+       registers, a pending or running BIST and its flags, a BIST request in flight
+       from the TAP; table contents become undefined; the TAP and its instruction
+       are kept
+     - 4 ``tck`` periods and 10 ``clk`` periods, with both clocks running
+   * - ``trst_n`` alone
+     - the TAP controller, instruction and data registers and the ``tck`` side of
+       the crossings; a BIST request not yet taken by the core; a running BIST
+       continues
+     - 2 ``tck`` periods
+   * - both
+     - all of the above
+     - the longer of the two
+
+While ``rst_n`` is asserted, and until two ``clk`` edges after it is released,
+``hit_ready`` and ``res_valid`` are 0. The first beat can be taken on the first
+edge at which ``hit_ready`` is 1. In test mode (``test_mode`` at 1) ``rst_n``
+reaches the core registers directly.
+
+Free orders
+-----------
+
+Where two requests meet on one resource, the outcome is:
+
+* configuration and event beats on the hit bus take effect in bus order, as the
+  targets table says;
+* a calibration or grid write and the reads of the passes never overlap, because
+  the write waits;
+* a BIST request and hit-bus traffic: the event in progress completes first, then
+  the bus stops;
+* a BIST request and ``rst_n``: the reset wins, and no run starts after it;
+* a result and ``res_ready``: the result is taken exactly once.
