@@ -85,12 +85,11 @@ Every port except ``res_ready`` and the clocks goes straight into a register.
    * - ``scan_en``
      - 1
      - in
-     - scan shift enable
+     - scan shift enable; also holds every clock gate open
    * - ``test_mode``
      - 1
      - in
-     - scan test mode: bypasses the reset synchronizer and forces clock gates
-       open while shifting
+     - scan test mode: ``rst_n`` bypasses the reset synchronizer
    * - ``scan_in``
      - 8
      - in

@@ -1,0 +1,36 @@
+# Event reconstructor build
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/reconstructor.toml
+
+.PHONY: all test cases model-test bench signoff-function early check signoff clean
+
+all: place
+
+# Reference model and cases
+cases:
+	$(PYTHON) model/make_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+# Testbench on the RTL (the team's quick run; signoff runs its own)
+bench:
+	tb/run_bench.sh
+
+# Sign-off checks that need only the sources
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+include flow/flow.mk
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
+
+# Continuous-integration test command
+test: model-test signoff-function ci-place early check-floorplan
+	@echo "make test: all checks passed"
+
+clean:
+	rm -rf build/flow build/bench build/signoff

@@ -1,0 +1,154 @@
+Event reconstructor design review
+=================================
+
+The plan was reviewed before any design work, against the requirements alone, by
+working concrete cases through it and recomputing its budgets. Only faults that
+could be shown with a failing case were kept. Every fix below is part of the
+specification, and no requirement was eased. Later changes to the architecture get
+the same review.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - ``res_ready`` was registered like every other input. With a result shown
+       in cycle t and ``res_ready`` at 0, 1, 1 in cycles t-1, t, t+1, the result is
+       taken twice. With ``res_ready`` at 1, 0 in t-1, t, it is dropped untaken.
+     - serious
+     - ``res_ready`` drives the result register enables directly, with 4.45 ns
+       inside.
+     - backpressure run
+   * - DR-2
+     - A BIST start from the TAP in mid-traffic breaks the datasheet rule that
+       ``A_MEN`` and ``A_BIST_MEN`` are 0 around each ``A_BIST_EN`` change. The
+       lanes read BIST data, configuration writes are lost, and afterwards the
+       tables hold March patterns with no flag. ``rst_n`` during BIST dropped both
+       enables at once.
+     - serious
+     - BIST waits for an idle, drained core with ``hit_ready`` low. The enables
+       idle around every ``A_BIST_EN`` edge (end, abort, reset), and BIST clears
+       ``tables_valid``.
+     - tap_bist run
+   * - DR-3
+     - With event N in the lanes and beats 0 to 29 of event N+1 taken, a
+       configuration beat waited for an empty pipeline while beats 30 to 63 stood
+       behind it, so ``hit_ready`` stayed low for good. A drain for every
+       configuration beat also broke one event per 512 cycles.
+     - serious
+     - A configuration beat inside an event drops that event and counts it. A beat
+       waits only for the units that read its target.
+     - config and malformed runs
+   * - DR-4
+     - Both ``reset_sync`` flops were scan flops driving every asynchronous reset,
+       so a 0 shifted into the second stage cleared all chains in mid-shift and a
+       captured 0 reset the design.
+     - serious
+     - ``reset_sync`` passes ``rst_n`` through in test mode, ``rst_n`` is held at 1
+       in ``shift``, and recovery and removal are timed in ``capture``.
+     - scan shift simulation, sign-off timing in ``capture``
+   * - DR-5
+     - ``rst_n`` alone cleared a status word whose flag was in the first ``tck``
+       synchronizer stage, and the TAP then captured a zero or changing word as
+       valid. The TAP also accepted a BIST start while the core was in reset.
+     - serious
+     - The core reset is synchronized into ``tck``. User instructions ignore
+       Update-DR and read a core-in-reset bit meanwhile, and held status words are
+       not cleared in flight.
+     - resets and tap_bist runs
+   * - DR-6
+     - For an event at the center of the volume, pass 1 took the earliest hit with
+       no time of flight removed while later passes removed it. Every residual of
+       pass 1 sat about 2.6 ns lower (0.5 ns near a wall), and the first move could
+       be wrong or decided by the tie rule.
+     - serious
+     - Each lane reads the earliest PMT's grid word and subtracts its own time of
+       flight. R2-1 extends this to every pass.
+     - geometry run, workload run for cycles per event
+   * - DR-7
+     - Four PMTs a word with 16 bits each for time of flight and for acceptance is
+       128 bits a word, or 2,048 words a lane against 1,024.
+     - serious
+     - 16 bits a PMT for both fields together (10 and 6 bits), with the bit
+       positions stated.
+     - gridload run
+   * - DR-8
+     - At 1.25 x 250 mW the rails carry 260 mA, 52 mA a tap. A resistive model gave
+       24.9 mV at the east end of CH3 and 24.7 mV in L3 against 24 mV, before any
+       Metal1 or via drop, because only the macros carried east-west metal.
+     - serious
+     - Metal5 straps east to west through every channel and L3 (17.1 mV in the same
+       model), strap density sized for spreading first, and a widened TopMetal1
+       strap under each tap.
+     - IR drop runs before and after hot-spot repair
+   * - DR-9
+     - At about 18 um2 a placed cell, CH1 came to 72%, CH2 to 76% and CH3 to 68%,
+       with L3 at 37%. The channels, which also take pins, buffers and straps, were
+       the fullest regions.
+     - serious
+     - ``pass_control``, ``score_compare``, ``centroid``, ``mbist_controller`` and
+       ``tap_controller`` move to L3, and CH1 takes 10 um of height from CH3
+       (about 63%, 47%, 63% and 59%).
+     - region density script at first placement
+   * - DR-10
+     - The Liberty clock to output is 7.36 ns at 7.5 fF, which leaves 1.1 ns, or
+       about 1.0 ns after clock OCV, not 1.3 ns. In BIST the macro runs on
+       ``A_BIST_CLK``, but Liberty times ``A_DOUT`` only from ``A_CLK``, so the BIST
+       read was untimed.
+     - minor
+     - A 1.0 ns budget, and ``A_CLK`` and ``A_BIST_CLK`` on one leaf net that
+       reaches the macro no later than its output registers' clock.
+     - worst grid-read path at placement and after routing, sign-off timing in
+       ``func`` and ``mbist``
+
+Second review
+-------------
+
+A second review of the plan found three more cases, which changed the event-time
+read, the control registers and the reset rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - One event time common to all candidates in passes 2 to 6 can stop the
+       search on a wrong point. Take one axis with PMTs at x = 0 and x = 8 and a
+       vertex at x = 5 at time 100, so the hits are 105 and 103. Pass 1 picks
+       x = 4, whose reference is 99. With that reference x = 4 and x = 5 both score
+       2 under a linear likelihood. x = 4 wins the tie, has then won twice in a
+       row, and the search stops.
+       With its own reference (100), x = 5 scores 0 and wins.
+     - serious
+     - Every lane reads its own event time before every pass. The read is the
+       pass's first grid-table read, so it costs one cycle a pass and the event
+       takes about 499 cycles.
+     - geometry run
+   * - R2-2
+     - With event N-1 in its passes and event N fully taken, a control write meant
+       for event N+1 took effect at the next event boundary and changed N-1 or N.
+     - serious
+     - A control write applies only to events whose first beat follows it. Each
+       event keeps its own copy of the settings through its passes, waveform and
+       division.
+     - config run
+   * - R2-3
+     - The state of the tables after ``rst_n`` alone was not defined, and a reset
+       asserted during a pass or a write can corrupt the word being accessed.
+     - serious
+     - ``rst_n`` clears ``tables_valid`` and leaves the table contents undefined.
+       Every table must be reloaded before ``tables_valid`` is set.
+     - resets run
