@@ -1,5 +1,6 @@
 # Event reconstructor build
 SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/reconstructor.toml
 

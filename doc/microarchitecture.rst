@@ -119,7 +119,7 @@ hit, 47:32 and 63:48 the other two corrected hits in their original order.
 ``ingest_meta`` holds, from bit 0 up: ``ox[2:0]``, ``oy[2:0]``, ``oz[1:0]``, the
 charge sum ``Q[22:0]``, the earliest PMT ``e[6:0]``, its time ``t_e[15:0]``,
 ``max_passes[2:0]`` (already limited to 1 to 6), ``early_stop``,
-``tail_start[6:0]`` and the event tag ``[7:0]``: 71 bits.
+``tail_start[6:0]`` and the event tag ``[7:0]``: 73 bits.
 
 Test to the other groups
 ------------------------
