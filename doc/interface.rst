@@ -442,7 +442,9 @@ March C- test at ``core_clk`` speed through their BIST ports. The run clears the
 fail flags and done, sets running, and at its end sets done and the fail flag of
 every macro that read a wrong value. It clears ``tables_valid``, after which events
 are dropped and counted until configuration sets it again. ``hit_ready`` returns to
-1 after the run. ``rst_n`` aborts a run, and leaves running and done at 0. A request
+1 after the run. Running is set, and done and the fail flags are cleared, as soon
+as the request is taken, so that running also covers the wait for the drain; the
+fail flags are updated at the end of the run. ``rst_n`` aborts a run, and leaves running and done at 0. A request
 made while a run is pending or running is ignored.
 
 Resets

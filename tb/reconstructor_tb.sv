@@ -1,0 +1,1408 @@
+// Event reconstructor testbench
+
+`timescale 1ns/1ps
+
+module reconstructor_tb;
+
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_RESULTS = 256;
+  localparam int EVENT_BEATS = 64;
+  localparam int EVENT_PERIOD_LIMIT = 512;
+  localparam real TCK_PERIOD_NS = 100.0;
+  localparam real DRIVE_SKEW_NS = 1.0;
+  localparam real STATUS_AGE_NS = 1500.0;
+  localparam int STALL_LIMIT = 60000;
+  localparam int BIST_LIMIT = 150000;
+  localparam int RELEASE_LIMIT = 16;
+  localparam real RUN_LIMIT_NS = 30000000.0;
+
+  localparam logic [3:0] IR_EXTEST = 4'b0000;
+  localparam logic [3:0] IR_SAMPLE = 4'b0001;
+  localparam logic [3:0] IR_IDCODE = 4'b0010;
+  localparam logic [3:0] IR_BIST_START = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [3:0] IR_CAPTURE = 4'b0101;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1524_3001;
+  localparam logic [33:0] STATUS_IN_RESET = 34'h0_0002_0000;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_ALTERNATE = 2;
+  localparam int READY_HOLD = 3;
+
+  // Ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic [127:0] hit_data = '0;
+  logic         hit_valid = 1'b0;
+  logic         hit_last = 1'b0;
+  logic         hit_config = 1'b0;
+  wire          hit_ready;
+  wire  [63:0]  res_data;
+  wire          res_valid;
+  logic         res_ready = 1'b0;
+  logic         tck = 1'b0;
+  logic         tms = 1'b1;
+  logic         tdi = 1'b0;
+  logic         trst_n = 1'b1;
+  wire          tdo;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  wire  [7:0]   scan_out;
+
+  reconstructor dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .hit_data   (hit_data),
+    .hit_valid  (hit_valid),
+    .hit_last   (hit_last),
+    .hit_config (hit_config),
+    .hit_ready  (hit_ready),
+    .res_data   (res_data),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .tck        (tck),
+    .tms        (tms),
+    .tdi        (tdi),
+    .trst_n     (trst_n),
+    .tdo        (tdo),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Run options
+  string test_name = "";
+  int unsigned seed = 1;
+  real clk_period_ns = 9.433;
+  real tck_phase_ns = 0.0;
+  bit failed = 1'b0;
+
+  // Random numbers
+  int unsigned random_state = 32'h1;
+  int unsigned ready_random_state = 32'h2;
+
+  function automatic int unsigned step_random(input int unsigned state);
+    int unsigned value;
+    value = state ^ (state << 13);
+    value = value ^ (value >> 17);
+    return value ^ (value << 5);
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state = step_random(random_state);
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    return next_random() % limit;
+  endfunction
+
+  // Reporting
+  task automatic note(input string message);
+    $display("[%10.3f us] %s: %s", $realtime / 1000.0, test_name, message);
+  endtask
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s at %0.3f us: %s", test_name, $realtime / 1000.0, message);
+    failed = 1'b1;
+    $finish;
+
+    // Hold the caller so nothing runs on after the verdict
+    wait (!failed);
+  endtask
+
+  // Case files
+  logic [135:0] beat_mem [MAX_BEATS];
+  logic [63:0]  result_mem [MAX_RESULTS];
+  logic [31:0]  count_mem [3];
+  string        case_name = "";
+  int           beat_count = 0;
+  int           result_count = 0;
+  int           case_drops = 0;
+
+  // Framing of the loaded case as the hit bus rules give it
+  bit           beat_first [MAX_BEATS];
+  int           grid_writes_before [MAX_BEATS + 1];
+  int           idle_before [MAX_BEATS + 1];
+  int           result_first_beat [MAX_RESULTS];
+  int           predicted_results = 0;
+  int           predicted_drops = 0;
+  bit           predicted_tables_valid = 1'b0;
+  bit           case_parse_agrees = 1'b0;
+  int           event_first_beats [$];
+  int           table_load_end = 0;
+
+  // Scoreboard
+  logic [63:0]  expected_queue [$];
+  longint       result_cycles [$];
+  longint       first_beat_cycles [$];
+  int           next_tag = 0;
+  int           expected_drops = 0;
+  bit           model_tables_valid = 1'b0;
+  bit           model_bist_done = 1'b0;
+
+  // Monitor state
+  longint       cycle = 0;
+  int           beats_taken = 0;
+  int           results_taken = 0;
+  longint       last_result_cycle = 0;
+  int           release_edges = 0;
+  int           accept_release_edges = 0;
+  bit           checks_armed = 1'b0;
+  bit           hold_pending = 1'b0;
+  logic [63:0]  held_data = '0;
+  bit           offered_first = 1'b0;
+  bit           watch_armed = 1'b0;
+  realtime      watch_first_accept = 0;
+  bit           watch_seen = 1'b0;
+  realtime      last_clk_edge = 0;
+
+  // Traffic control
+  int           ready_mode = READY_ALWAYS;
+  bit           ready_phase = 1'b0;
+  bit           traffic_abort = 1'b0;
+  bit           traffic_stop = 1'b0;
+  bit           traffic_running = 1'b0;
+  bit           background_busy = 1'b0;
+  bit           progress_stop = 1'b0;
+
+  // TAP state kept by the bench
+  logic [3:0]   current_ir = IR_IDCODE;
+  bit           tap_abort = 1'b0;
+  bit           tap_marker = 1'b0;
+  realtime      last_capture_time = 0;
+
+  // Monitors
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+
+    // Check reset behaviour of the handshakes
+    if (checks_armed) begin
+      if (!rst_n || release_edges < 2) begin
+        if (hit_ready !== 1'b0)
+          fail($sformatf("hit_ready is %b in reset or within two edges of its release", hit_ready));
+        if (res_valid !== 1'b0)
+          fail($sformatf("res_valid is %b in reset or within two edges of its release", res_valid));
+      end
+      if (rst_n && ($isunknown(hit_ready) || $isunknown(res_valid)))
+        fail("hit_ready or res_valid unknown after reset");
+      if (rst_n && res_valid === 1'b1 && $isunknown(res_data))
+        fail("res_data unknown while res_valid is 1");
+    end
+
+    // Count hit bus transfers
+    if (rst_n && hit_valid && hit_ready === 1'b1) begin
+      beats_taken = beats_taken + 1;
+      accept_release_edges = release_edges;
+      if (offered_first)
+        first_beat_cycles.push_back(cycle);
+      if (watch_armed && !watch_seen) begin
+        watch_seen = 1'b1;
+        watch_first_accept = $realtime;
+      end
+    end
+
+    // Check that a shown result holds until taken
+    if (rst_n && hold_pending) begin
+      if (res_valid !== 1'b1)
+        fail("res_valid fell while the result was not taken");
+      else if (res_data !== held_data)
+        fail($sformatf("res_data changed from %016h to %016h while not taken", held_data, res_data));
+    end
+    hold_pending = rst_n && res_valid === 1'b1 && !res_ready;
+    held_data = res_data;
+
+    // Compare every result taken
+    if (rst_n && res_valid === 1'b1 && res_ready) begin
+      if (expected_queue.size() == 0)
+        fail($sformatf("unexpected result %016h after %0d results", res_data, results_taken));
+      else begin
+        logic [63:0] expected_word;
+        expected_word = expected_queue.pop_front();
+        if (res_data !== expected_word)
+          fail($sformatf("result %0d is %016h, expected %016h", results_taken, res_data, expected_word));
+      end
+      results_taken = results_taken + 1;
+      last_result_cycle = cycle;
+      result_cycles.push_back(cycle);
+    end
+
+    if (!rst_n)
+      release_edges = 0;
+    else if (release_edges < 1000000)
+      release_edges = release_edges + 1;
+  end
+
+  always @(negedge clk) begin
+    if (checks_armed && !rst_n && (hit_ready !== 1'b0 || res_valid !== 1'b0))
+      fail("hit_ready or res_valid not 0 while rst_n is asserted");
+  end
+
+  // Drive res_ready
+  always @(posedge clk) begin
+    #(DRIVE_SKEW_NS);
+    case (ready_mode)
+      READY_ALWAYS:
+        res_ready = 1'b1;
+      READY_RANDOM: begin
+        ready_random_state = step_random(ready_random_state);
+        res_ready = (ready_random_state % 100) < 55;
+      end
+      READY_ALTERNATE: begin
+        ready_phase = !ready_phase;
+        res_ready = ready_phase;
+      end
+      default:
+        res_ready = 1'b0;
+    endcase
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if ($realtime > RUN_LIMIT_NS)
+      fail($sformatf("watchdog: run still going after %0.0f us", RUN_LIMIT_NS / 1000.0));
+  end
+
+  // Case loading
+
+  task automatic load_case(input string name);
+    string path;
+    case_name = name;
+    for (int i = 0; i < 3; i++)
+      count_mem[i] = '1;
+    for (int i = 0; i < MAX_BEATS; i++)
+      beat_mem[i] = '1;
+    for (int i = 0; i < MAX_RESULTS; i++)
+      result_mem[i] = '1;
+
+    // Read the counts first
+    path = {"tests/cases/", name, ".counts.hex"};
+    $readmemh(path, count_mem);
+    if (count_mem[2] === 32'hFFFF_FFFF)
+      fail($sformatf("cannot read %s (three lines expected)", path));
+    beat_count = count_mem[0];
+    result_count = count_mem[1];
+    case_drops = count_mem[2];
+    if (beat_count <= 0 || beat_count > MAX_BEATS)
+      fail($sformatf("%s gives %0d beats, the bench holds 1 to %0d", path, beat_count, MAX_BEATS));
+    if (result_count < 0 || result_count > MAX_RESULTS)
+      fail($sformatf("%s gives %0d results, the bench holds at most %0d", path, result_count, MAX_RESULTS));
+
+    // Read beats and results, and check their lengths
+    path = {"tests/cases/", name, ".beats.hex"};
+    $readmemh(path, beat_mem);
+    if (beat_mem[beat_count - 1] === '1)
+      fail($sformatf("%s has fewer than %0d lines", path, beat_count));
+    if (beat_count < MAX_BEATS && beat_mem[beat_count] !== '1)
+      fail($sformatf("%s has more than %0d lines", path, beat_count));
+    path = {"tests/cases/", name, ".results.hex"};
+    if (result_count > 0) begin
+      $readmemh(path, result_mem);
+      if (result_mem[result_count - 1] === '1)
+        fail($sformatf("%s has fewer than %0d lines", path, result_count));
+      if (result_count < MAX_RESULTS && result_mem[result_count] !== '1)
+        fail($sformatf("%s has more than %0d lines", path, result_count));
+    end
+    parse_case();
+    note($sformatf("case %s: %0d beats, %0d results, %0d drops expected",
+                   name, beat_count, result_count, case_drops));
+  endtask
+
+  // Frame the loaded beats by the hit bus rules
+  task automatic parse_case();
+    int beat_index;
+    int event_start;
+    int tags;
+    bit discarding;
+    bit tables_valid;
+    bit event_tables_valid;
+    bit tags_agree;
+    logic [135:0] item;
+
+    beat_index = 0;
+    event_start = 0;
+    tags = 0;
+    discarding = 1'b0;
+    tables_valid = 1'b0;
+    event_tables_valid = 1'b0;
+    tags_agree = 1'b1;
+    predicted_results = 0;
+    predicted_drops = 0;
+    event_first_beats.delete();
+    grid_writes_before[0] = 0;
+    idle_before[0] = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      item = beat_mem[i];
+      beat_first[i] = 1'b0;
+      grid_writes_before[i + 1] = grid_writes_before[i];
+      idle_before[i + 1] = idle_before[i] + int'(item[135:130]);
+      if (item[129]) begin
+        if (discarding)
+          discarding = 1'b0;
+        else if (beat_index != 0) begin
+          predicted_drops++;
+          beat_index = 0;
+        end
+        if (item[83:80] == 4'd0 && item[79:64] == 16'd2)
+          tables_valid = item[0];
+        if (item[83:80] == 4'd2)
+          grid_writes_before[i + 1] = grid_writes_before[i] + 1;
+      end else if (discarding) begin
+        if (item[128])
+          discarding = 1'b0;
+      end else begin
+        if (beat_index == 0) begin
+          beat_first[i] = 1'b1;
+          event_start = i;
+          event_tables_valid = tables_valid;
+        end
+        if (beat_index == EVENT_BEATS - 1) begin
+          if (item[128]) begin
+            event_first_beats.push_back(event_start);
+            if (event_tables_valid) begin
+              if (predicted_results < MAX_RESULTS) begin
+                result_first_beat[predicted_results] = event_start;
+                if (predicted_results < result_count && result_mem[predicted_results][63:56] != tags[7:0])
+                  tags_agree = 1'b0;
+              end
+              predicted_results++;
+            end else
+              predicted_drops++;
+            tags++;
+          end else begin
+            predicted_drops++;
+            discarding = 1'b1;
+          end
+          beat_index = 0;
+        end else if (item[128]) begin
+          predicted_drops++;
+          beat_index = 0;
+        end else
+          beat_index++;
+      end
+    end
+    predicted_tables_valid = tables_valid;
+    case_parse_agrees = predicted_results == result_count && predicted_drops == case_drops && tags_agree;
+    if (!case_parse_agrees)
+      note($sformatf("note: framing the beats gives %0d results and %0d drops (tags %s), the case file says %0d and %0d",
+                     predicted_results, predicted_drops, tags_agree ? "agree" : "differ", result_count, case_drops));
+  endtask
+
+  // Check that a case holds a table load and then plain events
+  task automatic check_basic_layout();
+    if (!case_parse_agrees || event_first_beats.size() != result_count || result_count == 0 || case_drops != 0)
+      fail($sformatf("case %s is not a table load followed by well-formed events", case_name));
+    table_load_end = event_first_beats[0];
+    for (int i = 0; i < table_load_end; i++)
+      if (!beat_mem[i][129])
+        fail($sformatf("case %s has an event beat inside its table load", case_name));
+    for (int i = table_load_end; i < beat_count; i++)
+      if (beat_mem[i][129])
+        fail($sformatf("case %s has a configuration beat after its table load", case_name));
+    if (beat_mem[table_load_end - 1][83:64] != 20'h0_0002 || !beat_mem[table_load_end - 1][0])
+      fail($sformatf("case %s does not end its table load by setting tables_valid", case_name));
+    for (int i = 0; i < result_count; i++)
+      if (result_mem[i][63:56] != i[7:0])
+        fail($sformatf("case %s result %0d has tag %0d", case_name, i, result_mem[i][63:56]));
+  endtask
+
+  // Clocking and hit bus driver
+
+  task automatic clock_step();
+    @(posedge clk);
+    #(DRIVE_SKEW_NS);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      clock_step();
+  endtask
+
+  // Move an asynchronous change away from clk edges and from the
+  // instant at which the bench drives its inputs, to keep the order fixed
+  task automatic avoid_clk_edge();
+    real since;
+    since = $realtime - last_clk_edge;
+    while (since < 0.3 || (since > DRIVE_SKEW_NS - 0.3 && since < DRIVE_SKEW_NS + 0.3) ||
+           clk_period_ns / 2.0 - since < 0.3) begin
+      #(0.35);
+      since = $realtime - last_clk_edge;
+    end
+  endtask
+
+  task automatic bus_idle();
+    hit_valid = 1'b0;
+    offered_first = 1'b0;
+  endtask
+
+  task automatic offer_item(input logic [135:0] item, input bit first);
+    hit_data = item[127:0];
+    hit_last = item[128];
+    hit_config = item[129];
+    offered_first = first;
+    hit_valid = 1'b1;
+  endtask
+
+  // Offer one item and wait until it is taken
+  task automatic send_item(input logic [135:0] item, input bit first, input bit use_idle);
+    int taken_before;
+    int waited;
+    if (use_idle && item[135:130] != 0) begin
+      bus_idle();
+      for (int i = 0; i < int'(item[135:130]); i++) begin
+        clock_step();
+        if (traffic_abort)
+          return;
+      end
+    end
+    offer_item(item, first);
+    taken_before = beats_taken;
+    waited = 0;
+    while (beats_taken == taken_before) begin
+      clock_step();
+      if (traffic_abort)
+        return;
+      waited++;
+      if (waited > STALL_LIMIT)
+        fail($sformatf("hit bus hangs: beat not taken for %0d cycles (hit_config %b)", waited, item[129]));
+    end
+  endtask
+
+  task automatic send_range(input int first, input int last, input bit use_idle);
+    for (int i = first; i <= last; i++) begin
+      send_item(beat_mem[i], beat_first[i], use_idle);
+      if (traffic_abort)
+        break;
+    end
+    bus_idle();
+  endtask
+
+  function automatic logic [135:0] config_item(input logic [3:0] target, input logic [15:0] address,
+                                               input logic [63:0] word);
+    return {6'd0, 1'b1, 1'b0, 44'd0, target, address, word};
+  endfunction
+
+  task automatic set_tables_valid(input bit value);
+    send_item(config_item(4'd0, 16'd2, {63'd0, value}), 1'b0, 1'b0);
+    bus_idle();
+    model_tables_valid = value;
+  endtask
+
+  // Load every table word from the basic case and set tables_valid
+  task automatic load_tables();
+    note("loading the calibration and grid tables");
+    send_range(0, table_load_end - 1, 1'b0);
+    model_tables_valid = 1'b1;
+  endtask
+
+  function automatic logic [63:0] with_tag(input logic [63:0] word, input int tag);
+    return {tag[7:0], word[55:0]};
+  endfunction
+
+  // Book one event of the basic case, then send it
+  task automatic book_event(input int index);
+    if (model_tables_valid)
+      expected_queue.push_back(with_tag(result_mem[index], next_tag));
+    else
+      expected_drops++;
+    next_tag++;
+  endtask
+
+  task automatic send_event_beats(input int index, input int first_beat, input int last_beat);
+    int start;
+    start = event_first_beats[index];
+    for (int i = first_beat; i <= last_beat; i++) begin
+      send_item(beat_mem[start + i], i == 0, 1'b0);
+      if (traffic_abort)
+        return;
+    end
+  endtask
+
+  task automatic send_event(input int index);
+    book_event(index);
+    send_event_beats(index, 0, EVENT_BEATS - 1);
+    bus_idle();
+  endtask
+
+  task automatic background_event(input int index);
+    send_event(index);
+    background_busy = 1'b0;
+  endtask
+
+  task automatic start_background_event(input int index);
+    background_busy = 1'b1;
+    fork
+      background_event(index);
+    join_none
+  endtask
+
+  // Send basic events one after the other until stopped
+  task automatic traffic_loop(input int first_index);
+    int index;
+    index = first_index;
+    traffic_running = 1'b1;
+    while (!traffic_stop && !traffic_abort) begin
+      book_event(index);
+      send_event_beats(index, 0, EVENT_BEATS - 1);
+      index = (index + 1) % result_count;
+    end
+    bus_idle();
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic start_traffic(input int first_index);
+    traffic_stop = 1'b0;
+    traffic_abort = 1'b0;
+    fork
+      traffic_loop(first_index);
+    join_none
+    wait (traffic_running);
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    wait (!traffic_running);
+    traffic_stop = 1'b0;
+  endtask
+
+  task automatic wait_results(input string where);
+    longint start;
+    start = cycle;
+    while (expected_queue.size() != 0) begin
+      clock_step();
+      if (cycle - (last_result_cycle > start ? last_result_cycle : start) > STALL_LIMIT)
+        fail($sformatf("%s: %0d results missing after %0d cycles without one", where,
+                       expected_queue.size(), STALL_LIMIT));
+    end
+  endtask
+
+  // Reset sequences
+
+  task automatic core_reset_bookkeeping();
+    expected_queue.delete();
+    next_tag = 0;
+    expected_drops = 0;
+    model_tables_valid = 1'b0;
+    model_bist_done = 1'b0;
+  endtask
+
+  task automatic assert_core_reset();
+    avoid_clk_edge();
+    if (traffic_running || expected_queue.size() != 0)
+      note($sformatf("rst_n asserted with %0d results outstanding after %0d beats", expected_queue.size(), beats_taken));
+    rst_n = 1'b0;
+    traffic_abort = traffic_running;
+    core_reset_bookkeeping();
+  endtask
+
+  // Release rst_n and offer the first beat of event 0 in the same instant
+  task automatic release_core_reset_with_beat();
+    int taken_before;
+    int waited;
+    avoid_clk_edge();
+    wait (!traffic_running);
+    traffic_abort = 1'b0;
+    book_event(0);
+    rst_n = 1'b1;
+    offer_item(beat_mem[event_first_beats[0]], 1'b1);
+    taken_before = beats_taken;
+    waited = 0;
+    while (beats_taken == taken_before) begin
+      clock_step();
+      waited++;
+      if (waited > RELEASE_LIMIT)
+        fail($sformatf("first beat after rst_n release not taken within %0d cycles", RELEASE_LIMIT));
+    end
+    if (accept_release_edges < 2)
+      fail($sformatf("first beat taken %0d edges after rst_n release", accept_release_edges + 1));
+    note($sformatf("first beat after rst_n release taken at edge %0d", accept_release_edges + 1));
+    send_event_beats(0, 1, EVENT_BEATS - 1);
+    bus_idle();
+  endtask
+
+  // Release trst_n in the low half of a tck period with tms 0, so the TAP
+  // must leave Test-Logic-Reset on the very next rising edge
+  task automatic release_tap_reset();
+    trst_n = 1'b1;
+    tms = 1'b0;
+    @(posedge tck);
+    current_ir = IR_IDCODE;
+  endtask
+
+  // Assert trst_n in the low half of a tck period for a whole number of periods
+  task automatic pulse_tap_reset(input real length);
+    @(negedge tck);
+    #(1.0 + random_below(40));
+    tms = 1'b1;
+    trst_n = 1'b0;
+    #(length);
+    release_tap_reset();
+  endtask
+
+  task automatic power_on();
+    note($sformatf("power-on reset, clk %0.3f ns, tck phase %0.1f ns", clk_period_ns, tck_phase_ns));
+    bus_idle();
+    #(1.0);
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    core_reset_bookkeeping();
+    repeat (3)
+      @(posedge clk);
+    checks_armed = 1'b1;
+    #(5.0 * TCK_PERIOD_NS);
+    @(negedge tck);
+    #(1.0);
+    release_tap_reset();
+    repeat (2)
+      @(posedge clk);
+    avoid_clk_edge();
+    rst_n = 1'b1;
+    repeat (RELEASE_LIMIT)
+      clock_step();
+    if (hit_ready !== 1'b1)
+      fail($sformatf("hit_ready not 1 within %0d cycles of the power-on reset", RELEASE_LIMIT));
+  endtask
+
+  // TAP access
+
+  task automatic tap_clock(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    if (!tap_abort) begin
+      tms = tms_value;
+      tdi = tdi_value;
+    end
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic shift_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic bit_out;
+    captured = '0;
+    tap_clock(1'b1, 1'b0, bit_out);
+    tap_clock(1'b1, 1'b0, bit_out);
+    tap_clock(1'b0, 1'b0, bit_out);
+    tap_clock(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 4; i++) begin
+      tap_clock(i == 3, code[i], bit_out);
+      captured[i] = bit_out;
+    end
+    tap_clock(1'b1, 1'b0, bit_out);
+    tap_clock(1'b0, 1'b0, bit_out);
+    current_ir = code;
+  endtask
+
+  task automatic load_ir(input logic [3:0] code);
+    logic [3:0] captured;
+    shift_ir(code, captured);
+    if (captured !== IR_CAPTURE)
+      fail($sformatf("IR captured %b, expected %b", captured, IR_CAPTURE));
+  endtask
+
+  // Scan a data register, raising tap_marker at Select-DR and at Update-DR
+  task automatic shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    tap_clock(1'b1, 1'b0, bit_out);
+    tap_marker = 1'b1;
+    tap_clock(1'b0, 1'b0, bit_out);
+    tap_marker = 1'b0;
+    tap_clock(1'b0, 1'b0, bit_out);
+    last_capture_time = $realtime;
+    for (int i = 0; i < length; i++) begin
+      if (tap_abort)
+        return;
+      tap_clock(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    if (tap_abort)
+      return;
+    tap_clock(1'b1, 1'b0, bit_out);
+    tap_marker = 1'b1;
+    tap_clock(1'b0, 1'b0, bit_out);
+    tap_marker = 1'b0;
+  endtask
+
+  function automatic logic [63:0] random_bits();
+    return {next_random(), next_random()};
+  endfunction
+
+  task automatic check_idcode(input string where);
+    logic [63:0] data_out;
+    shift_dr(32, random_bits(), data_out);
+    if (data_out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("%s: IDCODE read %08h, expected %08h", where, data_out[31:0], IDCODE_VALUE));
+    note($sformatf("%s: IDCODE %08h", where, data_out[31:0]));
+  endtask
+
+  task automatic check_bypass(input string where, input int length);
+    logic [63:0] data_in;
+    logic [63:0] data_out;
+    data_in = random_bits();
+    shift_dr(length, data_in, data_out);
+    if (data_out[0] !== 1'b0)
+      fail($sformatf("%s: bypass captured %b, expected 0", where, data_out[0]));
+    for (int i = 1; i < length; i++)
+      if (data_out[i] !== data_in[i - 1])
+        fail($sformatf("%s: bypass bit %0d is %b, expected %b", where, i, data_out[i], data_in[i - 1]));
+  endtask
+
+  task automatic check_instruction_bypass(input logic [3:0] code, input string name);
+    load_ir(code);
+    check_bypass(name, 24);
+    note($sformatf("%s (%b) selects the one-bit bypass", name, code));
+  endtask
+
+  // Check a data register length by the delay of a marker pattern
+  task automatic check_register_length(input logic [3:0] code, input int length, input string name);
+    logic [63:0] data_in;
+    logic [63:0] data_out;
+    load_ir(code);
+    data_in = random_bits();
+    data_in[length + 15] = 1'b0;
+    shift_dr(length + 16, data_in, data_out);
+    for (int i = 0; i < 16; i++)
+      if (data_out[length + i] !== data_in[i])
+        fail($sformatf("%s data register is not %0d bits long", name, length));
+    note($sformatf("%s data register is %0d bits", name, length));
+  endtask
+
+  task automatic read_status(output logic [33:0] status);
+    logic [63:0] data_out;
+    if (current_ir != IR_BIST_STATUS)
+      load_ir(IR_BIST_STATUS);
+    shift_dr(34, '0, data_out);
+    status = data_out[33:0];
+  endtask
+
+  task automatic request_bist();
+    logic [63:0] data_out;
+    if (current_ir != IR_BIST_START)
+      load_ir(IR_BIST_START);
+    shift_dr(1, 64'd1, data_out);
+    note("BIST requested");
+  endtask
+
+  function automatic string status_text(input logic [33:0] status);
+    return $sformatf("drops %0d, in reset %b, tables_valid %b, running %b, done %b, fail flags %04h",
+                     status[33:18], status[17], status[16], status[15], status[14], status[13:0]);
+  endfunction
+
+  function automatic logic [33:0] expected_status();
+    int drops;
+    drops = expected_drops > 16'hFFFF ? 16'hFFFF : expected_drops;
+    return {drops[15:0], 1'b0, model_tables_valid, 1'b0, model_bist_done, 14'd0};
+  endfunction
+
+  // Read the status once it has settled and compare it with the bench's state
+  task automatic check_status(input string where);
+    logic [33:0] status;
+    logic [33:0] expected;
+    #(STATUS_AGE_NS);
+    read_status(status);
+    expected = expected_status();
+    if (status !== expected)
+      fail($sformatf("%s: status %s, expected %s", where, status_text(status), status_text(expected)));
+    note($sformatf("%s: status %s", where, status_text(status)));
+  endtask
+
+  // Case runs
+
+  task automatic run_case(input string name, input int mode);
+    load_case(name);
+    power_on();
+    ready_mode = mode;
+    for (int i = 0; i < result_count; i++)
+      expected_queue.push_back(result_mem[i]);
+    expected_drops = case_drops;
+    note($sformatf("sending %0d beats", beat_count));
+    progress_stop = 1'b0;
+    fork
+      report_progress();
+    join_none
+    send_range(0, beat_count - 1, 1'b1);
+    note($sformatf("all %0d beats taken", beat_count));
+    wait_results("end of case");
+    progress_stop = 1'b1;
+    note($sformatf("all %0d results match", results_taken));
+    model_tables_valid = predicted_tables_valid;
+    if (!case_parse_agrees)
+      note("note: tables_valid at the end is taken from the bench's own framing");
+    check_status("end of case");
+  endtask
+
+  task automatic report_progress();
+    int reported;
+    reported = 0;
+    while (!progress_stop) begin
+      clock_step();
+      if (results_taken >= reported + 4) begin
+        reported = results_taken;
+        note($sformatf("%0d of %0d results taken, %0d beats taken", results_taken, result_count, beats_taken));
+      end
+    end
+  endtask
+
+  task automatic run_workload();
+    int count;
+    longint span;
+    int per_event;
+    int longest;
+    real start_ns;
+    real end_ns;
+    run_case("workload", READY_ALWAYS);
+    count = result_cycles.size();
+    if (count < 6)
+      fail($sformatf("workload gives %0d results, at least 6 are needed for a steady state", count));
+
+    // Measure between results after the pipeline has filled
+    span = result_cycles[count - 1] - result_cycles[2];
+    per_event = int'((span + count - 4) / (count - 3));
+    longest = 0;
+    for (int i = 3; i < count; i++)
+      if (result_cycles[i] - result_cycles[i - 1] > longest)
+        longest = int'(result_cycles[i] - result_cycles[i - 1]);
+    note($sformatf("steady state: %0d cycles per event between results, longest gap %0d", per_event, longest));
+    if (first_beat_cycles.size() >= 6)
+      note($sformatf("steady state: %0d cycles per event between first beats",
+                     int'((first_beat_cycles[first_beat_cycles.size() - 1] - first_beat_cycles[3]) /
+                          (first_beat_cycles.size() - 4))));
+    start_ns = (result_cycles[2] - 1) * clk_period_ns;
+    end_ns = (result_cycles[count - 2] - 1) * clk_period_ns;
+    $display("FIGURE cycles_per_event %0d", per_event);
+    $display("FIGURE workload_steady_start_ns %0d", int'(start_ns));
+    $display("FIGURE workload_steady_end_ns %0d", int'(end_ns));
+    if (per_event > EVENT_PERIOD_LIMIT)
+      fail($sformatf("throughput %0d cycles per event, the limit is %0d", per_event, EVENT_PERIOD_LIMIT));
+  endtask
+
+  // Switch res_ready between random, stalled and alternating by result count
+  task automatic backpressure_pattern();
+    int quarter;
+    int stalls_checked;
+    quarter = result_count / 4;
+    stalls_checked = 0;
+    while (expected_queue.size() != 0 || results_taken == 0) begin
+      if (results_taken < quarter) begin
+        ready_mode = READY_RANDOM;
+        clock_step();
+      end else if (results_taken < 2 * quarter) begin
+        int taken_before;
+        int target;
+        bit offered;
+        ready_mode = READY_HOLD;
+        wait_cycles(2500);
+        taken_before = beats_taken;
+        offered = 1'b1;
+        for (int i = 0; i < 1500; i++) begin
+          clock_step();
+          if (!hit_valid)
+            offered = 1'b0;
+        end
+        if (offered) begin
+          if (beats_taken != taken_before)
+            fail($sformatf("hit bus still took %0d beats after 2500 cycles of res_ready 0",
+                           beats_taken - taken_before));
+          stalls_checked++;
+        end
+        target = results_taken + 1;
+        ready_mode = READY_ALWAYS;
+        while (results_taken < target)
+          clock_step();
+      end else if (results_taken < 3 * quarter) begin
+        ready_mode = READY_ALTERNATE;
+        clock_step();
+      end else begin
+        ready_mode = READY_RANDOM;
+        clock_step();
+      end
+      if (cycle - last_result_cycle > STALL_LIMIT && results_taken > 0)
+        break;
+    end
+    ready_mode = READY_ALWAYS;
+    note($sformatf("hit bus seen stopped in %0d long res_ready stalls", stalls_checked));
+    if (stalls_checked == 0)
+      fail("no long res_ready stall found the hit bus busy, so the stop was never checked");
+  endtask
+
+  task automatic run_backpressure();
+    load_case("backpressure");
+    power_on();
+    for (int i = 0; i < result_count; i++)
+      expected_queue.push_back(result_mem[i]);
+    expected_drops = case_drops;
+    if (result_count < 8)
+      fail("backpressure needs at least 8 results");
+    fork
+      send_range(0, beat_count - 1, 1'b1);
+      backpressure_pattern();
+    join
+    wait_results("end of case");
+    note($sformatf("all %0d results taken once and in order under back-pressure", results_taken));
+    model_tables_valid = predicted_tables_valid;
+    check_status("end of case");
+  endtask
+
+  // Check the result period where only control or calibration beats separate events
+  task automatic run_config();
+    int pairs;
+    int longest;
+    run_case("config", READY_ALWAYS);
+    if (!case_parse_agrees)
+      fail("the throughput check needs the bench's framing of the case to agree with its counts");
+    pairs = 0;
+    longest = 0;
+    for (int i = 2; i < result_count; i++) begin
+      int from;
+      int to;
+      int gap;
+      from = result_first_beat[i - 2];
+      to = result_first_beat[i];
+      if (grid_writes_before[to] == grid_writes_before[from] && idle_before[to + 1] == idle_before[from + 1]) begin
+        gap = int'(result_cycles[i] - result_cycles[i - 1]);
+        pairs++;
+        if (gap > longest)
+          longest = gap;
+        if (gap > EVENT_PERIOD_LIMIT)
+          fail($sformatf("results %0d and %0d are %0d cycles apart with configuration beats between events",
+                         i - 1, i, gap));
+      end
+    end
+    if (pairs == 0)
+      fail("config case has no back-to-back events without grid writes to measure throughput on");
+    note($sformatf("throughput with configuration traffic: at most %0d cycles per event over %0d results",
+                   longest, pairs));
+  endtask
+
+  // TAP and memory BIST
+
+  // Poll the status until a run is done, giving the last capture that saw it running
+  task automatic wait_bist_done(input string where, input bit pulse_trst, output realtime last_running);
+    logic [33:0] status;
+    bit running_seen;
+    bit trst_done;
+    longint start;
+    running_seen = 1'b0;
+    trst_done = 1'b0;
+    last_running = 0;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (status[17])
+        fail($sformatf("%s: core in reset during BIST", where));
+      if (status[15]) begin
+        if (!running_seen)
+          note($sformatf("%s: BIST running", where));
+        running_seen = 1'b1;
+        last_running = last_capture_time;
+        if (status[14])
+          fail($sformatf("%s: running and done both set", where));
+        if (pulse_trst && !trst_done) begin
+          note($sformatf("%s: trst_n pulse while BIST runs", where));
+          pulse_tap_reset(2.0 * TCK_PERIOD_NS);
+          check_idcode("first access after trst_n");
+          request_bist();
+          trst_done = 1'b1;
+        end
+      end else if (running_seen && status[14]) begin
+        if (status[13:0] != 0)
+          fail($sformatf("%s: BIST fail flags %04h", where, status[13:0]));
+        if (status[16])
+          fail($sformatf("%s: tables_valid still set after BIST", where));
+        note($sformatf("%s: BIST done, %s", where, status_text(status)));
+        break;
+      end
+      if (cycle - start > BIST_LIMIT)
+        fail($sformatf("%s: BIST not done after %0d cycles (%s)", where, BIST_LIMIT, status_text(status)));
+    end
+    model_bist_done = 1'b1;
+    model_tables_valid = 1'b0;
+  endtask
+
+  task automatic check_no_beat_before(input realtime limit, input string where);
+    if (watch_seen && watch_first_accept < limit)
+      fail($sformatf("%s: a beat was taken at %0.3f us while BIST ran", where, watch_first_accept / 1000.0));
+    watch_armed = 1'b0;
+    watch_seen = 1'b0;
+  endtask
+
+  // A pending request may already show running with done cleared, or
+  // still the previous run's flags, but never a changed table state
+  task automatic check_pending(input string where);
+    logic [33:0] status;
+    read_status(status);
+    if (status[15] == status[14] || status[13:0] != 0 || !status[16] || status[17])
+      fail($sformatf("BIST request pending with %s: status %s", where, status_text(status)));
+    note($sformatf("BIST request pending with %s: %s", where, status_text(status)));
+  endtask
+
+  task automatic check_not_restarted(input string where);
+    logic [33:0] status;
+    #(3000.0);
+    read_status(status);
+    if (status[15] || status[14] != model_bist_done)
+      fail($sformatf("%s: BIST started again (%s)", where, status_text(status)));
+  endtask
+
+  task automatic run_tap_bist();
+    logic [3:0] captured;
+    logic bit_out;
+    logic [63:0] data_out;
+    logic [33:0] status;
+    realtime last_running;
+    realtime request_time;
+
+    load_case("basic");
+    check_basic_layout();
+    power_on();
+
+    // Check IDCODE, IR capture and the bypass instructions
+    check_idcode("after trst_n");
+    shift_ir(IR_BYPASS, captured);
+    if (captured !== IR_CAPTURE)
+      fail($sformatf("IR captured %b, expected %b", captured, IR_CAPTURE));
+    note($sformatf("IR captures %b", captured));
+    check_bypass("BYPASS", 24);
+    check_instruction_bypass(IR_EXTEST, "EXTEST");
+    check_instruction_bypass(IR_SAMPLE, "SAMPLE/PRELOAD");
+    check_instruction_bypass(4'b0110, "unused code");
+    check_instruction_bypass(4'b1110, "unused code");
+    load_ir(IR_IDCODE);
+    check_idcode("IDCODE instruction");
+
+    // Reset the TAP by five tms ones from Shift-DR
+    load_ir(IR_BYPASS);
+    tap_clock(1'b1, 1'b0, bit_out);
+    tap_clock(1'b0, 1'b0, bit_out);
+    tap_clock(1'b0, 1'b0, bit_out);
+    tap_clock(1'b0, 1'b1, bit_out);
+    repeat (5)
+      tap_clock(1'b1, 1'b0, bit_out);
+    tap_clock(1'b0, 1'b0, bit_out);
+    current_ir = IR_IDCODE;
+    check_idcode("after five tms ones");
+
+    // Check the user data registers
+    check_register_length(IR_BIST_START, 1, "BIST_START");
+    check_register_length(IR_BIST_STATUS, 34, "BIST_STATUS");
+    check_status("after power-on");
+
+    // Load the tables and run the basic events
+    load_tables();
+    for (int i = 0; i < result_count; i++)
+      send_event(i);
+    wait_results("basic events");
+    check_status("after basic events");
+
+    // Run BIST from idle with a beat waiting
+    request_time = $realtime;
+    request_bist();
+    model_tables_valid = 1'b0;
+    #(2000.0);
+    watch_seen = 1'b0;
+    watch_armed = 1'b1;
+    start_background_event(0);
+    wait_bist_done("BIST from idle", 1'b1, last_running);
+    check_no_beat_before(last_running - STATUS_AGE_NS, "BIST from idle");
+    check_not_restarted("after BIST from idle and a second request");
+    wait (!background_busy);
+    wait_cycles(10);
+
+    // Check that events are dropped until the tables are loaded again
+    send_event(1);
+    check_status("event after BIST");
+    load_tables();
+    for (int i = 0; i < result_count; i++)
+      send_event(i);
+    wait_results("events after reload");
+    check_status("after reload");
+
+    // Request BIST in mid-traffic with results held back
+    note("BIST requested in mid-traffic");
+    ready_mode = READY_HOLD;
+    send_event(0);
+    send_event(1);
+    book_event(2);
+    send_event_beats(2, 0, 31);
+    bus_idle();
+    request_bist();
+    request_bist();
+    #(3000.0);
+    check_pending("event half taken");
+    send_event_beats(2, 32, EVENT_BEATS - 1);
+    bus_idle();
+    note("event in progress completed after the request");
+    watch_seen = 1'b0;
+    watch_armed = 1'b1;
+    model_tables_valid = 1'b0;
+    start_background_event(3);
+    #(3000.0);
+    check_pending("results not taken");
+    if (watch_seen)
+      fail("a beat was taken after a BIST request and the event in progress");
+    ready_mode = READY_RANDOM;
+    wait_bist_done("BIST in mid-traffic", 1'b0, last_running);
+    check_no_beat_before(last_running - STATUS_AGE_NS, "BIST in mid-traffic");
+    ready_mode = READY_ALWAYS;
+    wait_results("events accepted before BIST");
+    check_not_restarted("after BIST in mid-traffic and a request while pending");
+    wait (!background_busy);
+    wait_cycles(10);
+    check_status("after BIST in mid-traffic");
+
+    // Assert rst_n during a BIST run
+    request_time = $realtime;
+    request_bist();
+    forever begin
+      read_status(status);
+      if (status[15])
+        break;
+      if (status[14] || $realtime - request_time > 100000.0)
+        fail($sformatf("BIST not seen running before the reset (%s)", status_text(status)));
+    end
+    note("rst_n during BIST");
+    assert_core_reset();
+    #(4.0 * TCK_PERIOD_NS);
+    release_core_reset_with_beat();
+    for (int i = 0; i < 3; i++) begin
+      read_status(status);
+      if (status !== STATUS_IN_RESET && status !== 34'd0 && status !== {16'd1, 18'd0})
+        fail($sformatf("status after rst_n during BIST: %s", status_text(status)));
+    end
+    #(20000.0);
+    check_status("rst_n during BIST, no restart");
+
+    // Reload and finish with the basic events
+    load_tables();
+    for (int i = 0; i < result_count; i++)
+      send_event(i);
+    wait_results("events after reset");
+    check_status("end of run");
+  endtask
+
+  // Reset run
+
+  task automatic reload_and_run(input string where);
+    load_tables();
+    for (int i = 0; i < result_count; i++)
+      send_event(i);
+    wait_results(where);
+    check_status(where);
+  endtask
+
+  task automatic run_resets();
+    logic [63:0] data_in;
+    logic [63:0] data_out;
+    logic [33:0] status;
+    logic [33:0] before_reset;
+    realtime last_running;
+    realtime reset_time;
+    real sweep_base;
+    int delay;
+
+    load_case("basic");
+    check_basic_layout();
+    power_on();
+    load_tables();
+    send_event(0);
+    send_event(1);
+    wait_results("first events");
+
+    // Assert rst_n alone in mid-traffic while a bypass scan runs
+    load_ir(IR_BYPASS);
+    ready_mode = READY_RANDOM;
+    start_traffic(2);
+    delay = 100 + random_below(1400);
+    note($sformatf("rst_n alone after %0d cycles of traffic", delay));
+    wait_cycles(delay);
+    data_in = random_bits();
+    fork
+      shift_dr(64, data_in, data_out);
+      begin
+        #(500.0 + random_below(2000));
+        assert_core_reset();
+        #(4.0 * TCK_PERIOD_NS);
+        release_core_reset_with_beat();
+      end
+    join
+    if (data_out[0] !== 1'b0 || data_out[63:1] !== data_in[62:0])
+      fail("bypass scan disturbed by rst_n: the TAP or its instruction was reset");
+    note("TAP kept its instruction and scan through rst_n");
+    ready_mode = READY_ALWAYS;
+    check_status("after rst_n alone");
+    reload_and_run("events after rst_n alone");
+
+    // Assert trst_n alone in mid-traffic during a status scan
+    ready_mode = READY_RANDOM;
+    start_traffic(0);
+    delay = 100 + random_below(1400);
+    note($sformatf("trst_n alone after %0d cycles of traffic", delay));
+    wait_cycles(delay);
+    load_ir(IR_BIST_STATUS);
+    fork
+      shift_dr(34, '0, data_out);
+      begin
+        #(300.0 + random_below(2500));
+        tap_abort = 1'b1;
+        pulse_tap_reset(2.0 * TCK_PERIOD_NS);
+      end
+    join
+    tap_abort = 1'b0;
+    check_idcode("first access after trst_n alone");
+    stop_traffic();
+    ready_mode = READY_ALWAYS;
+    wait_results("traffic through trst_n");
+    note("no result lost or added through trst_n");
+    check_status("after trst_n alone");
+
+    // Assert both resets together in mid-traffic
+    ready_mode = READY_RANDOM;
+    start_traffic(1);
+    delay = 100 + random_below(1400);
+    note($sformatf("rst_n and trst_n together after %0d cycles of traffic", delay));
+    wait_cycles(delay);
+    load_ir(IR_BYPASS);
+    fork
+      shift_dr(64, random_bits(), data_out);
+      begin
+        #(300.0 + random_below(2500));
+        tap_abort = 1'b1;
+        @(negedge tck);
+        #(1.0 + random_below(40));
+        assert_core_reset();
+        tms = 1'b1;
+        trst_n = 1'b0;
+        #(4.0 * TCK_PERIOD_NS);
+        fork
+          release_tap_reset();
+          release_core_reset_with_beat();
+        join
+      end
+    join
+    tap_abort = 1'b0;
+    check_idcode("first access after both resets");
+    ready_mode = READY_ALWAYS;
+    check_status("after both resets");
+    reload_and_run("events after both resets");
+
+    // Sweep rst_n across a status transfer
+    note("rst_n swept across a status capture");
+    for (int step = 0; step < 11; step++) begin
+      #(random_below(1000));
+      set_tables_valid(1'b0);
+      send_event(2);
+      set_tables_valid(1'b1);
+      #(STATUS_AGE_NS);
+      read_status(before_reset);
+      if (before_reset !== expected_status())
+        fail($sformatf("status before sweep step %0d: %s", step, status_text(before_reset)));
+      fork
+        shift_dr(34, '0, data_out);
+        begin
+          wait (tap_marker);
+          #(TCK_PERIOD_NS + step * clk_period_ns + 0.5);
+          assert_core_reset();
+          reset_time = $realtime;
+          #(4.0 * TCK_PERIOD_NS);
+          avoid_clk_edge();
+          rst_n = 1'b1;
+        end
+      join
+      if (data_out[33:0] !== before_reset && data_out[33:0] !== STATUS_IN_RESET)
+        fail($sformatf("sweep step %0d: torn status captured (%s)", step, status_text(data_out[33:0])));
+      note($sformatf("status sweep step %0d: rst_n %0.1f ns before capture, %s word captured", step,
+                     last_capture_time - reset_time, data_out[33:0] === before_reset ? "old" : "in-reset"));
+      read_status(status);
+      if (status !== STATUS_IN_RESET && status !== 34'd0)
+        fail($sformatf("sweep step %0d: status after release %s", step, status_text(status)));
+      check_status($sformatf("after status sweep step %0d", step));
+    end
+
+    // Sweep rst_n across a BIST start request
+    // Each seed takes the next tck period of the request handshake, so
+    // seeds 1 to 3 together cover its first three periods.
+    sweep_base = ((seed - 1) % 4) * TCK_PERIOD_NS;
+    note($sformatf("rst_n swept across a BIST start request, from %0.0f ns after Update-DR", sweep_base));
+    for (int step = -1; step < 11; step++) begin
+      load_ir(IR_BIST_START);
+      fork
+        shift_dr(1, 64'd1, data_out);
+        begin
+          wait (tap_marker);
+          wait (!tap_marker);
+          wait (tap_marker);
+          #(TCK_PERIOD_NS / 2.0 + sweep_base + step * clk_period_ns + 0.5);
+          assert_core_reset();
+          #(4.0 * TCK_PERIOD_NS);
+          avoid_clk_edge();
+          rst_n = 1'b1;
+        end
+      join
+      wait_cycles(4);
+      check_not_restarted($sformatf("BIST sweep step %0d", step));
+      check_status($sformatf("BIST sweep step %0d", step));
+    end
+
+    // Check that a normal request still runs
+    request_bist();
+    wait_bist_done("BIST after the sweeps", 1'b0, last_running);
+    check_status("after BIST");
+    reload_and_run("end of run");
+  endtask
+
+  // Main
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 9.433;
+    random_state = seed * 32'h9E37_79B9 + 32'h1234_5677;
+    if (random_state == 0)
+      random_state = 1;
+    ready_random_state = random_state ^ 32'h5A5A_A5A5;
+    tck_phase_ns = random_below(1000) / 10.0;
+    note($sformatf("seed %0d", seed));
+
+    // Start both clocks
+    fork
+      forever begin
+        #(clk_period_ns / 2.0);
+        clk = !clk;
+        last_clk_edge = $realtime;
+      end
+      begin
+        #(tck_phase_ns);
+        forever #(TCK_PERIOD_NS / 2.0) tck = !tck;
+      end
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "config": run_config();
+      "malformed": run_case("malformed", READY_RANDOM);
+      "geometry": run_case("geometry", READY_ALWAYS);
+      "gridload": run_case("gridload", READY_ALTERNATE);
+      "tap_bist": run_tap_bist();
+      "resets": run_resets();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    if (expected_queue.size() != 0)
+      fail($sformatf("%0d results still expected at the end", expected_queue.size()));
+    if (!failed) begin
+      note($sformatf("%0d beats and %0d results in %0d cycles", beats_taken, results_taken, cycle));
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
