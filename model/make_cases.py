@@ -170,11 +170,46 @@ def make_basic(detector):
     return case
 
 
+def late_hit_event(case, records):
+    """Moves every later hit far past the waveform, where a truncated bin index would alias."""
+    preview = case.preview(records)
+    changed = []
+    for number, record in enumerate(records):
+        charge, hits = unpack_record(record)
+        corrected = preview.pmts[number]
+        if corrected.first == NO_HIT:
+            changed.append(record)
+            continue
+        offset = unpack_calibration(case.model.calibration[number]).offset
+        flight = case.model.time_of_flight(preview.point, number)
+        first_slot = corrected.hits.index(corrected.first)
+        late = []
+        for slot, hit in enumerate(hits):
+            if slot == first_slot:
+                late.append(hit)
+                continue
+            alias = (2 * number + slot) % 64
+            delay = 16 * (128 * (1 + number % 2) + alias) + 3
+            late.append(clamp(preview.event_time + flight + delay + offset, 0, 0xFFFE))
+        changed.append(pmt_record(charge, late))
+    return changed
+
+
 def make_backpressure(detector):
     case = Case("backpressure", detector, seed=12)
     case.load_tables()
     for _ in range(12):
         case.result(case.physical_event(case.random_vertex(), case.rng.uniform(1.0, 8.0)))
+
+    # Add late after-pulses that lie outside the waveform
+    for _ in range(4):
+        records = case.physical_event(case.random_vertex(), case.rng.uniform(3.0, 8.0), three_hits=True)
+        base = case.preview(records)
+        late = late_hit_event(case, records)
+        reconstruction = case.result(late)
+        require(reconstruction.point == base.point, "backpressure: late hits moved the vertex")
+        require(reconstruction.total < base.total or base.total == 0,
+                "backpressure: late hits were not removed from the waveform")
     return case
 
 
