@@ -337,7 +337,7 @@ event time ``t0 = t0_k*`` of that pass.
 Waveform and energy
 ~~~~~~~~~~~~~~~~~~~
 
-The waveform has ``WAVEFORM_BINS`` bins of 4 ns (64 in this design). Every present
+The waveform has ``WAVEFORM_BINS`` bins of 4 ns (48 in this design). Every present
 corrected hit ``h`` of every PMT, all three of them, gives ``d = h - f_k*(p) - t0``;
 when ``d >= 0`` and ``d div 16 < WAVEFORM_BINS`` it adds one to bin ``d div 16``.
 

@@ -116,11 +116,15 @@ Units
      -
      -
 
-The units come to about 26,000 cells after synthesis. Clock tree and repair bring
-the block to about 31,000 cells as placed. The waveform bin count
-(``WAVEFORM_BINS``) moves the size most. It is planned at 64, and after the first
-synthesis it may be set anywhere from 48 to 96 to come nearest 31,000 cells. The
-throughput does not depend on it.
+The plan estimated about 26,000 cells after synthesis and about 31,000 as placed.
+The waveform bin count (``WAVEFORM_BINS``) moves the size most, at about 74 cells a
+bin, and may be set anywhere from 48 to 96 to come nearest 31,000 placed cells. The
+first synthesis, at 64 bins, gave 32,007 cells with the generic Yosys mapping and
+46,703 with the flow's area script (its buffers included), and 48,695 cells were
+placed. Every bin count in the range therefore lies above the estimate, so the
+block uses 48 bins, the count nearest to it. The calibration products and the
+centroid sums account for most of the excess (about 9,500 cells against 3,700
+planned). The throughput does not depend on the bin count.
 
 Reconstruction schedule
 -----------------------

@@ -14,7 +14,7 @@ from reconstructor_model import (  # noqa: E402
     REGISTER_WAVEFORM, TARGET_CALIBRATION, TARGET_CONTROL, TARGET_GRID, Beat, Detector,
     ReconstructorModel, calibration_beat, calibration_word, clamp, config_beat, control_beat,
     event_beats, grid_beat, grid_entry, grid_location, grid_word, pmt_record, run_beats,
-    search_value, table_load_beats, unpack_calibration, unpack_record)
+    WAVEFORM_BINS, search_value, table_load_beats, unpack_calibration, unpack_record)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASE_DIR = ROOT / "tests" / "cases"
@@ -564,7 +564,7 @@ def make_gridload(detector):
         records = []
         for pmt in range(PMT_COUNT):
             first = start + case.model.time_of_flight(point, pmt)
-            edge = first + 64 * 16 - 1 if pmt % 3 == 0 else first + 8 * 16 - 1
+            edge = first + WAVEFORM_BINS * 16 - 1 if pmt % 3 == 0 else first + 8 * 16 - 1
             hits = [first, edge, first + 8 * 16]
             raw = [hit + calibration[pmt].offset for hit in hits]
             case.rng.shuffle(raw)

@@ -3,7 +3,7 @@
 import math
 from dataclasses import dataclass
 
-WAVEFORM_BINS = 64
+WAVEFORM_BINS = 48
 BIN_WIDTH = 16
 PMT_COUNT = 128
 LANE_COUNT = 8

@@ -1,7 +1,7 @@
 // Event reconstructor top level
 
 module reconstructor #(
-  parameter WAVEFORM_BINS = 64
+  parameter WAVEFORM_BINS = 48
 ) (
   input          clk,
   input          rst_n,

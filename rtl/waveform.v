@@ -1,7 +1,7 @@
 // Realignment waveform
 
 module waveform #(
-  parameter WAVEFORM_BINS = 64
+  parameter WAVEFORM_BINS = 48
 ) (
   input clk,
   input rst_n,

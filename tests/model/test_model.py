@@ -235,11 +235,11 @@ def test_waveform_bin_edges():
     model = loaded_model(edge_tof, lambda point, pmt: 1)
     reconstruction = send(model, event(EDGE_HITS, {0: 0x1000})).reconstruction
     assert reconstruction.event_time == 90
-    expected = [0] * 64
-    for number, count in {0: 4, 1: 1, 6: 1, 47: 1, 48: 1, 56: 1, 63: 1}.items():
+    expected = [0] * 48
+    for number, count in {0: 4, 1: 1, 6: 1, 47: 1}.items():
         expected[number] = count
     assert reconstruction.bins == expected
-    assert (reconstruction.total, reconstruction.tail, reconstruction.ratio) == (10, 4, 26214)
+    assert (reconstruction.total, reconstruction.tail, reconstruction.ratio) == (7, 1, 9362)
     assert (reconstruction.acceptance_sum, reconstruction.energy) == (128, 512)
 
 
