@@ -35,3 +35,8 @@ test: model-test signoff-function ci-place early check-floorplan
 
 clean:
 	rm -rf build/flow build/bench build/signoff
+
+# Layout picture for the README, from the placed database
+doc/layout.png: $(PLACED_ODB) scripts/layout_picture.tcl
+	LAYOUT_DB=$(PLACED_ODB) LAYOUT_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl
