@@ -38,5 +38,7 @@ clean:
 
 # Layout picture for the README, from the placed database
 doc/layout.png: $(PLACED_ODB) scripts/layout_picture.tcl
-	LAYOUT_DB=$(PLACED_ODB) LAYOUT_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	mkdir -p build/picture
+	LAYOUT_DB=$(PLACED_ODB) LAYOUT_PNG=$(abspath build/picture/placed.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl
+	convert build/picture/placed.png -resize 800x -colors 32 $@

@@ -1,0 +1,20 @@
+# Functional mode
+
+set core_period 9.433
+set hit_budget 3.8
+set result_budget 4.7
+
+# Hold scan off
+# Scan is idle in functional operation.
+set_case_analysis 0 [get_ports test_mode]
+# The scan enable is low in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/common.sdc
+
+# Core reset
+# rst_n is asserted asynchronously and released through the reset
+# synchronizer, so its paths are bounded instead of timed to a clock edge.
+set_max_delay 9.433 -ignore_clock_latency -from [get_ports rst_n]
+# An asynchronous input has no hold relation to any clock.
+set_false_path -hold -from [get_ports rst_n]

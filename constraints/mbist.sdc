@@ -1,0 +1,25 @@
+# Memory BIST mode
+
+set core_period 9.433
+set hit_budget 3.8
+set result_budget 4.7
+
+# Hold scan off
+# The memory BIST runs with scan idle.
+set_case_analysis 0 [get_ports test_mode]
+# The scan enable is low during the memory BIST.
+set_case_analysis 0 [get_ports scan_en]
+
+# The BIST enable needs no case analysis. The macros' Liberty has no arc on
+# A_BIST_EN and times the A_BIST_ ports from A_BIST_CLK, which shares the net
+# of A_CLK, so both macro ports are timed in every mode and a constant on the
+# enable register would switch no check on or off.
+
+source constraints/common.sdc
+
+# Core reset
+# rst_n is asserted asynchronously and released through the reset
+# synchronizer, so its paths are bounded instead of timed to a clock edge.
+set_max_delay 9.433 -ignore_clock_latency -from [get_ports rst_n]
+# An asynchronous input has no hold relation to any clock.
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,67 @@
+# Event reconstructor flow settings
+
+# Design
+export DESIGN_NAME = reconstructor
+export DESIGN_NICKNAME = reconstructor
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
+export SDC_FILE = constraints/flow.sdc
+
+# Runs repeat exactly only at a fixed thread count.
+export NUM_CORES = 8
+
+# Memories
+SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Corners
+# Synthesis maps against the slow corner, and every later stage repairs
+# both corners.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# The RTL instantiates sg13g2_slgcp_1 in clock_gate, and the platform lists
+# that cell as dont-use. The override drops it from the list, because the
+# platform appends to the variable after this file is read.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 9433
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# Die 1.6:1, as tall as the macro rows, channels and 15 um margins of
+# flow/geometry.tcl, which places every macro from these edges. The core
+# starts on the site and row grid.
+export DIE_AREA = 0 0 2644.96 1653.10
+export CORE_AREA = 12.48 3.78 2632.32 1651.86
+export MAKE_TRACKS = flow/tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
+export IO_CONSTRAINTS = flow/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_finish.tcl
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/pin_registers.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_finish.tcl
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 0.03
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,52 @@
+# Power grid
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Strap pitch from the macro columns
+# The short rows in a column gap reach TopMetal1 only through straps above
+# them, so a VDD and VSS pair is centred in each gap. The pitch is the
+# column step divided into about 50 um, which repeats the pair in the other
+# gap.
+source flow/geometry.tcl
+set plan [floorplan::plan_macros]
+set column_step [expr {[lindex [dict get $plan grid_1] 0] - [lindex [dict get $plan grid_0] 0]}]
+set strap_width 10.0
+set strap_spacing 14.42
+set strap_pitch [expr {$column_step / round($column_step / 50.0)}]
+set gap_centre [expr {[lindex [dict get $plan grid_1] 0] - $floorplan::column_gap / 2.0}]
+set block [ord::get_db_block]
+set core_west [expr {double([[$block getCoreArea] xMin]) / [[$block getTech] getDbUnitsPerMicron]}]
+set pair_west [expr {$gap_centre - $strap_width - $strap_spacing / 2.0}]
+set strap_offset [expr {fmod($pair_west - $core_west, $strap_pitch)}]
+puts [format "pdn: TopMetal1 straps every %.3f um from %.3f um" $strap_pitch $strap_offset]
+
+# Standard-cell grid
+# TopMetal1 straps run north to south over the whole die, 10 um wide and
+# about 50 um apart for each net. The Metal5 straps of the channels are
+# added after pdngen (flow/pdn_finish.tcl), because pdngen insists on
+# joining the Metal1 rails to the next strap layer, and Metal5 runs parallel
+# to them.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+  -spacing $strap_spacing -offset $strap_offset -extend_to_boundary
+
+# Keep the rail stacks small
+# A rail meets a 10 um strap every 25 um, and a full-width via stack there
+# would close Metal2 to Metal4 under the straps.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+
+# Macro grids
+# The macros' VDD!, VDDARRAY! and VSS! pins run upright on Metal4, and
+# Metal5 straps 5 um wide and 20 um apart for each net cross them.
+define_pdn_grid -name macros -macro -cells {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+add_pdn_stripe -grid macros -layer Metal5 -width 5.0 -pitch 20.0 -spacing 5.0 -offset 2.5
+add_pdn_connect -grid macros -layers {Metal4 Metal5}
+add_pdn_connect -grid macros -layers {Metal5 TopMetal1}

@@ -1,0 +1,84 @@
+# Placed density of the floorplan regions
+
+set results $::env(FLOW_RESULTS)
+read_db $results/3_place.odb
+source flow/geometry.tcl
+
+set block [ord::get_db_block]
+set unit [expr {double([[$block getTech] getDbUnitsPerMicron])}]
+
+# Box of an odb object, in microns
+proc microns {box} {
+  global unit
+  return [list [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] \
+    [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]]
+}
+
+# Length of an interval less the union of others
+proc free_length {low high cuts} {
+  set length 0.0
+  set at $low
+  foreach cut [lsort -real -index 0 $cuts] {
+    lassign $cut cut_low cut_high
+    if {$cut_high <= $at} continue
+    if {$cut_low >= $high} break
+    set length [expr {$length + max(0.0, $cut_low - $at)}]
+    set at [expr {max($at, $cut_high)}]
+  }
+  return [expr {$length + max(0.0, $high - $at)}]
+}
+
+set blockages {}
+foreach blockage [$block getBlockages] {
+  lappend blockages [microns [$blockage getBBox]]
+}
+
+dict for {name region} [floorplan::plan_regions] {
+  lassign $region x1 y1 x2 y2
+
+  # Free row area
+  # A row segment under a placement blockage is not free.
+  set free 0.0
+  foreach row [$block getRows] {
+    lassign [microns [$row getBBox]] row_x1 row_y1 row_x2 row_y2
+    if {$row_y1 < $y1 || $row_y2 > $y2} continue
+    set low [expr {max($row_x1, $x1)}]
+    set high [expr {min($row_x2, $x2)}]
+    if {$high <= $low} continue
+    set cuts {}
+    foreach blockage $blockages {
+      lassign $blockage b_x1 b_y1 b_x2 b_y2
+      if {$b_y2 <= $row_y1 || $b_y1 >= $row_y2} continue
+      lappend cuts [list $b_x1 $b_x2]
+    }
+    set free [expr {$free + [free_length $low $high $cuts] * ($row_y2 - $row_y1)}]
+  }
+
+  # Standard-cell area by cell centre
+  # Gates lose their unit's name in flat synthesis, so units are counted by
+  # their registers.
+  set used 0.0
+  set count 0
+  set units {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    lassign [microns [$inst getBBox]] c_x1 c_y1 c_x2 c_y2
+    set x [expr {($c_x1 + $c_x2) / 2.0}]
+    set y [expr {($c_y1 + $c_y2) / 2.0}]
+    if {$x < $x1 || $x >= $x2 || $y < $y1 || $y >= $y2} continue
+    set used [expr {$used + ($c_x2 - $c_x1) * ($c_y2 - $c_y1)}]
+    incr count
+    if {[$master findMTerm CLK] ne "NULL" && [regexp {^([^.]+)\.} [$inst getName] -> unit_name]} {
+      dict incr units $unit_name
+    }
+  }
+
+  puts [format "report: region %-3s %6d cells, %9.0f um2 in %9.0f um2 free, density %5.1f%%" \
+    $name $count $used $free [expr {$free > 0 ? 100.0 * $used / $free : 0.0}]]
+  set largest {}
+  foreach {unit_name registers} [lrange [lsort -stride 2 -index 1 -integer -decreasing $units] 0 9] {
+    lappend largest "$unit_name $registers"
+  }
+  puts "report:   registers by unit: [join $largest {, }]"
+}

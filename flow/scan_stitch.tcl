@@ -1,0 +1,134 @@
+# Scan chains
+
+set block [ord::get_db_block]
+set unit [[$block getTech] getDbUnitsPerMicron]
+set chain_count 8
+set band_height [expr {round(40.0 * $unit)}]
+
+# Pin and net lookups
+proc pin_of {inst name} {
+  set pin [$inst findITerm $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "scan: [$inst getName] has no pin $name"
+  }
+  return $pin
+}
+
+proc master_name {pin} {
+  return [[[$pin getInst] getMaster] getName]
+}
+
+proc net_of_pin {pin name} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $pin connect $net
+  }
+  return $net
+}
+
+# Net that a port's logic sees
+# An input port buffer drives the logic, so its output is the net to use.
+proc port_side_net {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [master_name [lindex $loads 0]]]} {
+    foreach output [[[lindex $loads 0] getInst] getITerms] {
+      if {[$output isOutputSignal]} {
+        return [net_of_pin $output ${port_name}_buffered]
+      }
+    }
+  }
+  return $net
+}
+
+# Collect the scan flops
+# Only the core flops were swapped for scan flops, so the tck domain stays
+# off the chains.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y]
+}
+set total [llength $flops]
+if {$total < $chain_count} {
+  error "scan: only $total scan flops"
+}
+
+# Order the flops along a snake
+# Bands 40 um high run west to east and east to west in turn, so each chain
+# is a run of neighbours.
+set ordered {}
+foreach flop $flops {
+  lassign $flop inst x y
+  set band [expr {$y / $band_height}]
+  set key [expr {$band % 2 ? -$x : $x}]
+  lappend ordered [list $inst $band $key]
+}
+set ordered [lsort -integer -index 2 $ordered]
+set ordered [lsort -integer -index 1 $ordered]
+
+# Cut the snake into balanced chains
+set scan_enable [port_side_net scan_en]
+set first 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+  set members {}
+  foreach entry [lrange $ordered $first [expr {$first + $length - 1}]] {
+    lappend members [lindex $entry 0]
+  }
+  incr first $length
+
+  # End no chain on a synchronizer's first stage
+  # Its output would then reach scan_out, which the crossing rules forbid.
+  set last [expr {[llength $members] - 1}]
+  while {$last > 0 && [string match *stage_1* [[lindex $members $last] getName]]} {
+    set members [linsert [lreplace $members $last $last] $last-1 [lindex $members $last]]
+    incr last -1
+  }
+  if {[string match *stage_1* [[lindex $members end] getName]]} {
+    error "scan: chain $chain ends on a synchronizer"
+  }
+
+  # Stitch scan_in through every flop
+  set previous [port_side_net scan_in\[$chain\]]
+  foreach inst $members {
+    [pin_of $inst SCE] connect $scan_enable
+    set data_in [pin_of $inst SCD]
+    if {[$data_in getNet] ne "NULL"} {
+      $data_in disconnect
+    }
+    $data_in connect $previous
+    set previous [net_of_pin [pin_of $inst Q] scan_q_[$inst getName]]
+  }
+
+  # Hand the last flop to scan_out
+  # The port keeps its output buffer, whose input moves from the tie cell
+  # that drove the unstitched port to the chain.
+  set port_net [[$block findBTerm scan_out\[$chain\]] getNet]
+  set driver [$port_net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [master_name $driver]]} {
+    foreach pin [[$driver getInst] getITerms] {
+      if {[$pin isInputSignal]} {
+        set old [$pin getNet]
+        $pin disconnect
+        $pin connect $previous
+      }
+    }
+  } else {
+    set old $port_net
+    [$block findBTerm scan_out\[$chain\]] disconnect
+    [$block findBTerm scan_out\[$chain\]] connect $previous
+  }
+
+  # Remove the tie cell left without a load
+  if {$old ne "" && $old ne "NULL" && [llength [$old getITerms]] == 1} {
+    set tie [[lindex [$old getITerms] 0] getInst]
+    if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old
+    }
+  }
+  puts "scan: chain $chain, [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+}

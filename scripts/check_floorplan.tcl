@@ -1,0 +1,359 @@
+# Floorplan and scan check
+
+set design $::env(CHECK_DESIGN)
+puts "check_floorplan: $design"
+read_db $design
+source flow/geometry.tcl
+
+set block [ord::get_db_block]
+set tech [$block getTech]
+set unit [expr {double([$tech getDbUnitsPerMicron])}]
+set failures 0
+set target_utilization 56.0
+set tolerance 4.0
+
+proc fail {message} {
+  global failures
+  puts "check_floorplan: FAIL $message"
+  incr failures
+}
+
+proc pass {message} {
+  puts "check_floorplan: ok   $message"
+}
+
+proc microns {value} {
+  global unit
+  return [expr {$value / $unit}]
+}
+
+# Flow settings
+# Signals stay on Metal1 to Metal5, since TopMetal1 carries the grid and
+# TopMetal2 belongs to the chip.
+set config [open flow/config.mk]
+set settings [read $config]
+close $config
+if {[regexp -line {^export MAX_ROUTING_LAYER = Metal5$} $settings]} {
+  pass "MAX_ROUTING_LAYER is Metal5"
+} else {
+  fail "flow/config.mk does not set MAX_ROUTING_LAYER to Metal5"
+}
+
+# No signal above Metal5
+set top_signals 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  foreach pin [$net getBTerms] {
+    foreach bpin [$pin getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[string match TopMetal* [[$box getTechLayer] getName]]} {
+          incr top_signals
+        }
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach layer {TopMetal1 TopMetal2} {
+      if {[$wire getLength [$tech findLayer $layer]] > 0} {
+        incr top_signals
+      }
+    }
+  }
+}
+set top_metal2 0
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+        incr top_metal2
+      }
+    }
+  }
+}
+if {$top_signals == 0 && $top_metal2 == 0} {
+  pass "no signal on TopMetal1 or TopMetal2, and no grid on TopMetal2"
+} else {
+  fail "$top_signals signal shapes on TopMetal1 or TopMetal2, $top_metal2 grid shapes on TopMetal2"
+}
+
+# Macro rows and orientation
+# Each macro's lower-left corner and orientation must be the plan's, and its
+# pins must face the channel beside it.
+set plan [floorplan::plan_macros]
+dict for {wrapper place} $plan {
+  lassign $place x y orientation row column
+  set inst [floorplan::find_macro $wrapper]
+  set box [$inst getBBox]
+  set where "[$inst getName] in $row column $column"
+  if {![$inst isFixed]} {
+    fail "$where is not fixed"
+  }
+  if {abs([microns [$box xMin]] - $x) > 0.005 || abs([microns [$box yMin]] - $y) > 0.005} {
+    fail "$where is at ([microns [$box xMin]], [microns [$box yMin]]), planned ($x, $y)"
+  } elseif {[$inst getOrient] ne $orientation} {
+    fail "$where is [$inst getOrient], planned $orientation"
+  } else {
+    set pin_y {}
+    foreach pin [$inst getITerms] {
+      if {[[$pin getMTerm] getSigType] ne "SIGNAL"} continue
+      lappend pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+    }
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set facing [expr {[tcl::mathfunc::min {*}$pin_y] > $middle ? "north" : "south"}]
+    set planned [expr {$orientation eq "MX" ? "north" : "south"}]
+    if {$facing ne $planned} {
+      fail "$where has its pins $facing, planned $planned"
+    } else {
+      pass "$where at ($x, $y) $orientation, pins $facing"
+    }
+  }
+}
+
+# Halos and keep-out
+# A placement blockage must cover each macro and its halo, and no standard
+# cell may stand inside one.
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc covered {x1 y1 x2 y2} {
+  global blockages
+  foreach box $blockages {
+    lassign $box b1 b2 b3 b4
+    if {$b1 <= $x1 && $b2 <= $y1 && $b3 >= $x2 && $b4 >= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set halo_boxes {}
+dict for {wrapper place} $plan {
+  lassign $place x y orientation
+  set box [[floorplan::find_macro $wrapper] getBBox]
+  lassign [floorplan::macro_halo $orientation] west south east north
+  set halo [list [expr {[$box xMin] - round($west * $unit)}] [expr {[$box yMin] - round($south * $unit)}] \
+    [expr {[$box xMax] + round($east * $unit)}] [expr {[$box yMax] + round($north * $unit)}]]
+  lappend halo_boxes $halo
+  if {![covered {*}$halo]} {
+    fail "$wrapper has no blockage over its halo of $west, $south, $east and $north um"
+  }
+}
+foreach {south north} {grid_3 grid_6 grid_4 grid_7} {
+  set lower [[floorplan::find_macro $south] getBBox]
+  set upper [[floorplan::find_macro $north] getBBox]
+  if {![covered [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]} {
+    fail "no blockage over the keep-out between $south and $north"
+  }
+}
+
+set intruders 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  set box [$inst getBBox]
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  foreach halo $halo_boxes {
+    lassign $halo h1 h2 h3 h4
+    if {[$box xMax] > $h1 && [$box xMin] < $h3 && [$box yMax] > $h2 && [$box yMin] < $h4} {
+      if {$intruders < 5} {
+        fail "[$inst getName] stands inside a macro or its halo"
+      }
+      incr intruders
+      break
+    }
+  }
+}
+if {$intruders == 0} {
+  pass "halos and keep-out blocked, no cell inside them"
+} elseif {$intruders > 5} {
+  fail "[expr {$intruders - 5}] more cells inside halos"
+}
+
+# Utilization of the area free of macros and halos
+# Free area is row area outside every placement blockage. Utilization under
+# the target is reported, not failed, because the die cannot shrink below
+# the macro columns and the clock tree and repair still add cells.
+proc free_length {low high cuts} {
+  set length 0
+  set at $low
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cut_low cut_high
+    if {$cut_high <= $at} continue
+    if {$cut_low >= $high} break
+    incr length [expr {max(0, $cut_low - $at)}]
+    set at [expr {max($at, $cut_high)}]
+  }
+  return [expr {$length + max(0, $high - $at)}]
+}
+set free 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set cuts {}
+  foreach blockage $blockages {
+    lassign $blockage b1 b2 b3 b4
+    if {$b4 <= [$box yMin] || $b2 >= [$box yMax]} continue
+    lappend cuts [list $b1 $b3]
+  }
+  set free [expr {$free + [microns [free_length [$box xMin] [$box xMax] $cuts]] * [microns [$box dy]]}]
+}
+set utilization [expr {100.0 * $cell_area / $free}]
+set summary [format "utilization %.1f%% (%.0f um2 of cells in %.0f um2 free), target %.0f%%" \
+  $utilization $cell_area $free $target_utilization]
+if {$utilization > $target_utilization + $tolerance} {
+  fail $summary
+} elseif {$utilization < $target_utilization - $tolerance} {
+  pass "$summary, below target"
+} else {
+  pass $summary
+}
+
+# Pin sides
+# Each interface has its edge, and within it its stretch of the floorplan.
+set regions [floorplan::plan_regions]
+set die [$block getDieArea]
+set gap_west [expr {[lindex [dict get $plan grid_1] 0] - $floorplan::column_gap}]
+set gap_east [expr {[lindex [dict get $plan grid_2] 0] - $floorplan::column_gap}]
+lassign [dict get $regions CH3] - ch3_south - ch3_north
+lassign [dict get $regions L3] - l3_south - l3_north
+set interfaces [list \
+  hit {^hit_} west [expr {$ch3_south - 40.0}] [expr {$ch3_north + 40.0}] Metal3 \
+  result {^res_} east $l3_south $l3_north Metal3 \
+  clock {^(clk|rst_n)$} south $gap_east [expr {$gap_east + $floorplan::column_gap}] Metal2 \
+  tap {^(tck|tms|tdi|trst_n|tdo)$} south $gap_east [expr {$gap_east + $floorplan::column_gap}] Metal2 \
+  scan {^(scan_en|test_mode|scan_in|scan_out)} south $gap_west [expr {$gap_west + $floorplan::column_gap}] Metal2]
+set placed_pins 0
+foreach {name pattern edge low high layer} $interfaces {
+  set wrong 0
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp $pattern [$bterm getName]]} continue
+    if {1} {
+      incr count
+      set bpin [lindex [$bterm getBPins] 0]
+      if {$bpin eq ""} {
+        fail "[$bterm getName] is not placed"
+        incr wrong
+        continue
+      }
+      set box [lindex [$bpin getBoxes] 0]
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      switch $edge {
+        west { set ok [expr {[$box xMin] == [$die xMin] && $y >= $low && $y <= $high}] }
+        east { set ok [expr {[$box xMax] == [$die xMax] && $y >= $low && $y <= $high}] }
+        south { set ok [expr {[$box yMin] == [$die yMin] && $x >= $low && $x <= $high}] }
+      }
+      if {!$ok || [[$box getTechLayer] getName] ne $layer} {
+        if {$wrong < 3} {
+          fail "[$bterm getName] at ($x, $y) on [[$box getTechLayer] getName], expected the $edge edge between $low and $high um on $layer"
+        }
+        incr wrong
+      }
+    }
+  }
+  incr placed_pins $count
+  if {$count == 0} {
+    fail "no $name pins"
+  } elseif {$wrong == 0} {
+    pass "$count $name pins on the $edge edge"
+  } elseif {$wrong > 3} {
+    fail "[expr {$wrong - 3}] more $name pins misplaced"
+  }
+}
+if {$placed_pins != [llength [$block getBTerms]] - [llength [[$block findNet VDD] getBTerms]] - [llength [[$block findNet VSS] getBTerms]]} {
+  fail "[llength [$block getBTerms]] ports, of which only $placed_pins belong to an interface"
+}
+
+# Scan chains
+# Each chain is traced from scan_in through the scan data pins to scan_out,
+# across any buffers that repair has put on the way.
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc buffer_out {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Scan data pins and scan outputs that a net reaches through buffers
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      if {[[$pin getMTerm] getName] eq "SCD"} {
+        lappend found $inst
+      } elseif {[is_buffer $inst]} {
+        lappend nets [buffer_out $inst]
+      }
+    }
+    foreach port [$net getBTerms] {
+      if {[string match scan_out* [$port getName]]} {
+        lappend found [$port getName]
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set lengths {}
+set chained 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set loads [scan_loads [[$block findBTerm scan_in\[$chain\]] getNet]]
+  set length 0
+  set last ""
+  set end ""
+  while {[llength $loads] == 1 && $length <= $scan_flops} {
+    set next [lindex $loads 0]
+    if {[string match scan_out* $next]} {
+      set end $next
+      break
+    }
+    if {[string match scan_* $next]} break
+    incr length
+    set last $next
+    set loads [scan_loads [[$next findITerm Q] getNet]]
+  }
+  if {$end ne "scan_out\[$chain\]"} {
+    fail "chain $chain from scan_in\[$chain\] does not reach scan_out\[$chain\] ($length flops traced)"
+  } elseif {[string match *stage_1* [$last getName]]} {
+    fail "chain $chain ends on the synchronizer stage [$last getName]"
+  }
+  lappend lengths $length
+  incr chained $length
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$longest - $shortest > 1} {
+  fail "chains are not balanced: $lengths"
+} elseif {$chained != $scan_flops} {
+  fail "chains hold $chained of $scan_flops scan flops"
+} else {
+  pass "8 scan chains of $shortest to $longest flops hold all $scan_flops scan flops"
+}
+
+if {$failures} {
+  puts "check_floorplan: FAILED, $failures problems"
+  exit 1
+}
+puts "check_floorplan: passed"
