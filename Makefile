@@ -21,7 +21,7 @@ bench:
 
 # Sign-off checks that need only the sources
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants
 
 include flow/flow.mk
 
