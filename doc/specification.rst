@@ -262,7 +262,7 @@ pins onto a horizontal channel. The rows are, from south to north:
    * - CH1
      - lanes 0 to 5 and their collars
      -
-     - 160
+     - 160 planned, 170 built
    * - R2
      - ``grid_3``, ``grid_4``, ``grid_5``
      - R0, pins south
@@ -278,7 +278,7 @@ pins onto a horizontal channel. The rows are, from south to north:
    * - CH2
      - lanes 6 and 7 and their collars, replay broadcast
      -
-     - 110
+     - 110 planned, 170 built
    * - R4
      - ``cal_even``, ``event_a_low``, ``event_b_low``
      - MX, pins north
@@ -287,7 +287,7 @@ pins onto a horizontal channel. The rows are, from south to north:
      - ``hit_port``, ``config_decoder``, ``calibration``, ``event_store``, six
        collars
      -
-     - 110
+     - 110 planned, 125 built
    * - R5
      - ``cal_odd``, ``event_a_high``, ``event_b_high``
      - R0, pins south
@@ -307,6 +307,14 @@ east and west margins of about 28 um. The die is about 2,510 x 1,570 um (3.9 mm2
 Without the 15 um margins the row stack alone gives about 2,460 x 1,540 um at the
 same aspect ratio, and three columns with 40 um gaps (2,433 um) still fit in that
 width. This is the smallest die that the macros permit.
+
+The placed cell area came out at about 0.74 mm2, not the 0.56 mm2 of the plan, and
+at the first outline placement stood at 72% of the free area and failed to
+legalize. The outline was therefore recomputed from the measured area: CH1 and CH2
+are 170 um and CH3 125 um tall, the column gaps are 60 um, and the 1.6:1 ratio
+gives east and west margins of 85.8 um. The die is now 2,644.96 x 1,653.10 um
+(4.37 mm2) with 1.464 mm2 free of macros and halos. The outline is computed again
+at RTL freeze, from the cell area after clock tree and hold repair.
 
 North-south connections run only in the column gaps and in the east and west
 margins, because the macros block Metal1 to Metal4 and Metal5 is horizontal. The

@@ -28,13 +28,34 @@ sign-off run are open. `signoff/pending` lists every open item with its reason.
 | throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | signoff `--only bench`, d8e9e30 |
 | pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | `tests/turnaround/run.sh`, d8e9e30 |
 | bench | every run passes | 12 of 12 runs, 7 s of simulation | signoff `--only bench`, d8e9e30 |
-| mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | signoff `--only mutants`, d8e9e30 |
-| size | about 31,000 cells placed | see the placement row of runs/runs.rst | runs/runs.rst |
-| placed setup slack, slow corner | WNS no worse than -0.47 ns in every mode | see runs/runs.rst | runs/runs.rst |
-| utilization | 56% of the area free of macros and halos | see runs/runs.rst | runs/runs.rst |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff `--only mutants`, d8e9e30 |
+| size | about 31,000 cells as placed | 46,663 placed, 0.728 mm2 (35,805 synthesized without ABC buffers); over the estimate at every allowed bin count, so `WAVEFORM_BINS` is 48 | runs/runs.rst "48 bins, setup repair at placement", 7b6eab9 |
+| placed setup, slow corner, 5% OCV, 280 ps | WNS no worse than -0.47 ns in every mode | -0.011 ns in func, capture and mbist; +6.891 ns in shift | same run |
+| hold | met at slow and fast | -0.663 ns at placement (SRAM data inputs; repaired after the clock tree, not yet built) | same run |
+| outline | 1.6:1, 56% utilization | 2,644.96 x 1,653.10 um, 49.8% at placement (sized for 56% after tree and hold repair) | same run |
+| region density (DR-9) | no channel fuller than L3 | CH1 48.6%, CH2 54.0%, L3 55.7%, CH3 51.3% | same run |
+| grid read (DR-10) | about 1.0 ns of slack | 1.160 ns, `grid_0` A_DOUT[13] to `grid_0.dout_q[13]`, func and mbist | same run |
+| early sign-off on the placed database | sdc, constrained, exceptions pass | 43/43, 33/33, 3/3 | `signoff run --early`, 7b6eab9 |
 | skew, insertion delay | 0.6 ns, 3.0 ns | not measured: no clock tree yet | |
+| routing | no overflow | a two-iteration global route at placement overflowed (26,367), mostly over the macro rows | runs/routing-estimate.rst |
 | static IR drop | 2% at 1.25 times virus power | not measured: no routed grid yet | |
 | DRC, LVS | clean | not run: no GDS yet | |
+
+## Known weaknesses
+
+* Three mutants of the draw survive: a collar compare stuck at 0 (a macro fault
+  cannot be injected from the ports), a clock gate's test enable stuck at 1, and
+  an idle-lane read condition inverted during the realignment pass. The bars are
+  met, but these are not caught.
+* The memory enable rule around every change of `A_BIST_EN` (design review DR-2)
+  was checked by a unit harness of the BIST controller with two macro models, not
+  by the committed testbench, which cannot look inside the design.
+* The testbench's checks for unknown values do nothing under Verilator, which
+  simulates two states; the four-state simulation is not written yet.
+* `early_stop` changes only the pass count, never a result, so its effect is seen
+  only in the cycle counts.
+* Global routing at placement overflows; routing is the first work of the next
+  stage.
 
 ## Test command
 
