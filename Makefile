@@ -31,7 +31,7 @@ early: place
 
 # Continuous-integration test command
 test: model-test signoff-function ci-place early check-floorplan
-	@echo "make test: all checks passed"
+	@echo "test: 5 passed, 0 failed"
 
 clean:
 	rm -rf build/flow build/bench build/signoff
