@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/reconstructor.toml
 
-.PHONY: all test cases model-test bench signoff-function early check signoff clean
+.PHONY: all test cases model-test bench turnaround signoff-function early clean
 
 all: place
 
@@ -19,6 +19,10 @@ model-test:
 bench:
 	tb/run_bench.sh
 
+# Pass turnaround on the workload, at most 7 cycles
+turnaround:
+	tests/turnaround/run.sh
+
 # Sign-off checks that need only the sources
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants
@@ -30,8 +34,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
 # Continuous-integration test command
-test: model-test signoff-function ci-place early check-floorplan
-	@echo "test: 5 passed, 0 failed"
+test: model-test signoff-function turnaround ci-place early check-floorplan
+	@echo "test: 6 passed, 0 failed"
 
 clean:
 	rm -rf build/flow build/bench build/signoff

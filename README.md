@@ -64,11 +64,13 @@ landing. It runs:
 
 1. the reference model's checks (`pytest tests/model`);
 2. `signoff run signoff/reconstructor.toml --only lock,design,bench,mutants`;
-3. the flow through placement (`make ci-place`), which fails on an unconstrained
+3. the pass turnaround probe on the workload (`tests/turnaround/run.sh`), which
+   fails above 7 cycles;
+4. the flow through placement (`make ci-place`), which fails on an unconstrained
    endpoint, a constraint that matches nothing, an illegal macro or an unconnected
    supply;
-4. `signoff run --early` on the placed database;
-5. `make check-floorplan`, which holds the placed design and the flow settings to
+5. `signoff run --early` on the placed database;
+6. `make check-floorplan`, which holds the placed design and the flow settings to
    the floorplan and scan targets.
 
 ## Tools
