@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/reconstructor.toml
 
-.PHONY: all test cases model-test bench turnaround signoff-function early clean
+.PHONY: all test cases model-test bench turnaround xprop signoff-function early clean
 
 all: place
 
@@ -23,6 +23,10 @@ bench:
 turnaround:
 	tests/turnaround/run.sh
 
+# Four-state check that no control output is unknown after reset
+xprop:
+	tests/xprop/run.sh
+
 # Sign-off checks that need only the sources
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants
@@ -34,8 +38,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
 # Continuous-integration test command
-test: model-test signoff-function turnaround ci-place early check-floorplan
-	@echo "test: 6 passed, 0 failed"
+test: model-test signoff-function turnaround xprop ci-place early check-floorplan
+	@echo "test: 7 passed, 0 failed"
 
 clean:
 	rm -rf build/flow build/bench build/signoff

@@ -51,7 +51,9 @@ sign-off run are open. `signoff/pending` lists every open item with its reason.
   was checked by a unit harness of the BIST controller with two macro models, not
   by the committed testbench, which cannot look inside the design.
 * The testbench's checks for unknown values do nothing under Verilator, which
-  simulates two states; the four-state simulation is not written yet.
+  simulates two states. The four-state check (`tests/xprop`) covers the control
+  outputs after reset on the RTL only; on the netlist it is not run yet. It was
+  seen to fail on a copy of `hit_port` whose `hit_ready` reset value is unknown.
 * `early_stop` changes only the pass count, never a result, so its effect is seen
   only in the cycle counts.
 * Global routing at placement overflows; routing is the first work of the next
@@ -66,11 +68,14 @@ landing. It runs:
 2. `signoff run signoff/reconstructor.toml --only lock,design,bench,mutants`;
 3. the pass turnaround probe on the workload (`tests/turnaround/run.sh`), which
    fails above 7 cycles;
-4. the flow through placement (`make ci-place`), which fails on an unconstrained
+4. a four-state Icarus simulation of the RTL from both resets
+   (`tests/xprop/run.sh`), which fails when a control output (`hit_ready`,
+   `res_valid`, `tdo`, `scan_out`) is unknown after reset;
+5. the flow through placement (`make ci-place`), which fails on an unconstrained
    endpoint, a constraint that matches nothing, an illegal macro or an unconnected
    supply;
-5. `signoff run --early` on the placed database;
-6. `make check-floorplan`, which holds the placed design and the flow settings to
+6. `signoff run --early` on the placed database;
+7. `make check-floorplan`, which holds the placed design and the flow settings to
    the floorplan and scan targets.
 
 ## Tools
