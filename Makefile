@@ -29,7 +29,7 @@ xprop:
 
 # Sign-off checks that need only the sources
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants
 
 include flow/flow.mk
 

@@ -29,6 +29,7 @@ sign-off run are open. `signoff/pending` lists every open item with its reason.
 | pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | `tests/turnaround/run.sh`, d8e9e30 |
 | bench | every run passes | 12 of 12 runs, 7 s of simulation | signoff `--only bench`, d8e9e30 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff `--only mutants`, d8e9e30 |
+| coverage | 90% of lines and of branches | 99.3% of lines, 96.0% of branches | signoff `--only coverage`, 68e7617 |
 | size | about 31,000 cells as placed | 46,663 placed, 0.728 mm2 (35,805 synthesized without ABC buffers); over the estimate at every allowed bin count, so `WAVEFORM_BINS` is 48 | runs/runs.rst "48 bins, setup repair at placement", 7b6eab9 |
 | placed setup, slow corner, 5% OCV, 280 ps | WNS no worse than -0.47 ns in every mode | -0.011 ns in func, capture and mbist; +6.891 ns in shift | same run |
 | hold | met at slow and fast | -0.663 ns at placement (SRAM data inputs; repaired after the clock tree, not yet built) | same run |
@@ -65,7 +66,7 @@ sign-off run are open. `signoff/pending` lists every open item with its reason.
 landing. It runs:
 
 1. the reference model's checks (`pytest tests/model`);
-2. `signoff run signoff/reconstructor.toml --only lock,design,bench,mutants`;
+2. `signoff run signoff/reconstructor.toml --only lock,design,bench,coverage,mutants`;
 3. the pass turnaround probe on the workload (`tests/turnaround/run.sh`), which
    fails above 7 cycles;
 4. a four-state Icarus simulation of the RTL from both resets
