@@ -32,14 +32,15 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants
 
 include flow/flow.mk
+include tests/scan/scan.mk
 
 # Constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
 # Continuous-integration test command
-test: model-test signoff-function turnaround xprop ci-place early check-floorplan
-	@echo "test: 7 passed, 0 failed"
+test: model-test signoff-function turnaround xprop ci-place early check-floorplan scan-shift
+	@echo "test: 8 passed, 0 failed"
 
 clean:
 	rm -rf build/flow build/bench build/signoff

@@ -29,6 +29,7 @@ sign-off run are open. `signoff/pending` lists every open item with its reason.
 | pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | `tests/turnaround/run.sh`, d8e9e30 |
 | bench | every run passes | 12 of 12 runs, 7 s of simulation | signoff `--only bench`, d8e9e30 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff `--only mutants`, d8e9e30 |
+| scan chains (DR-4) | eight balanced chains, no synchronizer first stage at a chain end, shift intact | 723 and 7 x 722 flops hold all 5,777 scan flops; both patterns out intact | `tests/scan/run.sh`, runs/scan-shift.rst |
 | coverage | 90% of lines and of branches | 99.3% of lines, 96.0% of branches | signoff `--only coverage`, 68e7617 |
 | size | about 31,000 cells as placed | 46,663 placed, 0.728 mm2 (35,805 synthesized without ABC buffers); over the estimate at every allowed bin count, so `WAVEFORM_BINS` is 48 | runs/runs.rst "48 bins, setup repair at placement", 7b6eab9 |
 | placed setup, slow corner, 5% OCV, 280 ps | WNS no worse than -0.47 ns in every mode | -0.011 ns in func, capture and mbist; +6.891 ns in shift | same run |
@@ -77,7 +78,10 @@ landing. It runs:
    supply;
 6. `signoff run --early` on the placed database;
 7. `make check-floorplan`, which holds the placed design and the flow settings to
-   the floorplan and scan targets.
+   the floorplan and scan targets;
+8. the scan shift simulation (`tests/scan/run.sh`): it traces the eight chains
+   in the placed netlist and shifts a random and a 0011 pattern through all of
+   them in four states (design review DR-4).
 
 ## Tools
 
