@@ -83,6 +83,69 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 
      - 0.728
      - `Setup repair at placement <placement-setup-repair.rst>`_
+   * - clock tree, trial variant, propagated clocks
+     - clock tree, no repair
+     - -0.180
+     - -0.634
+     - -3.236
+     - 
+     - 
+     - 0.831
+     - `Clock tree and global routing trial <clock-tree-and-routing-trial.rst>`_
+   * - trial global route, clock rules kept
+     - global route, stopped in its seventh round
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.831
+     - `Clock tree and global routing trial <clock-tree-and-routing-trial.rst>`_
+   * - trial global route, Metal2 to Metal5, 5 iterations
+     - global route, GRT-0116
+     - 
+     - 
+     - 
+     - 25,783
+     - 
+     - 0.831
+     - `Clock tree and global routing trial <clock-tree-and-routing-trial.rst>`_
+   * - trial global route, TopMetal1 added, 5 iterations
+     - global route, GRT-0116
+     - 
+     - 
+     - 
+     - 7,082
+     - 
+     - 0.831
+     - `Clock tree and global routing trial <clock-tree-and-routing-trial.rst>`_
+   * - trial global route, TopMetal1 added, 30 iterations
+     - global route, stopped after 20 iterations
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.831
+     - `Clock tree and global routing trial <clock-tree-and-routing-trial.rst>`_
+   * - trial global route, TopMetal1 and half the Metal5 macro straps, 5 iterations
+     - global route, GRT-0116
+     - 
+     - 
+     - 
+     - 3,263
+     - 
+     - 0.831
+     - `Clock tree and global routing trial <clock-tree-and-routing-trial.rst>`_
+   * - trial global route, TopMetal1 and half the Metal5 macro straps, 30 iterations
+     - RUN6STAGE
+     - 
+     - 
+     - 
+     - RUN6OVERFLOW
+     - 
+     - 0.831
+     - `Clock tree and global routing trial <clock-tree-and-routing-trial.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels

@@ -29,9 +29,9 @@ sign-off run are open. `signoff/pending` lists every open item with its reason.
 | pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | `tests/turnaround/run.sh`, d8e9e30 |
 | bench | every run passes | 12 of 12 runs, 7 s of simulation | signoff `--only bench`, d8e9e30 |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff `--only mutants`, d8e9e30 |
-| scan chains (DR-4) | eight balanced chains, no synchronizer first stage at a chain end, shift intact | 723 and 7 x 722 flops hold all 5,777 scan flops; both patterns out intact | `tests/scan/run.sh`, runs/scan-shift.rst |
+| scan chains (DR-4) | eight balanced chains, no synchronizer first stage at a chain end, shift intact | 723 and 7 x 722 flops hold all 5,777 scan flops; both patterns out intact | `tests/scan/run.sh`, run record "Scan shift through every chain" |
 | coverage | 90% of lines and of branches | 99.3% of lines, 96.0% of branches | signoff `--only coverage`, 68e7617 |
-| size | about 31,000 cells as placed | 46,663 placed, 0.728 mm2 (35,805 synthesized without ABC buffers); over the estimate at every allowed bin count, so `WAVEFORM_BINS` is 48 | runs/runs.rst "48 bins, setup repair at placement", 7b6eab9 |
+| size | about 31,000 cells as placed | 46,663 placed, 0.728 mm2 (35,805 synthesized without ABC buffers); over the estimate at every allowed bin count, so `WAVEFORM_BINS` is 48 | run "48 bins, setup repair at placement" of the run table, 7b6eab9 |
 | placed setup, slow corner, 5% OCV, 280 ps | WNS no worse than -0.47 ns in every mode | -0.011 ns in func, capture and mbist; +6.891 ns in shift | same run |
 | hold | met at slow and fast | -0.663 ns at placement (SRAM data inputs; repaired after the clock tree, not yet built) | same run |
 | outline | 1.6:1, 56% utilization | 2,644.96 x 1,653.10 um, 49.8% at placement (sized for 56% after tree and hold repair) | same run |
@@ -39,7 +39,7 @@ sign-off run are open. `signoff/pending` lists every open item with its reason.
 | grid read (DR-10) | about 1.0 ns of slack | 1.160 ns, `grid_0` A_DOUT[13] to `grid_0.dout_q[13]`, func and mbist | same run |
 | early sign-off on the placed database | sdc, constrained, exceptions pass | 43/43, 33/33, 3/3 | `signoff run --early`, 7b6eab9 |
 | skew, insertion delay | 0.6 ns, 3.0 ns | not measured: no clock tree yet | |
-| routing | no overflow | a two-iteration global route at placement overflowed (26,367), mostly over the macro rows | runs/routing-estimate.rst |
+| routing | no overflow | a two-iteration global route at placement overflowed (26,367), mostly over the macro rows | run record "Global routing estimate at placement" |
 | static IR drop | 2% at 1.25 times virus power | not measured: no routed grid yet | |
 | DRC, LVS | clean | not run: no GDS yet | |
 
