@@ -138,11 +138,29 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 0.831
      - `Clock tree and global routing trial <clock-tree-and-routing-trial.rst>`_
    * - trial global route, TopMetal1 and half the Metal5 macro straps, 30 iterations
-     - RUN6STAGE
+     - global route, GRT-0116
      - 
      - 
      - 
-     - RUN6OVERFLOW
+     - 466
+     - 
+     - 0.831
+     - `Clock tree and global routing trial <clock-tree-and-routing-trial.rst>`_
+   * - trial global route, as above with lower adjustments, 5 iterations
+     - global route, GRT-0116
+     - 
+     - 
+     - 
+     - 584
+     - 
+     - 0.831
+     - `Clock tree and global routing trial <clock-tree-and-routing-trial.rst>`_
+   * - trial global route, as above with lower adjustments, 30 iterations
+     - global route, stopped in its last iteration
+     - 
+     - 
+     - 
+     - 
      - 
      - 0.831
      - `Clock tree and global routing trial <clock-tree-and-routing-trial.rst>`_
