@@ -38,8 +38,8 @@ sign-off run are open. `signoff/pending` lists every open item with its reason.
 | region density (DR-9) | no channel fuller than L3 | CH1 48.6%, CH2 54.0%, L3 55.7%, CH3 51.3% | same run |
 | grid read (DR-10) | about 1.0 ns of slack | 1.160 ns, `grid_0` A_DOUT[13] to `grid_0.dout_q[13]`, func and mbist | same run |
 | early sign-off on the placed database | sdc, constrained, exceptions pass | 43/43, 33/33, 3/3 | `signoff run --early`, 7b6eab9 |
-| skew, insertion delay | 0.6 ns, 3.0 ns | not measured: no clock tree yet | |
-| routing | no overflow | a two-iteration global route at placement overflowed (26,367), mostly over the macro rows | run record "Global routing estimate at placement" |
+| skew, insertion delay | 0.6 ns, 3.0 ns | not measured by the own script yet; the stock tree of the routing trial reached flops at 2.7 ns and macros at 4.0 ns | run record "Clock tree and global routing trial" |
+| routing | no overflow, signals on Metal1 to Metal5 | not met: 25,783 overflow at global route after a stock tree on Metal2 to Metal5; north-south wires find only the column gaps, because macros block Metal1-Metal4 and grid straps cover half of Metal5 over them | run record "Clock tree and global routing trial", a000143 |
 | static IR drop | 2% at 1.25 times virus power | not measured: no routed grid yet | |
 | DRC, LVS | clean | not run: no GDS yet | |
 
