@@ -61,7 +61,8 @@ from the mean clock arrival at the block's port registers.
      - driver ``sg13g2_buf_4``, load 10 fF
    * - ``rst_n``, ``trst_n``
      - asynchronous
-     - ``rst_n`` is released through a synchronizer; ``trst_n`` acts at once
+     - ``rst_n`` is released through a synchronizer; ``trst_n`` acts at once and
+       is released while ``tck`` is low
 
 ``core_clk`` runs at 9.433 ns in function, capture and memory BIST, and at 40 ns in
 scan shift. ``tck`` runs at 100 ns and is asynchronous to ``core_clk``. The block's

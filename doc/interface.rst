@@ -77,7 +77,7 @@ Every port except ``res_ready`` and the clocks goes straight into a register.
    * - ``trst_n``
      - 1
      - in
-     - TAP reset, active low, asynchronous
+     - TAP reset, active low, asynchronous; released while ``tck`` is low
    * - ``tdo``
      - 1
      - out
@@ -476,6 +476,10 @@ While ``rst_n`` is asserted, and until two ``clk`` edges after it is released,
 ``hit_ready`` and ``res_valid`` are 0. The first beat can be taken on the first
 edge at which ``hit_ready`` is 1. In test mode (``test_mode`` at 1) ``rst_n``
 reaches the core registers directly.
+
+``trst_n`` has no synchronizer. It must be released while ``tck`` is low, so that
+the release reaches every ``tck`` register half a period (50 ns) before the next
+rising edge. The constraints bound the release path to 9.433 ns.
 
 Free orders
 -----------

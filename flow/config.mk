@@ -62,6 +62,29 @@ export POST_DETAIL_PLACE_TCL = flow/place_finish.tcl
 export HOLD_SLACK_MARGIN = 0.03
 export TNS_END_PERCENT = 100
 
-# Routing
+# Clock tree
+# The trunk and taps are the project's own (flow/clock_tree.tcl), and the
+# tree builder adds leaves of at most 8 sinks below them. Repair runs after
+# the macros are hung on the tree and the SDC is read with the tree's
+# latencies (flow/clock_finish.tcl).
+export PRE_CTS_TCL = flow/clock_tree.tcl
+export POST_CTS_TCL = flow/clock_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = constraints/flow.sdc
+
+# Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Global routing
+# No repair at global route: timing is repaired after the tree and judged
+# on the extracted layout. A route that still overflows after the
+# congestion iterations is kept, so that detailed routing and sign-off
+# show where it fails.
+export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+
+# Detailed routing and fill
+export DETAILED_ROUTE_END_ITERATION = 30
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS = 1

@@ -45,8 +45,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # Macro grids
 # The macros' VDD!, VDDARRAY! and VSS! pins run upright on Metal4, and
-# Metal5 straps 5 um wide and 20 um apart for each net cross them.
+# Metal5 straps 5 um wide and 40 um apart for each net cross them. Denser
+# straps left too few Metal5 tracks for the wires that cross the macros.
 define_pdn_grid -name macros -macro -cells {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-add_pdn_stripe -grid macros -layer Metal5 -width 5.0 -pitch 20.0 -spacing 5.0 -offset 2.5
+add_pdn_stripe -grid macros -layer Metal5 -width 5.0 -pitch 40.0 -spacing 5.0 -offset 2.5
 add_pdn_connect -grid macros -layers {Metal4 Metal5}
 add_pdn_connect -grid macros -layers {Metal5 TopMetal1}

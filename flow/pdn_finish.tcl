@@ -44,7 +44,8 @@ if {$strap_via eq ""} {
 # Metal5 straps 5 um wide run east to west through CH1, CH2, L3 and CH3,
 # centred on every third Metal1 rail and on that rail's net, so each net has
 # a strap every 22.68 um. A strap then never covers a rail stack of the
-# other net.
+# other net. CH3 takes only every sixth rail, because its east-west wiring
+# overflowed at global route with half of its Metal5 under straps.
 set strap_half [expr {round(2.5 * $unit)}]
 set regions [floorplan::plan_regions]
 set rails {}
@@ -58,6 +59,8 @@ set straps 0
 for {set index 0} {$index < [llength $rail_ys]} {incr index 3} {
   set y [lindex $rail_ys $index]
   set net [$block findNet [dict get $rails $y]]
+  lassign [dict get $regions CH3] x1 y1 x2 y2
+  if {$y >= round($y1 * $unit) && $y <= round($y2 * $unit) && ($index / 3) % 2} continue
 
   # Join the regions that this rail crosses
   set spans {}

@@ -37,3 +37,75 @@ sdc = ["constraints/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+
+# Crossings between core_clk and tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_request", "u_tap.status_seen"]
+to = ["u_tap.u_start_request_sync.stage_1", "u_tap.u_status_ack_sync.stage_1"]
+reason = "BIST start request and status acknowledge, each a level of a handshake from tck into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_ack", "u_tap.status_toggle"]
+to = ["u_tap.u_start_ack_sync.stage_1", "u_tap.u_status_toggle_sync.stage_1"]
+reason = "BIST start acknowledge and status toggle, each a level of a handshake from core_clk into tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.status_held"]
+to = ["u_tap.status_word"]
+reason = "the status word is held in core_clk until its acknowledge returns, and tck loads it only after status_toggle has passed u_status_toggle_sync"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["rst_n"]
+to = ["u_reset_core.stage_1", "u_reset_core.stage_2"]
+reason = "rst_n is asserted asynchronously and released through u_reset_core"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["u_reset_core.stage_2"]
+to = ["u_tap.u_core_reset_sync.stage_1", "u_tap.u_core_reset_sync.stage_2"]
+reason = "the synchronized core reset clears u_tap.u_core_reset_sync at once, which releases it into tck"
+
+# The reset bypass in scan capture
+# test_mode routes rst_n past u_reset_core, and the tester times it to
+# core_clk, so only the TAP's core-reset synchronizer sees it as foreign.
+[[crossing]]
+scheme = "reset"
+modes = ["capture"]
+from = ["rst_n"]
+to = ["u_tap.u_core_reset_sync.stage_1", "u_tap.u_core_reset_sync.stage_2"]
+reason = "in capture rst_n reaches u_tap.u_core_reset_sync directly, which releases it into tck"
+
+# TAP reset
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 asynchronous reset of every tck register, with no synchronizer. It is released while tck is low, half a period (50 ns) before the next rising edge, and its set_max_delay of 9.433 ns brings the release to every register before that edge"
+
+# Power and drop
+# The workload run is the power virus. Its window skips the table load and
+# the pipeline fill, and the chip feeds each rail only at its five taps.
+[power]
+workload = "test=workload"
+from_ns = "workload_steady_start_ns"
+to_ns = "workload_steady_end_ns"
+sources.VDD = [
+  ["TopMetal1", 659.07, 413.27],
+  ["TopMetal1", 2000.30, 413.27],
+  ["TopMetal1", 1304.85, 826.55],
+  ["TopMetal1", 659.07, 1239.83],
+  ["TopMetal1", 2000.30, 1239.83],
+]
+sources.VSS = [
+  ["TopMetal1", 684.33, 413.27],
+  ["TopMetal1", 1975.88, 413.27],
+  ["TopMetal1", 1330.10, 826.55],
+  ["TopMetal1", 684.33, 1239.83],
+  ["TopMetal1", 1975.88, 1239.83],
+]

@@ -1,0 +1,246 @@
+# Macro clocks and repair after the tree
+
+set block [ord::get_db_block]
+set unit [[$block getTech] getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+# Net that drives a clock net
+# Returns {net gated}, where gated is 1 when the driver is a clock gate, or
+# an empty list at the port.
+proc clock_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return {}
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1"} {
+    return [list [[$inst findITerm CLK] getNet] 1]
+  }
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || $input eq ""} {
+    error "clock tree: [$net getName] is driven by $master, which is no buffer"
+  }
+  return [list [$input getNet] 0]
+}
+
+# Group of a register's clock
+# A register belongs to the first clock gate above it, or else to the first
+# buffer below its tap. Returns {name input}, with the input that delays the
+# whole group, or an empty list outside the taps.
+proc clock_group {net} {
+  set below ""
+  while {1} {
+    if {[lsearch -exact $::clock_tap_nets [$net getName]] >= 0} {
+      if {$below eq ""} {
+        return {}
+      }
+      return [list [$below getName] [$below findITerm A]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      return [list [$inst getName] [$inst findITerm CLK]]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || $input eq ""} {
+      return {}
+    }
+    set below $inst
+    set net [$input getNet]
+  }
+}
+
+# Whether a clock gate lies below an instance of the tree
+proc gate_below {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || $output eq ""} {
+    return 0
+  }
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    set load_inst [$load getInst]
+    if {$load_inst eq $inst} continue
+    if {[[$load_inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      return 1
+    }
+    if {[[$load getMTerm] getName] eq "A" && [gate_below $load_inst]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Clock arrival range of each group, in ns
+proc group_ranges {} {
+  estimate_parasitics -placement
+  set ranges {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL" || $term eq ""} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    set group [clock_group $net]
+    if {$group eq {}} continue
+    lassign $group name input
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    if {![dict exists $ranges $name]} {
+      dict set ranges $name [list $arrival $arrival $input]
+    }
+    lassign [dict get $ranges $name] low high
+    dict set ranges $name [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] $input]
+  }
+  return $ranges
+}
+
+# Put a buffer ahead of a clock input
+proc delay_clock_input {input} {
+  set block [ord::get_db_block]
+  set name clock_delay_[incr ::clock_delay_count]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  lassign [[$input getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect [$input getNet]
+  [$inst findITerm X] connect $net
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  $input connect $net
+}
+
+# Balance the groups
+# The tree builder balances each tap net and each gated net alone, so the
+# registers behind a shallow gate or a small region are clocked early.
+# Buffers ahead of the early groups bring the middle of every group's
+# arrival range within 0.08 ns of the latest, as far as no group ends later
+# than the latest register before balancing. A buffer that also feeds a
+# clock gate is left alone, since delaying it would delay that gate too.
+set_propagated_clock [all_clocks]
+set ::clock_delay_count 0
+set step 0.13
+for {set round 0} {$round < 16} {incr round} {
+  set ranges [group_ranges]
+  set latest 0.0
+  set low_all 1e9
+  set high_all 0.0
+  dict for {name range} $ranges {
+    lassign $range low high
+    set latest [expr {max($latest, ($low + $high) / 2.0)}]
+    set low_all [expr {min($low_all, $low)}]
+    set high_all [expr {max($high_all, $high)}]
+  }
+  puts [format "clock tree: round %d, %d groups clocked %.3f to %.3f ns" $round [dict size $ranges] $low_all $high_all]
+  if {$round == 0} {
+    set ceiling $high_all
+  }
+  set added 0
+  dict for {name range} $ranges {
+    lassign $range low high input
+    if {$latest - ($low + $high) / 2.0 <= 0.08 || $high + $step > $ceiling} continue
+    if {![info exists shared($name)]} {
+      set shared($name) [expr {[[[$input getInst] getMaster] getName] ne "sg13g2_slgcp_1" && [gate_below [$input getInst]]}]
+    }
+    if {$shared($name)} continue
+    delay_clock_input $input
+    incr added
+  }
+  if {!$added} break
+}
+puts "clock tree: $::clock_delay_count balancing buffers"
+
+# Hang each macro on the register tree
+# A_CLK and A_BIST_CLK share one leaf, driven from the parent of the output
+# registers' leaf, or from the net ahead of their clock gate. The macro is
+# then clocked one buffer below that net, no later than the registers that
+# take its data, and never behind a clock gate.
+set macro_pins {}
+foreach entry $::macro_clock_pins {
+  lassign $entry name pin
+  dict lappend macro_pins $name $pin
+}
+dict for {name pins} $macro_pins {
+  set macro [$block findInst $name]
+
+  # Output registers' clock nets
+  set leaf_nets {}
+  foreach pin [$macro getITerms] {
+    if {![string match A_DOUT* [[$pin getMTerm] getName]]} continue
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      set clock [[$load getInst] findITerm CLK]
+      if {[[$load getMTerm] getName] eq "D" && $clock ne "NULL" && $clock ne ""} {
+        dict incr leaf_nets [[$clock getNet] getName]
+      }
+    }
+  }
+  if {![dict size $leaf_nets]} {
+    error "clock tree: no output register found for $name"
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_nets] 0]
+
+  # Walk up to the first net that no clock gate lies under
+  set chain [list [$block findNet $leaf]]
+  set gated_top -1
+  while {1} {
+    set parent [clock_parent [lindex $chain end]]
+    if {$parent eq {}} break
+    lassign $parent net gated
+    if {$gated} {
+      set gated_top [expr {[llength $chain] - 1}]
+    }
+    lappend chain $net
+  }
+  set level [expr {max(1, $gated_top + 1)}]
+
+  # Stay within the fanout limit of 8
+  while {$level < [llength $chain] - 1 && [llength [[lindex $chain $level] getITerms]] > 8} {
+    incr level
+  }
+  set source [lindex $chain $level]
+
+  # Add the macro's leaf at its clock pins
+  set location [[$macro findITerm A_CLK] getBBox]
+  set x [expr {([$location xMin] + [$location xMax]) / 2}]
+  set y [expr {[$macro getOrient] eq "MX" ? [[$macro getBBox] yMax] + round(22.0 * $unit) : [[$macro getBBox] yMin] - round(26.0 * $unit)}]
+  set leaf_name [string map {. _ / _} $name]_clk
+  set net [odb::dbNet_create $block $leaf_name]
+  $net setSigType CLOCK
+  set inst [odb::dbInst_create $block $buffer_master ${leaf_name}_buffer]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $source
+  [$inst findITerm X] connect $net
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  foreach pin $pins {
+    [$macro findITerm $pin] connect $net
+  }
+  puts "clock tree: $name on [$source getName], [llength $chain] nets below the port"
+}
+
+# Legalise the new buffers
+detailed_placement
+
+# Repair timing with the tree's latencies
+# The port budgets in the SDC count from the mean clock arrival once the
+# tree is built, so the SDC is read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
