@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/reconstructor.toml
 
-.PHONY: all test cases model-test bench turnaround xprop signoff-function early clean
+.PHONY: all test cases model-test bench turnaround xprop signoff-function early signoff layout-checks clean
 
 all: place
 
@@ -33,6 +33,7 @@ signoff-function:
 
 include flow/flow.mk
 include tests/scan/scan.mk
+include scripts/checks.mk
 
 # Constraints and taps on the placed database
 early: place
@@ -41,6 +42,31 @@ early: place
 # Continuous-integration test command
 test: model-test signoff-function turnaround xprop ci-place early check-floorplan scan-shift
 	@echo "test: 8 passed, 0 failed"
+
+# Full sign-off
+# Builds the layout to GDS, runs every sign-off check and then the
+# project's own checks on the same layout. Each part runs even when an
+# earlier one fails, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/reconstructor
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the final layout
+layout-checks:
+	@mkdir -p build/checks; status=0; \
+	$(MAKE) --no-print-directory clock-report CHECK_DB=$(FINAL_ODB) \
+	  SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast.spef || status=1; \
+	$(MAKE) --no-print-directory check-taps CHECK_DB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory ir-map IR_RUN=$(SIGNOFF_OUT) || status=1; \
+	CHECK_DESIGN=$(FINAL_ODB) $(OPENROAD_BATCH) scripts/check_floorplan.tcl 2>&1 \
+	  | tee build/checks/check_floorplan_final.log | grep '^check_floorplan:' || status=1; \
+	SCAN_DB=$(FINAL_ODB) tests/scan/run.sh || status=1; \
+	tests/turnaround/run.sh || status=1; \
+	tests/xprop/run.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/bench build/signoff

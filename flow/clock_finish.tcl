@@ -158,10 +158,11 @@ for {set round 0} {$round < 16} {incr round} {
 puts "clock tree: $::clock_delay_count balancing buffers"
 
 # Hang each macro on the register tree
-# A_CLK and A_BIST_CLK share one leaf, driven from the parent of the output
-# registers' leaf, or from the net ahead of their clock gate. The macro is
-# then clocked one buffer below that net, no later than the registers that
-# take its data, and never behind a clock gate.
+# A_CLK and A_BIST_CLK share one leaf, driven from two levels above the
+# output registers' leaf, or from the net ahead of the buffer before their
+# clock gate. The macro is then clocked about one buffer earlier than the
+# registers that take its data, and never behind a clock gate. One level up
+# left 13 of the 14 macros up to 0.13 ns late in the clock report.
 set macro_pins {}
 foreach entry $::macro_clock_pins {
   lassign $entry name pin
@@ -200,7 +201,7 @@ dict for {name pins} $macro_pins {
     }
     lappend chain $net
   }
-  set level [expr {max(1, $gated_top + 1)}]
+  set level [expr {max(2, $gated_top + 2)}]
 
   # Stay within the fanout limit of 8
   while {$level < [llength $chain] - 1 && [llength [[lindex $chain $level] getITerms]] > 8} {

@@ -55,7 +55,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/pin_registers.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/place_global_finish.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_finish.tcl
 
 # Timing repair
@@ -82,7 +82,8 @@ export MAX_ROUTING_LAYER = Metal5
 # congestion iterations is kept, so that detailed routing and sign-off
 # show where it fails.
 export SKIP_INCREMENTAL_REPAIR = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
+export PRE_GLOBAL_ROUTE_TCL = flow/route_setup.tcl
 
 # Detailed routing and fill
 export DETAILED_ROUTE_END_ITERATION = 30

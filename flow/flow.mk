@@ -1,4 +1,4 @@
-# Physical flow, from synthesis through placement
+# Physical flow, from synthesis to GDS
 
 FLOW_CONFIG := flow/config.mk
 FLOW_WORK := build/flow
@@ -7,6 +7,8 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/reconstructor/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/reconstructor/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/reconstructor/$(FLOW_VARIANT)
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 MODES := func shift capture mbist
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -16,16 +18,31 @@ OPENROAD_BATCH := openroad -exit -no_splash -no_init
 # The flow's slow-corner Liberty, asked of ORFS only when a recipe needs it
 FLOW_SLOW_LIBS = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 
-.PHONY: synth floorplan place ci-place check-floorplan flow-reports
+.PHONY: synth floorplan place cts route final ci-place check-floorplan flow-reports restamp
 
-synth:
+# Date committed files by their last commit
+# Each stage is then redone only when an input's content changed.
+restamp:
+	@scripts/restamp.sh
+
+synth: restamp
 	$(ORFS) synth
 
-floorplan:
+floorplan: restamp
 	$(ORFS) floorplan
 
-place:
+place: restamp
 	$(ORFS) place
+
+# Clock tree, routing, fill and GDS, each stage saving its database
+cts: restamp
+	$(ORFS) cts
+
+route: restamp
+	$(ORFS) route
+
+final: restamp
+	$(ORFS) finish
 
 # Placement with the landing checks
 # Every mode must read its constraints without a dead pattern and leave no

@@ -113,4 +113,41 @@ namespace eval ::floorplan {
       L3 [list $l3_west $top(grid_5) $east $bottom(cal_even)] \
       CH3 [list $west $top(cal_even) $east $bottom(cal_odd)]]
   }
+
+  # Plan the strips beside the macro rows
+  # Returns {x1 y1 x2 y2} boxes in microns: the column gaps and the edge
+  # strips beside R1 to R3, R4 and R5, outside the side halos. The east
+  # strip beside L3 is left out, since L3 holds no macro.
+  proc plan_strips {} {
+    variable halo_side
+    set block [ord::get_db_block]
+    set unit [[$block getTech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_west [expr {double([$core xMin]) / $unit}]
+    set core_east [expr {double([$core xMax]) / $unit}]
+    set die_north [expr {double([[$block getDieArea] yMax]) / $unit}]
+    set plan [plan_macros]
+    set regions [plan_regions]
+    set width [expr {double([[[find_macro grid_0] getMaster] getWidth]) / $unit}]
+    lassign [lmap wrapper {grid_0 grid_1 grid_2} {lindex [dict get $plan $wrapper] 0}] column_1 column_2 column_3
+    set strips [list \
+      west $core_west [expr {$column_1 - $halo_side}] \
+      gap_west [expr {$column_1 + $width + $halo_side}] [expr {$column_2 - $halo_side}] \
+      gap_east [expr {$column_2 + $width + $halo_side}] [expr {$column_3 - $halo_side}] \
+      east [expr {$column_3 + $width + $halo_side}] $core_east]
+    set r2_north [lindex [dict get $regions L3] 1]
+    set tall_north [lindex [dict get $regions CH2] 1]
+    set r4_south [lindex [dict get $regions CH2] 3]
+    set r4_north [lindex [dict get $regions CH3] 1]
+    set r5_south [lindex [dict get $regions CH3] 3]
+    set boxes {}
+    foreach {name west east} $strips {
+      set bands [list 0.0 [expr {$name eq "east" ? $r2_north : $tall_north}] \
+        $r4_south $r4_north $r5_south $die_north]
+      foreach {south north} $bands {
+        lappend boxes [list $west $south $east $north]
+      }
+    }
+    return $boxes
+  }
 }

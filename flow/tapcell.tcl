@@ -42,34 +42,9 @@ cut_rows -halo_width_x $::floorplan::halo_side -halo_width_y $::floorplan::halo_
 # North-south wires cross a macro row only in the column gaps and the edge
 # strips, since the macros block Metal1 to Metal4. Cells there took the
 # Metal2 tracks that those wires need, so the gaps and strips beside every
-# macro row keep at most a fifth of their area for cells. The east strip
-# beside L3 stays open, since L3 holds no macro.
-set regions [floorplan::plan_regions]
-set core [$block getCoreArea]
-set core_west [expr {double([$core xMin]) / $unit}]
-set core_east [expr {double([$core xMax]) / $unit}]
-set die_north [expr {double([[$block getDieArea] yMax]) / $unit}]
-set macro_width [expr {double([[[floorplan::find_macro grid_0] getMaster] getWidth]) / $unit}]
-set column_west {}
-foreach wrapper {grid_0 grid_1 grid_2} {
-  lappend column_west [lindex [dict get $plan $wrapper] 0]
+# macro row keep at most a fifth of their area for cells.
+set strips [floorplan::plan_strips]
+foreach box $strips {
+  create_blockage -region $box -max_density 0.2
 }
-set halo $::floorplan::halo_side
-set strips [list \
-  west $core_west [expr {[lindex $column_west 0] - $halo}] \
-  gap_west [expr {[lindex $column_west 0] + $macro_width + $halo}] [expr {[lindex $column_west 1] - $halo}] \
-  gap_east [expr {[lindex $column_west 1] + $macro_width + $halo}] [expr {[lindex $column_west 2] - $halo}] \
-  east [expr {[lindex $column_west 2] + $macro_width + $halo}] $core_east]
-set r2_north [lindex [dict get $regions L3] 1]
-set r4_south [lindex [dict get $regions CH2] 3]
-set r4_north [lindex [dict get $regions CH3] 1]
-set r5_south [lindex [dict get $regions CH3] 3]
-set tall_north [lindex [dict get $regions CH2] 1]
-foreach {name west east} $strips {
-  set bands [list 0.0 [expr {$name eq "east" ? $r2_north : $tall_north}] \
-    $r4_south $r4_north $r5_south $die_north]
-  foreach {south north} $bands {
-    create_blockage -region [list $west $south $east $north] -max_density 0.2
-  }
-}
-puts "tapcell: [expr {[llength $strips] / 3 * 3}] partial blockages beside the macro rows"
+puts "tapcell: [llength $strips] partial blockages beside the macro rows"

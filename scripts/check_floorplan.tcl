@@ -111,10 +111,12 @@ dict for {wrapper place} $plan {
 }
 
 # Halos and keep-out
-# A placement blockage must cover each macro and its halo, and no standard
-# cell may stand inside one.
+# A hard placement blockage must cover each macro and its halo, and no
+# standard cell may stand inside one. The partial blockages beside the
+# macro rows only thin the cells there, so their area still counts as free.
 set blockages {}
 foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0.0} continue
   set box [$blockage getBBox]
   lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }

@@ -1,0 +1,4 @@
+# Global placement finish
+
+source flow/regions.tcl
+source flow/scan_stitch.tcl
