@@ -8,11 +8,3 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
-
-# Open Metal2 in the strips beside the macro rows
-# The strips hold few cells, so their Metal2 serves the wires that cross
-# the rows rather than pin access.
-source flow/geometry.tcl
-foreach box [floorplan::plan_strips] {
-  set_global_routing_region_adjustment $box -layer Metal2 -adjustment 0.2
-}
