@@ -50,7 +50,7 @@ test: model-test signoff-function turnaround xprop ci-place early check-floorpla
 SIGNOFF_OUT := build/signoff/reconstructor
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	exit $$status
 
@@ -71,9 +71,9 @@ layout-checks:
 clean:
 	rm -rf build/flow build/bench build/signoff
 
-# Layout picture for the README, from the placed database
-doc/layout.png: $(PLACED_ODB) scripts/layout_picture.tcl
+# Layout picture for the README, from the final database with its wires
+doc/layout.png: $(FINAL_ODB) scripts/layout_picture.tcl
 	mkdir -p build/picture
-	LAYOUT_DB=$(PLACED_ODB) LAYOUT_PNG=$(abspath build/picture/placed.png) QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DB=$(FINAL_ODB) LAYOUT_ROUTING=1 LAYOUT_PNG=$(abspath build/picture/final.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl
-	convert build/picture/placed.png -resize 800x -colors 32 $@
+	convert build/picture/final.png -resize 800x -colors 32 $@

@@ -355,6 +355,14 @@ are not the fullest regions.
 The densities assume about 18 um2 a placed cell over the region less its halos.
 The first placement measures them per region.
 
+Placement does not keep the units in their regions by itself, because a wire across
+a macro looks short to it. The flow therefore labels every cell with its unit's
+region after global placement, moves the cells that lie outside it into the region
+and places again from there (``flow/regions.tcl``). The CH3 units need more than CH3
+holds, so their region also takes column 1 of CH2, beside the calibration tables.
+The column gaps and edge strips beside the macro rows keep at most a fifth of their
+area for cells, so that their Metal2 is left to the wires that cross the rows.
+
 Utilization is the standard-cell area, without fill, over the core area less the
 macros and their halos. The free area is about 1.0 mm2, and about 0.56 mm2 of cells
 fill it to the specification's 56%. At RTL freeze the outline is recomputed from
@@ -426,6 +434,17 @@ measured over every register and macro clock pin. ``A_CLK`` and ``A_BIST_CLK`` o
 each macro hang on one leaf net, which must reach the macro no later than the clock
 of its output registers. This is needed because Liberty times ``A_DOUT`` only from
 ``A_CLK``, and a late macro clock would eat into the 1.0 ns left on the read path.
+
+As built (``flow/clock_tree.tcl`` and ``flow/clock_finish.tcl``), a root buffer
+beside the ``clk`` pin drives the trunk up the east column gap. On the trunk, a
+branch buffer at the height of each region drives a tap buffer at the region's
+centre, and every sink is moved to the tap of its region. The tree builder then
+adds leaves of at most 8 sinks below each tap and below each clock gate. Because it
+balances each of those nets alone, the flow puts buffers ahead of the early clock
+gates and tap subtrees until the middles of all groups' arrival ranges are within
+0.08 ns of the latest. Each macro's two clock pins get a leaf buffer of their own,
+driven two levels above the leaf of the macro's output registers, or from the net
+ahead of their clock gate.
 
 Resets
 ------
@@ -515,8 +534,9 @@ The supplies are VDD, to which each macro's VDDARRAY is also connected, and VSS.
      - standard-cell rails along the rows
    * - Metal5
      - east-west
-     - straps crossing the Metal4 supply pins of every macro, and straps through
-       every channel and region L3 (5 um every 20 um a net in the estimate)
+     - straps crossing the Metal4 supply pins of every macro (5 um every 40 um a
+       net as built, 5 um every 20 um in the estimate), and straps through every
+       channel and region L3 (5 um every 22.68 um a net, every 45.36 um in CH3)
    * - TopMetal1
      - north-south
      - straps over the whole die (10 um every 50 um a net in the estimate), widened
@@ -526,7 +546,10 @@ The supplies are VDD, to which each macro's VDDARRAY is also connected, and VSS.
      - belongs to the chip, nothing is drawn on it
 
 Without the Metal5 straps in the channels and L3, those areas have no east-west
-conductor above Metal1.
+conductor above Metal1. The macro straps and the CH3 straps were thinned from the
+estimate's density because the wires that cross the macro rows and run along CH3
+found too few Metal5 tracks at global routing (run record "Wires across the macro
+rows").
 
 The chip's TopMetal2 rails cross the block east to west in VDD and VSS pairs at one
 quarter, one half and three quarters of its height. The block is fed only at five

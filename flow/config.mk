@@ -80,12 +80,19 @@ export MAX_ROUTING_LAYER = Metal5
 # No repair at global route: timing is repaired after the tree and judged
 # on the extracted layout. A route that still overflows after the
 # congestion iterations is kept, so that detailed routing and sign-off
-# show where it fails.
+# show where it fails. Ten iterations left no more overflow than thirty
+# on this design, and antenna repair is skipped here because its
+# incremental route on the congested design had not ended after 35 minutes.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export SKIP_INCREMENTAL_REPAIR = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = flow/route_setup.tcl
 
 # Detailed routing and fill
-export DETAILED_ROUTE_END_ITERATION = 30
+# Detailed routing stops after five iterations and repairs no antennas
+# either, so that a route that still has violations ends in a bounded time
+# and sign-off shows what is left.
+export DETAILED_ROUTE_END_ITERATION = 5
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1

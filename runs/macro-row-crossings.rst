@@ -105,6 +105,41 @@ so their region also takes column 1 of CH2, beside the calibration tables.
 Run f then had lanes 4 and 5 in CH1, and 550 nets crossing R2, 291 of them
 with no gap in their box.
 
+With the clock tree
+-------------------
+
+The base flow with the regions (commit 6745d98's settings) placed the
+regions at 61.9% (CH1), 60.1% (CH2), 57.5% (L3) and 63.8% (CH3). The same
+30-iteration route, run by the project's script on its databases, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - overflow after 10 iterations (report)
+     - final overflow
+     - usage
+   * - ``3_place.odb``, no tree
+     - 2,126
+     - 990 (10 iterations)
+     - 581,534
+   * - ``4_1_cts.odb``, tree and repair
+     - 6,097
+     - 5,109 (the flow's own route, 30 iterations)
+     - 697,401
+
+The tree and its repair added a fifth to the routing usage. The flow's
+route then spilled horizontal wires of CH1 over ``grid_1`` on Metal5
+(1,479 in its report) and still crossed R2 over ``grid_4`` (938). The
+widest clock nets show why: the lanes' registers are spread along CH1, so
+single leaf nets of ``u_lane_0.datapath_clk`` and ``u_lane_3.datapath_clk``
+span 1.3 to 1.8 mm, and the 1,745 clock nets have 0.30 m of half-perimeter.
+The run without the regions had ended its route at 2,511 with the tree.
+
+A variant that moved the drifted cells back once more after spreading
+(8,795 of them) was legal at placement but stopped in the tree step's
+legalisation (DPL-0036), with CH1 too full for the clock buffers.
+
 Not checked
 -----------
 

@@ -164,6 +164,78 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 
      - 0.831
      - `Clock tree and global routing trial <clock-tree-and-routing-trial.rst>`_
+   * - crossings variant a, thinner macro grid and lower adjustments
+     - global route at placement, stopped after 10 iterations
+     - 
+     - 
+     - 
+     - 3,628 (report, 10 iterations)
+     - 
+     - 
+     - `Wires across the macro rows <macro-row-crossings.rst>`_
+   * - crossings variant b, cells thinned beside R1 to R3
+     - global route at placement, 30 iterations
+     - 
+     - 
+     - 
+     - 1,983
+     - 
+     - 
+     - `Wires across the macro rows <macro-row-crossings.rst>`_
+   * - crossings variant c, 100 um column gaps
+     - global route at placement, stopped after 10 iterations
+     - 
+     - 
+     - 
+     - 2,271 (report, 10 iterations)
+     - 
+     - 
+     - `Wires across the macro rows <macro-row-crossings.rst>`_
+   * - crossings variant d, cells thinned beside every macro row
+     - global route at placement, 30 iterations
+     - 
+     - 
+     - 
+     - 1,438
+     - 
+     - 
+     - `Wires across the macro rows <macro-row-crossings.rst>`_
+   * - crossings variant d, CH3 straps halved
+     - global route at placement, 30 iterations
+     - 
+     - 
+     - 
+     - 358
+     - 
+     - 
+     - `Wires across the macro rows <macro-row-crossings.rst>`_
+   * - base flow, own tree, first run
+     - clock tree, DPL-0036 (tree buffers off the die)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Own clock tree <own-clock-tree.rst>`_
+   * - base flow, own tree, second run
+     - global route, GRT-0116 in the incremental pass
+     - 
+     - 
+     - 
+     - 2,511
+     - 
+     - 
+     - `Own clock tree <own-clock-tree.rst>`_
+   * - crossings variant f, units in their regions
+     - global route at placement, 30 iterations
+     - 
+     - 
+     - 
+     - 344
+     - 
+     - 
+     - `Wires across the macro rows <macro-row-crossings.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels

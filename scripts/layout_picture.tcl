@@ -13,7 +13,7 @@ gui::show {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible [expr {[info exists ::env(LAYOUT_ROUTING)] && $::env(LAYOUT_ROUTING)}]
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution 3 $::env(LAYOUT_PNG)
 } false
