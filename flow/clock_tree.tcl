@@ -70,7 +70,7 @@ dict for {name box} $regions {
   lassign $box x1 y1 x2 y2
   set x [expr {($x1 + $x2) / 2.0}]
   set y [expr {($y1 + $y2) / 2.0}]
-  set branch_net [odb::dbNet_create $block clk_branch_$name]
+  set branch_net [odb::dbNet_create $block clk_branch_${name}_net]
   $branch_net setSigType CLOCK
   add_clock_buffer clk_branch_$name [expr {$name eq "L3" ? $trunk_x + 20.0 : $trunk_x}] $y $trunk_net $branch_net
   set net [odb::dbNet_create $block clk_$name]

@@ -43,6 +43,7 @@ route: restamp
 
 final: restamp
 	$(ORFS) finish
+	RENAME_DB=$(FINAL_ODB) $(OPENROAD_BATCH) scripts/rename_nets.tcl | grep '^rename_nets:'
 
 # Placement with the landing checks
 # Every mode must read its constraints without a dead pattern and leave no

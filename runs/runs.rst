@@ -220,9 +220,9 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - `Own clock tree <own-clock-tree.rst>`_
    * - base flow, own tree, second run
      - global route, GRT-0116 in the incremental pass
+     - 0.00 at the tree
      - 
-     - 
-     - 
+     - 0.02 at the tree
      - 2,511
      - 
      - 
@@ -236,6 +236,24 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 
      - 
      - `Wires across the macro rows <macro-row-crossings.rst>`_
+   * - base flow, regions, own tree
+     - global route, 30 iterations; stopped in the antenna repair's incremental route after 35 minutes
+     - -0.01 at the tree
+     - 
+     - 0.02 at the tree
+     - 5,109
+     - 
+     - 0.832
+     - `Wires across the macro rows <macro-row-crossings.rst>`_
+   * - base flow, regions, own tree, bounded routing (the layout of the full sign-off run)
+     - GDS
+     - 
+     - 
+     - 
+     - 4,268 (10 iterations)
+     - 2,232 (router, after 5 iterations)
+     - 0.832
+     - `First full layout <first-full-layout.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels

@@ -40,6 +40,26 @@ if {[regexp -line {^export MAX_ROUTING_LAYER = Metal5$} $settings]} {
 }
 
 # No signal above Metal5
+# The wire decoder's opcodes 0 to 3 (path, junction, short, virtual wire)
+# carry a layer, and 7 is a technology via, 12 the end of the wire.
+proc top_metal_shapes {decoder wire} {
+  set found 0
+  $decoder begin $wire
+  for {set opcode [$decoder next]} {$opcode != 12} {set opcode [$decoder next]} {
+    if {$opcode <= 3} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$opcode == 7} {
+      set layer [[[$decoder getTechVia] getTopLayer] getName]
+    } else {
+      continue
+    }
+    if {[string match TopMetal* $layer]} {
+      incr found
+    }
+  }
+  return $found
+}
+set decoder [odb::dbWireDecoder]
 set top_signals 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -53,12 +73,8 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach layer {TopMetal1 TopMetal2} {
-      if {[$wire getLength [$tech findLayer $layer]] > 0} {
-        incr top_signals
-      }
-    }
+  if {$wire ne "NULL" && $wire ne ""} {
+    incr top_signals [top_metal_shapes $decoder $wire]
   }
 }
 set top_metal2 0
@@ -273,9 +289,10 @@ if {$placed_pins != [llength [$block getBTerms]] - [llength [[$block findNet VDD
 
 # Scan chains
 # Each chain is traced from scan_in through the scan data pins to scan_out,
-# across any buffers that repair has put on the way.
+# across any buffers and delay cells that repair has put on the way.
 proc is_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
 }
 
 proc buffer_out {inst} {

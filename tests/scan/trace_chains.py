@@ -6,7 +6,7 @@ import sys
 
 CHAINS = 8
 SCAN_FLOP = re.compile(r"^sg13g2_(sdfrbpq|sdfbbp)_")
-PASS_CELL = re.compile(r"^sg13g2_buf_")
+PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate)")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bdh][0-9a-fA-FxXzZ]+|[().,;{}=\[\]:]|\S")
 
 

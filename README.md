@@ -10,38 +10,50 @@ event. It has full scan, memory BIST on all 14 macros and an IEEE 1149.1 TAP. Th
 block is flat (top module `reconstructor`) on IHP SG13G2 at 106 MHz, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed database (`make doc/layout.png`): grid-table macros in
-three rows with the lanes in the channels between them, the event store and
-calibration macros at the top, hit bus pins on the west edge beside the top
+The picture is the final database with its wires (`make doc/layout.png`): grid-table
+macros in three rows with the lanes in the channels between them, the event store
+and calibration macros at the top, hit bus pins on the west edge beside the top
 channel, result pins on the east edge beside the logic region in the north-east.
+The vertical wires over the middle of the second row are wires that found no room
+in a column gap.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model, constraints
-and the flow through placement are in place; clock tree, routing, GDS and the full
-sign-off run are open. `signoff/pending` lists every open item with its reason.
+The design is **not signed off**. The RTL is frozen at commit d8e9e30 (its last
+change, `WAVEFORM_BINS` set to 48); a later RTL change needs a reason from a report,
+a review or a failing test. The layout has been taken through the project's own
+clock tree, routing and fill to a GDS, and the whole sign-off has been run on it
+once, in all four modes at both corners. That run (`signoff run
+signoff/reconstructor.toml -j 8 --record`, on the layout of the run "base flow,
+regions, own tree, bounded routing" in runs/runs.rst, with the flow settings of
+commit 136fa65) left the routing, antenna, electrical, slack, clocks and LVS checks
+open, and those misses stand in `signoff/pending` with their figures. The checks
+that it passed apart from a pending row that was then out of date are listed below;
+the rows were removed after the run. The design is flat, so its flat timing is the
+sign-off's own. What the flow does and why is in the run records "Own clock tree",
+"Wires across the macro rows" and "First full layout".
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | signoff `--only bench`, d8e9e30 |
-| pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | `tests/turnaround/run.sh`, d8e9e30 |
-| bench | every run passes | 12 of 12 runs, 7 s of simulation | signoff `--only bench`, d8e9e30 |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff `--only mutants`, d8e9e30 |
-| scan chains (DR-4) | eight balanced chains, no synchronizer first stage at a chain end, shift intact | 723 and 7 x 722 flops hold all 5,777 scan flops; both patterns out intact | `tests/scan/run.sh`, run record "Scan shift through every chain" |
-| coverage | 90% of lines and of branches | 99.3% of lines, 96.0% of branches | signoff `--only coverage`, 68e7617 |
-| size | about 31,000 cells as placed | 46,663 placed, 0.728 mm2 (35,805 synthesized without ABC buffers); over the estimate at every allowed bin count, so `WAVEFORM_BINS` is 48 | run "48 bins, setup repair at placement" of the run table, 7b6eab9 |
-| placed setup, slow corner, 5% OCV, 280 ps | WNS no worse than -0.47 ns in every mode | -0.011 ns in func, capture and mbist; +6.891 ns in shift | same run |
-| hold | met at slow and fast | -0.663 ns at placement (SRAM data inputs; repaired after the clock tree, not yet built) | same run |
-| outline | 1.6:1, 56% utilization | 2,644.96 x 1,653.10 um, 49.8% at placement (sized for 56% after tree and hold repair) | same run |
-| region density (DR-9) | no channel fuller than L3 | CH1 48.6%, CH2 54.0%, L3 55.7%, CH3 51.3% | same run |
-| grid read (DR-10) | about 1.0 ns of slack | 1.160 ns, `grid_0` A_DOUT[13] to `grid_0.dout_q[13]`, func and mbist | same run |
-| early sign-off on the placed database | sdc, constrained, exceptions pass | 43/43, 33/33, 3/3 | `signoff run --early`, 7b6eab9 |
-| skew, insertion delay | 0.6 ns, 3.0 ns | not measured by the own script yet; the stock tree of the routing trial reached flops at 2.7 ns and macros at 4.0 ns | run record "Clock tree and global routing trial" |
-| routing | no overflow, signals on Metal1 to Metal5 | not met: 25,783 overflow at global route after a stock tree on Metal2 to Metal5; north-south wires find only the column gaps, because macros block Metal1-Metal4 and grid straps cover half of Metal5 over them | run record "Clock tree and global routing trial", a000143 |
-| static IR drop | 2% at 1.25 times virus power | not measured: no routed grid yet | |
-| DRC, LVS | clean | not run: no GDS yet | |
+| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | full sign-off run, bench |
+| pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | `tests/turnaround/run.sh` on the frozen RTL |
+| bench, gate level | every run passes | 16 of 16 items on the RTL; the synthesized and final netlists pass every run | full sign-off run, bench and gatesim |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | full sign-off run |
+| coverage | 90% of lines and of branches | 99.3% of lines, 96.0% of branches | full sign-off run |
+| equivalence, RTL match, structure, crossings | proved, no unlisted crossing | pass (crossings: 13 items in func, capture and mbist; shift is not searched) | full sign-off run |
+| scan chains (DR-4) | eight balanced chains, no synchronizer first stage at a chain end, shift intact | 722 to 723 flops in each of eight chains on the final netlist; 1,480 bits out of each chain, none wrong or unknown | `tests/scan/run.sh` on `6_final.odb` |
+| size | about 31,000 cells as placed | 46,663 placed before the tree, 50,171 in the final netlist, 0.832 mm2 of cells after the tree and hold repair; over the estimate at every allowed bin count, so `WAVEFORM_BINS` is 48 | `scripts/check_floorplan.tcl` on `6_final.odb` |
+| outline | 1.6:1, 56% utilization | 2,644.96 x 1,653.10 um (4.372 mm2), 56.8% (831,944 um2 of cells in 1,463,678 um2 free); 56% would need about 2,652 x 1,657 um (4.394 mm2) | same |
+| floorplan | macro rows, orientations, pin sides, no signal above Metal5 | pass | same |
+| supply taps | five a rail at the plan's points, on widened straps | pass | `scripts/check_taps.tcl` on `6_final.odb` |
+| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 13.7 mV, VSS 11.2 mV worst, first grid as built; map in `doc/ir_before.png` | full sign-off run, ir |
+| skew, insertion delay | 0.6 ns and 3.0 ns at every corner | not met: 3.131 ns insertion at the slow corner, skew 0.592 ns (slow) and 0.539 ns (fast), placement parasitics; four macros up to 25 ps after their output registers at the fast corner | `make clock-report` on the tree database, run record "Own clock tree" |
+| setup, hold | no negative slack in any mode or corner | not met: setup -12.39 ns and hold -1.41 ns in func at the slow corner | full sign-off run, slack |
+| routing | no overflow, no violation, signals on Metal1 to Metal5 | not met: 4,268 global-routing overflow, 2,232 router violations after five iterations, 9 shorts in LVS | run record "First full layout" |
+| antennas | none | not met: 322 nets, antenna repair left out | full sign-off run, antenna |
+| DRC | clean | see `signoff/pending` | full sign-off run, drc |
 
 ## Known weaknesses
 
