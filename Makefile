@@ -58,7 +58,7 @@ signoff: final
 layout-checks:
 	@mkdir -p build/checks; status=0; \
 	$(MAKE) --no-print-directory clock-report CHECK_DB=$(FINAL_ODB) \
-	  SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast.spef || status=1; \
+	  SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) --no-print-directory check-taps CHECK_DB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory ir-map IR_RUN=$(SIGNOFF_OUT) || status=1; \
 	CHECK_DESIGN=$(FINAL_ODB) $(OPENROAD_BATCH) scripts/check_floorplan.tcl 2>&1 \

@@ -316,6 +316,11 @@ gives east and west margins of 85.8 um. The die is now 2,644.96 x 1,653.10 um
 (4.37 mm2) with 1.464 mm2 free of macros and halos. The outline is computed again
 at RTL freeze, from the cell area after clock tree and hold repair.
 
+The RTL is frozen at commit d8e9e30. After the clock tree and hold repair the cells
+take 831,944 um2 (without fill), which is 56.8% of the free area. At 56%, with the
+macros, halos and keep-out unchanged and the same margins, the die would be about
+2,651.6 x 1,657.3 um (4.394 mm2). The built die stays at 2,644.96 x 1,653.10 um.
+
 North-south connections run only in the column gaps and in the east and west
 margins, because the macros block Metal1 to Metal4 and Metal5 is horizontal. The
 hit bus pins are placed on the west edge beside CH3, the result pins on the east

@@ -49,11 +49,11 @@ sign-off's own. What the flow does and why is in the run records "Own clock tree
 | floorplan | macro rows, orientations, pin sides, no signal above Metal5 | pass | same |
 | supply taps | five a rail at the plan's points, on widened straps | pass | `scripts/check_taps.tcl` on `6_final.odb` |
 | static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 13.7 mV, VSS 11.2 mV worst, first grid as built; map in `doc/ir_before.png` | full sign-off run, ir |
-| skew, insertion delay | 0.6 ns and 3.0 ns at every corner | not met: 3.131 ns insertion at the slow corner, skew 0.592 ns (slow) and 0.539 ns (fast), placement parasitics; four macros up to 25 ps after their output registers at the fast corner | `make clock-report` on the tree database, run record "Own clock tree" |
+| skew, insertion delay | 0.6 ns and 3.0 ns at every corner | not met: on the final layout with sign-off's extraction 4.937 ns insertion and 2.145 ns skew at the slow corner, 2.354 ns and 1.152 ns at the fast corner (299 drivers missing from the SPEF, so the report fails anyway); at the tree stage, placement parasitics, 3.131 ns and 0.592 ns; `grid_1` and `grid_4` 3 to 4 ps after their output registers at the fast corner | `make clock-report` on `6_final.odb` and on the tree database, run record "Own clock tree" |
 | setup, hold | no negative slack in any mode or corner | not met: setup -12.39 ns and hold -1.41 ns in func at the slow corner | full sign-off run, slack |
 | routing | no overflow, no violation, signals on Metal1 to Metal5 | not met: 4,268 global-routing overflow, 2,232 router violations after five iterations, 9 shorts in LVS | run record "First full layout" |
 | antennas | none | not met: 322 nets, antenna repair left out | full sign-off run, antenna |
-| DRC | clean | see `signoff/pending` | full sign-off run, drc |
+| DRC | clean | not finished when these figures were written; the route has 2,232 router violations, so the deck cannot pass | full sign-off run, drc |
 
 ## Known weaknesses
 
@@ -70,8 +70,19 @@ sign-off's own. What the flow does and why is in the run records "Own clock tree
   seen to fail on a copy of `hit_port` whose `hit_ready` reset value is unknown.
 * `early_stop` changes only the pass count, never a result, so its effect is seen
   only in the cycle counts.
-* Global routing at placement overflows; routing is the first work of the next
-  stage.
+* The layout is congested. Wires between CH1 and CH2 or L3 and between CH2 and
+  CH3 can cross the macro rows only in the column gaps and edge strips, and the
+  lanes' registers stand spread along CH1, so their clock leaves are long. The
+  clock tree and its repair added a fifth to the routing usage. The route was
+  stopped after five iterations with its violations, which also cause the slew,
+  capacitance and slack misses, since no repair ran after routing.
+* Antenna repair is left out, and the kit's stricter antenna deck for wires into
+  the macros was not run.
+* Hold repair and the scan links between regions (for example from `u_waveform` to
+  `u_lane_5`) give the worst hold paths; the chains are stitched by location
+  before the cells are moved into their regions.
+* The region labels of unnamed cells come from their neighbours, and about one
+  cell in five still drifted out of its region when placement spread them.
 
 ## Test command
 
@@ -94,6 +105,13 @@ landing. It runs:
 8. the scan shift simulation (`tests/scan/run.sh`): it traces the eight chains
    in the placed netlist and shifts a random and a 0011 pattern through all of
    them in four states (design review DR-4).
+
+`make signoff` builds the layout to GDS from a clean checkout, runs
+`signoff run signoff/reconstructor.toml -j 8` whole and then the project's own
+layout checks: the clock report (`scripts/clock_report.tcl`, insertion, skew and
+macro clocks at each corner), the tap check (`scripts/check_taps.tcl`), the drop
+map (`scripts/ir_map.py`), the floorplan check and the scan shift on the final
+database, the turnaround probe and the four-state check.
 
 ## Tools
 
