@@ -28,10 +28,14 @@ clock tree, routing and fill to a GDS, and the whole sign-off has been run on it
 once, in all four modes at both corners. That run (`signoff run
 signoff/reconstructor.toml -j 8 --record`, on the layout of the run "base flow,
 regions, own tree, bounded routing" in runs/runs.rst, with the flow settings of
-commit 136fa65) left the routing, antenna, electrical, slack, clocks and LVS checks
-open, and those misses stand in `signoff/pending` with their figures. The checks
-that it passed apart from a pending row that was then out of date are listed below;
-the rows were removed after the run. The design is flat, so its flat timing is the
+commit 136fa65) ended SIGNOFF FAIL. It left the routing, antenna, DRC, LVS, electrical, slack and
+clocks checks open, and those misses stand in `signoff/pending` with their figures.
+Every other failure of that run was a pending row under which nothing failed any
+more (gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+power, ir, corners, parasitics, sdc, constrained, exceptions, goals, record); those
+rows were removed after the run, so the next whole run is expected to end OPEN, but
+it has not been made. `runs/signoff.csv` holds the run's figures (written with
+`--record`). The design is flat, so its flat timing is the
 sign-off's own. What the flow does and why is in the run records "Own clock tree",
 "Wires across the macro rows" and "First full layout".
 
@@ -48,12 +52,12 @@ sign-off's own. What the flow does and why is in the run records "Own clock tree
 | outline | 1.6:1, 56% utilization | 2,644.96 x 1,653.10 um (4.372 mm2), 56.8% (831,944 um2 of cells in 1,463,678 um2 free); 56% would need about 2,652 x 1,657 um (4.394 mm2) | same |
 | floorplan | macro rows, orientations, pin sides, no signal above Metal5 | pass | same |
 | supply taps | five a rail at the plan's points, on widened straps | pass | `scripts/check_taps.tcl` on `6_final.odb` |
-| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 13.7 mV, VSS 11.2 mV worst, first grid as built; map in `doc/ir_before.png` | full sign-off run, ir |
+| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 13.7 mV, VSS 11.2 mV worst at 117.0 mW of workload power, first grid as built (the 'before' figure); map in `doc/ir_before.png`, made by `scripts/ir_map.py` | full sign-off run, ir and power |
 | skew, insertion delay | 0.6 ns and 3.0 ns at every corner | not met: on the final layout with sign-off's extraction 4.937 ns insertion and 2.145 ns skew at the slow corner, 2.354 ns and 1.152 ns at the fast corner (299 drivers missing from the SPEF, so the report fails anyway); at the tree stage, placement parasitics, 3.131 ns and 0.592 ns; `grid_1` and `grid_4` 3 to 4 ps after their output registers at the fast corner | `make clock-report` on `6_final.odb` and on the tree database, run record "Own clock tree" |
 | setup, hold | no negative slack in any mode or corner | not met: setup -12.39 ns and hold -1.41 ns in func at the slow corner | full sign-off run, slack |
 | routing | no overflow, no violation, signals on Metal1 to Metal5 | not met: 4,268 global-routing overflow, 2,232 router violations after five iterations, 9 shorts in LVS | run record "First full layout" |
 | antennas | none | not met: 322 nets, antenna repair left out | full sign-off run, antenna |
-| DRC | clean | not finished when these figures were written; the route has 2,232 router violations, so the deck cannot pass | full sign-off run, drc |
+| DRC | clean | not met: 216 violations of the kit deck (M4.b 117, M4.e 45, M5.b 38, V4.b 9, M2.b 6, M5.e 1), all in the congested route | full sign-off run, drc (68 minutes) |
 
 ## Known weaknesses
 
