@@ -34,6 +34,8 @@ signoff-function:
 include flow/flow.mk
 include tests/scan/scan.mk
 include scripts/checks.mk
+include tests/xprop/xprop.mk
+include scripts/handoff.mk
 
 # Constraints and taps on the placed database
 early: place

@@ -152,3 +152,52 @@ read, the control registers and the reset rule.
      - ``rst_n`` clears ``tables_valid`` and leaves the table contents undefined.
        Every table must be reloaded before ``tables_valid`` is set.
      - resets run
+
+Review of the columns floorplan
+-------------------------------
+
+The first layout's routes failed on the five-row floorplan, so the floorplan,
+power grid and clock tree were replanned in columns: two grid columns at the west
+and east edges, a full-height logic spine between them, and the small macros in
+stacks at the spine's ends. The change was reviewed like the plan, by working
+cases through it by arithmetic. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FR-1
+     - The row floorplan's outline of 2,652 x 1,657 um leaves 1,580,421 um2
+       free beside the columns' macros and halos, so 831,944 um2 of cells stand
+       at 52.6%. At 56% the die is about 2,623 x 1,639 um, and columns with
+       136 um channels would be 1,657.8 um tall, 18.6 um more than the die.
+     - serious
+     - Each grid channel takes what the outline leaves,
+       (H - 4 x 336.46 - 40) / 2, about 127 um, and the rest of each lane pair
+       stands at its channel's mouth. The outline goal is 4,310,000 um2.
+     - floorplan check on the placed and final databases (utilization, die,
+       channel heights), sign-off goals
+   * - FR-2
+     - ``hit_ready`` and ``res_valid`` were said to leave from registers beside
+       their edges, but about 800 um of macro column stands between each
+       register and its pin.
+     - minor
+     - Those registers stand at the spine's sides and drive across the column
+       on Metal5, within 5.35 ns inside on the hit bus and 4.45 ns on the
+       results.
+     - port budgets in every mode in sign-off
+   * - FR-3
+     - The centre tap is the nearest of the five for about three fifths of the
+       open spine, which holds most of the logic, and sparse Metal5 over the
+       columns adds resistance between the spine and the outer taps. No drop
+       figure follows from reading.
+     - minor
+     - None in the plan. The first grid is analysed as built, and its hot
+       spots are cleared by added straps and spread clock buffers.
+     - sign-off drop before and after the hot-spot fixes, with each tap's
+       current

@@ -2,112 +2,267 @@ Event reconstructor integration notes
 =====================================
 
 The event reconstructor is delivered as one hard block, ``reconstructor``, for the
-chip's top level on IHP SG13G2. These notes give what you need to place, supply,
-clock and test it in the chip. The ports and their behaviour are defined in *Event
-reconstructor interface*; the floorplan and the power grid in *Event reconstructor
-specification*.
+top level of the chip on IHP SG13G2. It runs on one core clock at 106 MHz, with a
+TAP clock of its own, takes events from the concentrator on its west edge and
+sends results to the decision logic from its east edge. These notes give what you
+need to place, supply, clock, time and test it in the chip. The ports and their
+behaviour are defined in *Event reconstructor interface*, and the floorplan, the
+clock tree and the power grid in *Event reconstructor specification*.
+
+Every table below that says it is generated is written by ``make
+integration-tables`` from the signed database, the final netlist and the sign-off
+run of the same layout. The tables of this revision were generated on the previous
+layout (macro rows), which has not signed off. They must be generated again on the
+released layout, and the views built again with ``make handoff``, before the block
+is released to the chip.
 
 Outline and pins
 ----------------
 
-The block is 2,644.96 x 1,653.10 um (1.6:1). The outline is recomputed at RTL
-freeze from the measured cell area and may shrink then.
+The block is a rectangle of 1.6:1 with its origin at the lower left corner. The hit
+bus enters on the west edge, where the concentrator abuts the block, and the result
+bus leaves on the east edge. The clock, reset, TAP and scan pins are on the south
+edge. The table gives the span of each pin group along its edge. Take the exact
+pin shapes from the LEF abstract.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_pins.rst
 
-   * - edge
-     - pins
-     - neighbour
-   * - west, beside the top channel
-     - ``hit_data[127:0]``, ``hit_valid``, ``hit_last``, ``hit_config``,
-       ``hit_ready``
-     - the concentrator, which abuts the block
-   * - east, beside the north-east logic region
-     - ``res_data[63:0]``, ``res_valid``, ``res_ready``
-     - the decision logic, across the die
-   * - south, east column gap
-     - ``clk``, ``rst_n`` in the middle of the gap, then ``tck``, ``tms``,
-       ``tdi``, ``trst_n``, ``tdo``
-     - clock and reset distribution, test controller
-   * - south, west column gap
-     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - test controller
+Signals inside the block use Metal1 to Metal5, and the block's power grid uses
+Metal5 and TopMetal1. The abstract blocks every layer up to TopMetal1 over the
+whole outline, so the chip can route across the block on TopMetal2 only.
 
-Pins are on Metal2 (south) and Metal3 (east and west). Signals inside the block use
-Metal1 to Metal5 only.
+Power
+-----
 
-Timing budgets
---------------
+The block has two supply nets, VDD (which also feeds every macro's ``VDDARRAY``)
+and VSS. They are drawn on Metal1 rails, Metal5 straps and TopMetal1 straps, and
+nothing is drawn on TopMetal2. The chip's TopMetal2 rails cross the block east to
+west in pairs at one quarter, one half and three quarters of its height. Each rail
+must drop a via array onto the block's widened TopMetal1 strap at each of its five
+taps, and the block must be fed at no other point.
 
-The block is timed with the budgets below at the slow corner (1.08 V, 125 C) with
-5% on-chip variation, 280 ps of setup and 50 ps of hold uncertainty. Delays count
-from the mean clock arrival at the block's port registers.
+The currents below come from the static drop analysis of the sign-off run, over
+the steady window of the testbench's ``workload`` run, which is the power virus.
+The current of a tap is the sum of the currents in every grid segment that leaves
+it. The columns at 1.25 times are scaled from the analysed figures, because the
+drop limit applies at 1.25 times the virus power and static drop scales with
+current. They were not simulated at that power.
+
+.. include:: integration_taps.rst
+
+The block's own drop must stay within 2% of the supply on each rail at 1.25 times
+the virus power, measured from these taps. The chip's drop from its bumps down to
+the taps comes on top of it, so the chip's budget must leave the block this share.
+
+Clocks and timing budgets
+-------------------------
+
+``core_clk`` enters at ``clk`` and runs at 9.433 ns in the functional, scan capture
+and memory BIST modes, and at 40 ns in scan shift. ``tck`` runs at 100 ns and is
+asynchronous to ``core_clk``. The block builds its own clock tree from the ``clk``
+pin. The port budgets below are set at the slow corner (1.08 V, 125 C) with 5%
+on-chip variation, 280 ps of setup and 50 ps of hold uncertainty, and they count
+from the mean clock arrival over the block's registers.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - outside the block
+     - drive and load
      - notes
    * - hit bus
      - 3.8 ns in and out
-     - every input is registered at the west edge, ``hit_ready`` leaves a register
-   * - result bus
-     - 4.7 ns in and out, 20 fF
-     - ``res_ready`` drives the result register enables directly
-   * - TAP, scan, test mode
-     - 40% of the clock period
      - driver ``sg13g2_buf_4``, load 10 fF
+     - the inputs go straight into registers, and ``hit_ready`` leaves a register
+   * - result bus
+     - 4.7 ns in and out
+     - driver ``sg13g2_buf_4``, load 20 fF
+     - ``res_ready`` drives the result register enables directly
+   * - scan and test mode
+     - 40% of the ``core_clk`` period
+     - driver ``sg13g2_buf_4``, load 10 fF
+     - ``test_mode`` is static in every mode
+   * - TAP
+     - 40 ns
+     - driver ``sg13g2_buf_4``, load 10 fF
+     - ``tdo`` changes on the falling edge of ``tck``
    * - ``rst_n``, ``trst_n``
      - asynchronous
-     - ``rst_n`` is released through a synchronizer; ``trst_n`` acts at once and
-       is released while ``tck`` is low
+     -
+     - ``rst_n`` is released through a synchronizer, and ``trst_n`` must be
+       released while ``tck`` is low
 
-``core_clk`` runs at 9.433 ns in function, capture and memory BIST, and at 40 ns in
-scan shift. ``tck`` runs at 100 ns and is asynchronous to ``core_clk``. The block's
-clock tree is built inside it from the south ``clk`` pin, with at most 3.0 ns of
-insertion delay and 0.6 ns of skew at every corner.
+Balance the chip's tree against these arrivals, so that the block's port
+registers are clocked when the registers at the other end of each interface
+expect them to be.
+The first table gives the earliest (early) and the latest (late) arrival of the
+clock at the registers behind each port group, with the derates of the
+constraints, measured from the ``clk`` and ``tck`` pins with sign-off's extraction
+by ``scripts/handoff/port_clock.tcl``. The second gives the mean arrival over all
+registers, from which the port budgets count. ``tdo`` leaves a register on the
+falling edge of ``tck``, and its arrival counts from that edge. The timing models
+also carry the insertion delay over all registers, as the minimum and maximum
+clock tree path of ``clk`` and ``tck``.
 
-Power
+.. include:: integration_clock.rst
+
+Views
 -----
 
-VDD (with every macro's ``VDDARRAY``) and VSS are drawn on Metal1 rails, Metal5
-straps and TopMetal1 straps. Nothing is drawn on TopMetal2, which belongs to the
-chip. The chip's TopMetal2 rails cross the block east to west in pairs at one
-quarter, one half and three quarters of its height, and each rail must drop vias to
-the block's widened TopMetal1 straps at these five points (block coordinates, um):
+``make handoff`` builds the views into ``build/handoff/`` from the database and GDS
+that the sign-off configuration names, the final netlist of the same layout, and
+the parasitics that sign-off extracted from that database. Each input is a make
+variable (``HANDOFF_CONFIG``, ``HANDOFF_ODB``, ``HANDOFF_GDS``, ``HANDOFF_NETLIST``,
+``HANDOFF_PARASITICS``), so the same target serves every layout. The target fails
+when an input is missing, when a view is not written, when ``make activity`` leaves
+no activity file, and when a view does not read back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - file
+     - made by
+     - read back by
+   * - ``reconstructor.gds``
+     - copy of the signed GDS
+     - KLayout, which must find the single top cell ``reconstructor``
+   * - ``reconstructor.lef``
+     - OpenROAD ``write_abstract_lef -bloat_occupied_layers`` on the signed
+       database
+     - OpenROAD with the kit's technology LEF, under a wrapper that instantiates
+       the block and connects every pin
+   * - ``reconstructor_slow_1p08V_125C.lib``,
+       ``reconstructor_fast_1p32V_m40C.lib``
+     - OpenROAD ``write_timing_model``, one corner loaded a session, on the signed
+       database with that corner's parasitics and the functional constraints
+       without ``set_driving_cell``, with the built tree and no source latency
+     - OpenROAD with the abstract under the same wrapper, which must find a
+       Liberty pin for every port and a timed path through the model
+   * - ``reconstructor.v``
+     - copy of the final netlist
+     - OpenSTA, in every session below
+   * - ``reconstructor_slow_1p08V_125C.spef``,
+       ``reconstructor_typ_1p20V_25C.spef``,
+       ``reconstructor_fast_1p32V_m40C.spef``
+     - copies of sign-off's own extraction from its parasitics folder
+     - OpenSTA with the netlist and the kit's Liberty of the corner
+   * - ``reconstructor_func.sdc``, ``reconstructor_shift.sdc``,
+       ``reconstructor_capture.sdc``, ``reconstructor_mbist.sdc``
+     - OpenSTA ``write_sdc`` after the netlist, the slow corner's parasitics and
+       the mode's constraints are read with the built tree
+     - OpenSTA, every mode at the slow and the fast corner and the functional
+       mode at the typical corner, each with ``report_checks``
+   * - ``activity.*``
+     - ``make activity``, from the power-virus workload
+     - not read back
+
+A read-back session fails on a non-zero exit status, on any error or warning while
+the views are read, and on a missing result line. Its log is kept in
+``build/handoff/work/read/``. The drop maps are made by ``make ir-map`` from the
+same sign-off run.
+
+The constraints of each mode are self-contained. They hold the clocks, the case
+analysis, the derates, the exceptions and the port delays of the mode. The port
+delays are written with ``-reference_pin`` on the register nearest the mean clock
+arrival at the slow corner, so they follow the block's own tree.
+
+Test access
+-----------
+
+Scan and the memory BIST are controlled from the chip's test controller, and the
+TAP follows IEEE 1149.1.
 
 .. list-table::
    :header-rows: 1
 
-   * - net
-     - taps
-   * - VDD
-     - (659.07, 413.27), (2000.30, 413.27), (1304.85, 826.55), (659.07, 1239.83),
-       (2000.30, 1239.83)
-   * - VSS
-     - (684.33, 413.27), (1975.88, 413.27), (1330.10, 826.55), (684.33, 1239.83),
-       (1975.88, 1239.83)
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``
+     - ``clk``
+   * - functional and memory BIST
+     - 0
+     - 0
+     - functional reset
+     - 9.433 ns
+   * - scan shift
+     - 1
+     - 1
+     - held at 1
+     - 40 ns
+   * - scan capture
+     - 1
+     - 0
+     - driven by the tester, timed like a data input
+     - 9.433 ns
 
-The block's share of the static drop limit is 2% at 1.25 times the power-virus
-power, measured from these taps. The chip's own drop down to the taps comes on top.
+Every core register is on one of eight scan chains, stitched by placement. In test
+mode ``rst_n`` reaches every core register directly, past its synchronizer. The
+TAP registers are not on the chains. The chain lengths are traced from the final
+netlist.
 
-Test
-----
+.. include:: integration_chains.rst
 
-Full scan uses eight chains of equal length, stitched by placement. Drive
-``test_mode`` 1 for scan, ``scan_en`` 1 while shifting and ``rst_n`` 1 during
-shift. In test mode ``rst_n`` reaches every core flop directly. The TAP registers
-are not on the chains. Memory BIST is started and read through the TAP's
-BIST_START and BIST_STATUS instructions. The IDCODE manufacturer field is 0 until
-the chip assigns one.
+The TAP has a 4-bit instruction register, which captures ``0101``.
+Test-Logic-Reset, from ``trst_n`` or from five ``tms`` ones, selects IDCODE.
 
-Hand-off views
---------------
+.. list-table::
+   :header-rows: 1
 
-The make targets of the flow produce the views in ``build/``: GDS, LEF, Liberty
-timing views (one session per corner), the final netlist, SPEF per corner, the SDC
-of each mode, the power-virus activity and the IR maps. At this point the flow ends
-at placement, so only the placed database, the synthesized netlist and the SDC
-exist.
+   * - instruction
+     - code
+     - data register
+   * - EXTEST
+     - ``0000``
+     - bypass, because the chip's boundary register is in its pad ring
+   * - SAMPLE/PRELOAD
+     - ``0001``
+     - bypass
+   * - IDCODE
+     - ``0010``
+     - 32 bits, ``0x1524_3001``, with a manufacturer field of 0 until the chip
+       assigns one
+   * - BIST_START
+     - ``1000``
+     - 1 bit
+   * - BIST_STATUS
+     - ``1001``
+     - 34 bits, captured at Capture-DR
+   * - BYPASS
+     - ``1111``
+     - bypass, which every other code also selects
+
+To run the memory BIST, load BIST_START, shift in a 1 and pass through Update-DR.
+The request is taken once the core is idle. The hit bus is stopped after the event
+in progress, and the events already accepted are finished, so their results must
+still be taken from the result bus. All 14 macros are then tested at once at
+``core_clk`` speed. Load BIST_STATUS and read the status word until running (bit
+15) is 0 and done (bit 14) is 1. A fail flag in bits 13:0 marks each macro that
+read a wrong value. The run overwrites every table and clears ``tables_valid``, so
+the calibration and grid tables must be loaded again over the hit bus before
+events are reconstructed. The full status word is given in *Event reconstructor
+interface*, TAP.
+
+Known limitations
+-----------------
+
+* The block is not signed off. The views and tables of this revision come from the
+  previous layout, which misses setup and hold, the clock tree targets, routing,
+  antennas, DRC and LVS. They stand in until the released layout is built and
+  signed off.
+* On the previous layout, 299 drivers have no parasitics in sign-off's extraction.
+  The read-back prints the count and does not fail on it.
+* On the previous layout, the flow's final netlist was written before four clock
+  branch nets were renamed in the database, so it does not match the parasitics
+  and its read-back fails. The views of this revision were built with the netlist
+  that sign-off exported from the same database.
+* The timing models are of the functional mode only. Scan shift, scan capture and
+  the memory BIST must be timed at the chip with the netlist, the parasitics and
+  the constraints of the mode.
+* The abstract carries no antenna values, so a check at the chip passes nets that
+  cross the block's edge and can still break the rule in the GDS. Put an antenna
+  diode beside every block input and beside every gate that a block output drives.
+* The tap currents rest on the workload's activity at the typical corner, which is
+  the corner of sign-off's power analysis, and are scaled to 1.25 times.

@@ -35,11 +35,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 9433
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# Die 1.6:1, as tall as the macro rows, channels and 15 um margins of
-# flow/geometry.tcl, which places every macro from these edges. The core
-# starts on the site and row grid.
-export DIE_AREA = 0 0 2644.96 1653.10
-export CORE_AREA = 12.48 3.78 2632.32 1651.86
+# Die 1.6:1 from 56% utilization of the cell area after the tree and hold
+# repair, on the row grid, within the outline goal. flow/geometry.tcl
+# places every macro from these edges. The core starts on the site and row
+# grid.
+export DIE_AREA = 0 0 2624.64 1640.52
+export CORE_AREA = 2.88 3.78 2621.76 1636.74
+# Pins on the west and east edges are on Metal5, since their wires cross
+# the grid columns over the macros.
+export IO_PLACER_H = Metal5
 export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
@@ -77,22 +81,20 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Global routing
-# No repair at global route: timing is repaired after the tree and judged
-# on the extracted layout. A route that still overflows after the
-# congestion iterations is kept, so that detailed routing and sign-off
-# show where it fails. Ten iterations left no more overflow than thirty
-# on this design, and antenna repair is skipped here because its
-# incremental route on the congested design had not ended after 35 minutes.
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# No timing repair at global route: timing is repaired on the routed and
+# extracted layout (flow/eco.tcl). Antennas are repaired here and again
+# after detailed routing. A route that still overflows stops the flow, and
+# its congestion report shows where.
 export SKIP_INCREMENTAL_REPAIR = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose
-export PRE_GLOBAL_ROUTE_TCL = flow/route_setup.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 
-# Detailed routing and fill
-# Detailed routing stops after five iterations and repairs no antennas
-# either, so that a route that still has violations ends in a bounded time
-# and sign-off shows what is left.
-export DETAILED_ROUTE_END_ITERATION = 5
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing, repair and fill
+# The router runs to its own end, and repairs antennas after it. The
+# repair after routing is the fill stage's first step, so it starts from
+# the saved routed database.
+export PRE_DETAIL_ROUTE_TCL = flow/route_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_FILLCELL_TCL = flow/eco.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1

@@ -1,6 +1,14 @@
 # Global routing layers
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Give the global router one layer above the signal layers
+# The global router blocks its own top routing layer over every macro, so
+# with Metal5 on top no wire could cross the grid columns. TopMetal1 is
+# therefore the router's top layer, with no capacity, and Metal5 keeps its
+# tracks over the macros. Detailed routing stops at Metal5
+# (flow/route_layers.tcl), and the floorplan check fails on any signal
+# above it.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
 
 # Derate the crowded lower layers
 # Metal2 carries most pin access and Metal3 the channel traffic, so they are

@@ -2,7 +2,7 @@
 
 FLOW_CONFIG := flow/config.mk
 FLOW_WORK := build/flow
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= columns
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/reconstructor/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/reconstructor/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/reconstructor/$(FLOW_VARIANT)
@@ -18,31 +18,53 @@ OPENROAD_BATCH := openroad -exit -no_splash -no_init
 # The flow's slow-corner Liberty, asked of ORFS only when a recipe needs it
 FLOW_SLOW_LIBS = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 
-.PHONY: synth floorplan place cts route final ci-place check-floorplan flow-reports restamp
+.PHONY: synth floorplan place cts grt route final ci-place check-floorplan flow-reports restamp
+
+# Hooks of each stage
+# A stage whose hooks changed is redone (scripts/stage_hooks.sh).
+STAGE_HOOKS := \
+  2_1_floorplan:flow/scan_replace.tcl,flow/tracks.tcl,flow/fastroute.tcl \
+  2_2_floorplan_macro:flow/macros.tcl,flow/geometry.tcl \
+  2_3_floorplan_tapcell:flow/tapcell.tcl \
+  2_4_floorplan_pdn:flow/pdn.tcl,flow/pdn_finish.tcl \
+  3_1_place_gp_skip_io:flow/pin_registers.tcl \
+  3_2_place_iop:flow/pins.tcl \
+  3_3_place_gp:flow/place_global_finish.tcl,flow/regions.tcl,flow/scan_stitch.tcl \
+  3_5_place_dp:flow/place_finish.tcl \
+  4_1_cts:flow/clock_tree.tcl,flow/clock_finish.tcl,constraints/flow.sdc \
+  5_2_route:flow/route_layers.tcl \
+  5_3_fillcell:flow/eco.tcl
+STAGE_CHECK := scripts/stage_hooks.sh check $(FLOW_RESULTS) $(STAGE_HOOKS)
+STAGE_RECORD := scripts/stage_hooks.sh record $(FLOW_RESULTS) $(STAGE_HOOKS)
 
 # Date committed files by their last commit
 # Each stage is then redone only when an input's content changed.
 restamp:
 	@scripts/restamp.sh
+	@$(STAGE_CHECK)
 
 synth: restamp
-	$(ORFS) synth
+	status=0; $(ORFS) synth || status=$$?; $(STAGE_RECORD); exit $$status
 
 floorplan: restamp
-	$(ORFS) floorplan
+	status=0; $(ORFS) floorplan || status=$$?; $(STAGE_RECORD); exit $$status
 
 place: restamp
-	$(ORFS) place
+	status=0; $(ORFS) place || status=$$?; $(STAGE_RECORD); exit $$status
 
 # Clock tree, routing, fill and GDS, each stage saving its database
 cts: restamp
-	$(ORFS) cts
+	status=0; $(ORFS) cts || status=$$?; $(STAGE_RECORD); exit $$status
+
+# Global route alone, to judge a placement before detailed routing
+grt: restamp
+	status=0; $(ORFS) grt || status=$$?; $(STAGE_RECORD); exit $$status
 
 route: restamp
-	$(ORFS) route
+	status=0; $(ORFS) route || status=$$?; $(STAGE_RECORD); exit $$status
 
 final: restamp
-	$(ORFS) finish
+	status=0; $(ORFS) finish || status=$$?; $(STAGE_RECORD); exit $$status
 	RENAME_DB=$(FINAL_ODB) $(OPENROAD_BATCH) scripts/rename_nets.tcl | grep '^rename_nets:'
 
 # Placement with the landing checks

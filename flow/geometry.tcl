@@ -1,25 +1,24 @@
 # Floorplan geometry
 
 namespace eval ::floorplan {
-  # Macro rows from south to north
-  # Each row gives its orientation and its three columns. MX faces the pins
-  # north, R0 south, and an empty column is left to standard cells (L3).
-  variable macro_rows {
-    R1 MX {grid_0 grid_1 grid_2}
-    R2 R0 {grid_3 grid_4 grid_5}
-    R3 MX {grid_6 grid_7 {}}
-    R4 MX {cal_even event_a_low event_b_low}
-    R5 R0 {cal_odd event_a_high event_b_high}
+  # Grid columns, macros from south to north
+  # MX faces the pins north and R0 south, so each pair faces a channel.
+  variable columns {
+    west {grid_0 MX grid_1 R0 grid_2 MX grid_3 R0}
+    east {grid_4 MX grid_5 R0 grid_6 MX grid_7 R0}
   }
 
-  # Space above each row
-  # CH1 above R1, the keep-out between the back-to-back rows R2 and R3, CH2
-  # above R3 and CH3 above R4. The channels are sized for 56% utilization of
-  # the placed cell area, with CH2 also taking what L3 leaves over.
-  variable row_space {R1 170.0 R2 20.0 R3 170.0 R4 125.0 R5 0.0}
+  # End stacks of the spine, macros from the die edge inward
+  # The first two face a channel, and the third stands back to back with
+  # the second and faces the open spine.
+  variable stacks {
+    south {event_a_low MX event_b_low R0 cal_even MX}
+    north {event_b_high R0 event_a_high MX cal_odd R0}
+  }
 
-  variable macro_margin 15.0
-  variable column_gap 60.0
+  variable macro_margin 10.0
+  variable keep_out 20.0
+  variable stack_channel 100.0
   variable halo_pin 20.0
   variable halo_side 10.0
 
@@ -42,35 +41,75 @@ namespace eval ::floorplan {
     return [lindex $found 0]
   }
 
-  # Plan every macro's place
-  # Returns {wrapper {x y orientation row column}} in microns, lower-left
-  # corners, with the columns centred on the die and the rows stacked from
-  # the south margin.
-  proc plan_macros {} {
-    variable macro_rows
-    variable row_space
-    variable macro_margin
-    variable column_gap
+  # Size of a wrapper's macro in microns
+  proc macro_size {wrapper} {
     set block [ord::get_db_block]
     set unit [[$block getTech] getDbUnitsPerMicron]
-    set die_width [expr {double([[$block getDieArea] dx]) / $unit}]
+    set master [[find_macro $wrapper] getMaster]
+    return [list [expr {double([$master getWidth]) / $unit}] [expr {double([$master getHeight]) / $unit}]]
+  }
 
+  # Die size in microns
+  proc die_size {} {
+    set block [ord::get_db_block]
+    set unit [[$block getTech] getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    return [list [expr {double([$die dx]) / $unit}] [expr {double([$die dy]) / $unit}]]
+  }
+
+  # Snap a coordinate to the 0.01 um grid of the placement
+  proc snap {value} {
+    return [expr {round($value * 100.0) / 100.0}]
+  }
+
+  # Channel height between the macros of a grid column
+  # The column fills the die height, so the two channels share what the
+  # margins, the four macros and the keep-out leave.
+  proc channel_height {} {
+    variable macro_margin
+    variable keep_out
+    lassign [die_size] width height
+    lassign [macro_size grid_0] grid_width grid_height
+    return [expr {($height - 2.0 * $macro_margin - 4.0 * $grid_height - $keep_out) / 2.0}]
+  }
+
+  # Plan every macro's place
+  # Returns {wrapper {x y orientation group}} in microns, lower-left corners.
+  proc plan_macros {} {
+    variable columns
+    variable stacks
+    variable macro_margin
+    variable keep_out
+    variable stack_channel
+    lassign [die_size] die_width die_height
+    set channel [channel_height]
     set plan {}
-    set y $macro_margin
-    foreach {row orientation wrappers} $macro_rows {
-      set height 0.0
-      set column 0
-      foreach wrapper $wrappers {
-        incr column
-        if {$wrapper eq ""} continue
-        set master [[find_macro $wrapper] getMaster]
-        set width [expr {double([$master getWidth]) / $unit}]
-        set height [expr {double([$master getHeight]) / $unit}]
-        set west [expr {($die_width - 3 * $width - 2 * $column_gap) / 2.0}]
-        set x [expr {$west + ($column - 1) * ($width + $column_gap)}]
-        dict set plan $wrapper [list $x $y $orientation $row $column]
+
+    # Grid columns at the west and east edges
+    foreach {side wrappers} $columns {
+      set y $macro_margin
+      set index 0
+      foreach {wrapper orientation} $wrappers {
+        lassign [macro_size $wrapper] width height
+        set x [expr {$side eq "west" ? $macro_margin : $die_width - $macro_margin - $width}]
+        dict set plan $wrapper [list [snap $x] [snap $y] $orientation $side]
+        set y [expr {$y + $height + ($index % 2 ? $keep_out : $channel)}]
+        incr index
       }
-      set y [expr {$y + $height + [dict get $row_space $row]}]
+    }
+
+    # End stacks centred in the spine
+    foreach {side wrappers} $stacks {
+      set offset $macro_margin
+      set index 0
+      foreach {wrapper orientation} $wrappers {
+        lassign [macro_size $wrapper] width height
+        set x [expr {($die_width - $width) / 2.0}]
+        set y [expr {$side eq "south" ? $offset : $die_height - $offset - $height}]
+        dict set plan $wrapper [list [snap $x] [snap $y] $orientation $side]
+        set offset [expr {$offset + $height + ($index == 0 ? $stack_channel : $keep_out)}]
+        incr index
+      }
     }
     return $plan
   }
@@ -86,68 +125,49 @@ namespace eval ::floorplan {
     return [list $halo_side $halo_pin $halo_side $halo_side]
   }
 
-  # Plan the standard-cell regions
-  # Returns {name {x1 y1 x2 y2}} in microns. L3 is column 3 of row R3 with
-  # the keep-out below it and the east end of CH2, and starts mid-way across
-  # the column gap west of it.
-  proc plan_regions {} {
-    variable column_gap
-    set block [ord::get_db_block]
-    set unit [[$block getTech] getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set west [expr {double([$core xMin]) / $unit}]
-    set east [expr {double([$core xMax]) / $unit}]
-
-    set plan [plan_macros]
-    foreach wrapper {grid_0 grid_3 grid_5 grid_6 cal_even cal_odd} {
-      set y [lindex [dict get $plan $wrapper] 1]
-      set height [expr {double([[[find_macro $wrapper] getMaster] getHeight]) / $unit}]
-      set bottom($wrapper) $y
-      set top($wrapper) [expr {$y + $height}]
+  # Box of a planned macro, with or without its halo
+  proc macro_box {plan wrapper {with_halo 0}} {
+    lassign [dict get $plan $wrapper] x y orientation
+    lassign [macro_size $wrapper] width height
+    set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    if {$with_halo} {
+      lassign [macro_halo $orientation] west south east north
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {$x1 - $west}] [expr {$y1 - $south}] [expr {$x2 + $east}] [expr {$y2 + $north}]]
     }
-    set l3_west [expr {[lindex [dict get $plan grid_5] 0] - $column_gap / 2.0}]
-
-    return [list \
-      CH1 [list $west $top(grid_0) $east $bottom(grid_3)] \
-      CH2 [list $west $top(grid_6) $l3_west $bottom(cal_even)] \
-      L3 [list $l3_west $top(grid_5) $east $bottom(cal_even)] \
-      CH3 [list $west $top(cal_even) $east $bottom(cal_odd)]]
+    return $box
   }
 
-  # Plan the strips beside the macro rows
-  # Returns {x1 y1 x2 y2} boxes in microns: the column gaps and the edge
-  # strips beside R1 to R3, R4 and R5, outside the side halos. The east
-  # strip beside L3 is left out, since L3 holds no macro.
-  proc plan_strips {} {
-    variable halo_side
-    set block [ord::get_db_block]
-    set unit [[$block getTech] getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set core_west [expr {double([$core xMin]) / $unit}]
-    set core_east [expr {double([$core xMax]) / $unit}]
-    set die_north [expr {double([[$block getDieArea] yMax]) / $unit}]
+  # Plan the standard-cell regions
+  # Returns {name {x1 y1 x2 y2}} in microns: the four grid channels between
+  # macro edges, the two end-stack channels, the open spine between the
+  # stacks' halos, and the four strips beside the stacks.
+  proc plan_regions {} {
+    lassign [die_size] die_width die_height
     set plan [plan_macros]
-    set regions [plan_regions]
-    set width [expr {double([[[find_macro grid_0] getMaster] getWidth]) / $unit}]
-    lassign [lmap wrapper {grid_0 grid_1 grid_2} {lindex [dict get $plan $wrapper] 0}] column_1 column_2 column_3
-    set strips [list \
-      west $core_west [expr {$column_1 - $halo_side}] \
-      gap_west [expr {$column_1 + $width + $halo_side}] [expr {$column_2 - $halo_side}] \
-      gap_east [expr {$column_2 + $width + $halo_side}] [expr {$column_3 - $halo_side}] \
-      east [expr {$column_3 + $width + $halo_side}] $core_east]
-    set r2_north [lindex [dict get $regions L3] 1]
-    set tall_north [lindex [dict get $regions CH2] 1]
-    set r4_south [lindex [dict get $regions CH2] 3]
-    set r4_north [lindex [dict get $regions CH3] 1]
-    set r5_south [lindex [dict get $regions CH3] 3]
-    set boxes {}
-    foreach {name west east} $strips {
-      set bands [list 0.0 [expr {$name eq "east" ? $r2_north : $tall_north}] \
-        $r4_south $r4_north $r5_south $die_north]
-      foreach {south north} $bands {
-        lappend boxes [list $west $south $east $north]
-      }
+    foreach wrapper [dict keys $plan] {
+      set box($wrapper) [macro_box $plan $wrapper]
+      set halo($wrapper) [macro_box $plan $wrapper 1]
     }
-    return $boxes
+    set spine_west [lindex $halo(grid_0) 2]
+    set spine_east [lindex $halo(grid_4) 0]
+    set stack_west [lindex $halo(cal_even) 0]
+    set stack_east [lindex $halo(cal_even) 2]
+    set spine_south [lindex $halo(cal_even) 3]
+    set spine_north [lindex $halo(cal_odd) 1]
+
+    set regions {}
+    foreach {name lower upper} {CH1W grid_0 grid_1 CH2W grid_2 grid_3 CH1E grid_4 grid_5
+        CH2E grid_6 grid_7 STS event_a_low event_b_low STN event_a_high event_b_high} {
+      lassign $box($lower) x1 - x2 y1
+      set y2 [lindex $box($upper) 1]
+      dict set regions $name [list $x1 $y1 $x2 $y2]
+    }
+    dict set regions SPINE [list $spine_west $spine_south $spine_east $spine_north]
+    dict set regions SW [list $spine_west 0.0 $stack_west $spine_south]
+    dict set regions SE [list $stack_east 0.0 $spine_east $spine_south]
+    dict set regions NW [list $spine_west $spine_north $stack_west $die_height]
+    dict set regions NE [list $stack_east $spine_north $spine_east $die_height]
+    return $regions
   }
 }

@@ -9,22 +9,18 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Strap pitch from the macro columns
-# The short rows in a column gap reach TopMetal1 only through straps above
-# them, so a VDD and VSS pair is centred in each gap. The pitch is the
-# column step divided into about 50 um, which repeats the pair in the other
-# gap.
-source flow/geometry.tcl
-set plan [floorplan::plan_macros]
-set column_step [expr {[lindex [dict get $plan grid_1] 0] - [lindex [dict get $plan grid_0] 0]}]
+# Strap pitch from the die width
+# About 50 um for each net, repeated a whole number of times across the
+# die on the 0.01 um grid, with each VDD and VSS pair centred in its pitch.
+set block [ord::get_db_block]
+set unit [[$block getTech] getDbUnitsPerMicron]
+set die_width [expr {double([[$block getDieArea] dx]) / $unit}]
+set core_west [expr {double([[$block getCoreArea] xMin]) / $unit}]
 set strap_width 10.0
 set strap_spacing 14.42
-set strap_pitch [expr {$column_step / round($column_step / 50.0)}]
-set gap_centre [expr {[lindex [dict get $plan grid_1] 0] - $floorplan::column_gap / 2.0}]
-set block [ord::get_db_block]
-set core_west [expr {double([[$block getCoreArea] xMin]) / [[$block getTech] getDbUnitsPerMicron]}]
-set pair_west [expr {$gap_centre - $strap_width - $strap_spacing / 2.0}]
-set strap_offset [expr {fmod($pair_west - $core_west, $strap_pitch)}]
+set strap_pitch [expr {round($die_width / round($die_width / 50.0) * 100.0) / 100.0}]
+set pair_width [expr {2.0 * $strap_width + $strap_spacing}]
+set strap_offset [expr {round((($strap_pitch - $pair_width) / 2.0 - $core_west) * 100.0) / 100.0}]
 puts [format "pdn: TopMetal1 straps every %.3f um from %.3f um" $strap_pitch $strap_offset]
 
 # Standard-cell grid

@@ -40,14 +40,57 @@ if {$strap_via eq ""} {
   error "pdn: the macro grids made no via from Metal5 to TopMetal1"
 }
 
+# Clear the pin bands over the grid columns
+# The hit and result wires cross the columns on Metal5 at mid-height, where
+# the macros' own straps would cover a quarter of the tracks and push wires
+# under them into detours along the die edge. The macro straps in those
+# bands are taken out with their vias, and the macros keep the rest.
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+lassign [dict get [floorplan::plan_regions] SPINE] spine_west - spine_east
+set bands [list \
+  [list [$die xMin] [expr {round($spine_west * $unit)}] [expr {$middle - round(75.0 * $unit)}] [expr {$middle + round(75.0 * $unit)}]] \
+  [list [expr {round($spine_east * $unit)}] [$die xMax] [expr {$middle - round(45.0 * $unit)}] [expr {$middle + round(45.0 * $unit)}]]]
+set cleared 0
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    set cut {}
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $metal5} continue
+      foreach band $bands {
+        lassign $band x1 x2 y1 y2
+        if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+          lappend cut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          odb::dbSBox_destroy $box
+          incr cleared
+        }
+      }
+    }
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach strap $cut {
+        lassign $strap x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $cleared macro straps cleared from the pin bands"
+
 # Channel straps
-# Metal5 straps 5 um wide run east to west through CH1, CH2, L3 and CH3,
-# centred on every third Metal1 rail and on that rail's net, so each net has
-# a strap every 22.68 um. A strap then never covers a rail stack of the
-# other net. CH3 takes only every sixth rail, because its east-west wiring
-# overflowed at global route with half of its Metal5 under straps.
+# Metal5 straps 5 um wide run east to west through the spine, the grid
+# channels and the end stacks' channels, centred on Metal1 rails and on
+# that rail's net, so that a strap never covers a rail stack of the other
+# net. The spine takes every third rail, a strap every 22.68 um for each
+# net. The channels take every sixth, because the lanes' wires run along
+# them on Metal5 as well.
 set strap_half [expr {round(2.5 * $unit)}]
-set regions [floorplan::plan_regions]
+set regions [dict filter [floorplan::plan_regions] key CH* SPINE ST*]
 set rails {}
 foreach net_name {VDD VSS} {
   foreach box [supply_boxes [$block findNet $net_name] $metal1] {
@@ -59,13 +102,12 @@ set straps 0
 for {set index 0} {$index < [llength $rail_ys]} {incr index 3} {
   set y [lindex $rail_ys $index]
   set net [$block findNet [dict get $rails $y]]
-  lassign [dict get $regions CH3] x1 y1 x2 y2
-  if {$y >= round($y1 * $unit) && $y <= round($y2 * $unit) && ($index / 3) % 2} continue
 
   # Join the regions that this rail crosses
   set spans {}
   dict for {name box} $regions {
     lassign $box x1 y1 x2 y2
+    if {$name ne "SPINE" && ($index / 3) % 2} continue
     if {$y - $strap_half >= round($y1 * $unit) && $y + $strap_half <= round($y2 * $unit)} {
       lappend spans [list [expr {round($x1 * $unit)}] [expr {round($x2 * $unit)}]]
     }

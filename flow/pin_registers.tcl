@@ -73,3 +73,54 @@ foreach macro [$block getInsts] {
   }
 }
 puts [format "pin registers: %d placed, at most %.1f um east or west of their pin" $placed [expr {double($farthest) / $unit}]]
+
+# Place the hit bus registers at the spine's west side
+# The hit pins face them across the west column, so each wire crosses the
+# column straight on Metal5. They fill the rows of the pins' band from the
+# column's halo eastward, four to a row, and pin placement then orders the
+# pins to match.
+source flow/geometry.tcl
+lassign [floorplan::die_size] die_width die_height
+set spine_west [lindex [dict get [floorplan::plan_regions] SPINE] 0]
+set band_south [expr {round(($die_height / 2.0 - 70.0) * $unit)}]
+set band_north [expr {round(($die_height / 2.0 + 70.0) * $unit)}]
+set registers {}
+foreach port [$block getBTerms] {
+  if {![string match hit_* [$port getName]] || [$port getIoType] ne "INPUT"} continue
+  foreach load [[$port getNet] getITerms] {
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "D" && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+      lappend registers $inst
+    }
+  }
+}
+set rows {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] < $band_south || [$row_box yMax] > $band_north} continue
+  if {[$row_box xMin] > round(($spine_west + 1.0) * $unit) || [$row_box xMax] < round($spine_west * $unit)} continue
+  lappend rows $row
+}
+set rows [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} $rows]
+set per_row [expr {int(ceil(double([llength $registers]) / max(1, [llength $rows])))}]
+if {![llength $rows] || $per_row > 6} {
+  error "pin registers: [llength $rows] rows at the spine's west side for [llength $registers] hit registers"
+}
+set by_name {}
+foreach inst $registers {
+  dict set by_name [$inst getName] $inst
+}
+set index 0
+foreach name [lsort -dictionary [dict keys $by_name]] {
+  set inst [dict get $by_name $name]
+  set row [lindex $rows [expr {$index / $per_row}]]
+  if {$index % $per_row == 0} {
+    set x [[$row getBBox] xMin]
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [lindex [$row getOrigin] 1]
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth] + 2 * [[$row getSite] getWidth]}]
+  incr index
+}
+puts "pin registers: [llength $registers] hit bus registers in [llength $rows] rows at the spine's west side"

@@ -5,21 +5,17 @@ source flow/geometry.tcl
 set block [ord::get_db_block]
 set unit [[$block getTech] getDbUnitsPerMicron]
 
-# Planned region of each unit
-# Registers and other named cells carry their unit's instance name. The
-# wrappers and collars follow their macro's lane or store.
-set unit_regions {
-  u_lane_0 CH1 u_lane_1 CH1 u_lane_2 CH1 u_lane_3 CH1 u_lane_4 CH1 u_lane_5 CH1
-  grid_0 CH1 grid_1 CH1 grid_2 CH1 grid_3 CH1 grid_4 CH1 grid_5 CH1
-  u_collar_grid_0 CH1 u_collar_grid_1 CH1 u_collar_grid_2 CH1
-  u_collar_grid_3 CH1 u_collar_grid_4 CH1 u_collar_grid_5 CH1
-  u_lane_6 CH2 u_lane_7 CH2 grid_6 CH2 grid_7 CH2 u_collar_grid_6 CH2 u_collar_grid_7 CH2
-  u_hit_port CH3 u_config CH3 u_calibration CH3 u_event_store CH3 u_reset_core CH3
-  cal_even CH3 cal_odd CH3 event_a_low CH3 event_a_high CH3 event_b_low CH3 event_b_high CH3
-  u_collar_cal_even CH3 u_collar_cal_odd CH3 u_collar_event_a_low CH3
-  u_collar_event_a_high CH3 u_collar_event_b_low CH3 u_collar_event_b_high CH3
-  u_waveform L3 u_divider L3 u_result_port L3 u_pass_control L3 u_score_compare L3
-  u_centroid L3 u_mbist L3 u_tap L3
+# Planned area of each unit
+# A lane pair, its wrappers and collars keep to their channel and its
+# mouth. The hit port and the configuration decoder stand at the spine's
+# west side, the divider and the result port at its east side, and every
+# other unit anywhere outside the grid channels.
+set unit_areas {
+  u_lane_0 CH1W u_lane_1 CH1W grid_0 CH1W grid_1 CH1W u_collar_grid_0 CH1W u_collar_grid_1 CH1W
+  u_lane_2 CH2W u_lane_3 CH2W grid_2 CH2W grid_3 CH2W u_collar_grid_2 CH2W u_collar_grid_3 CH2W
+  u_lane_4 CH1E u_lane_5 CH1E grid_4 CH1E grid_5 CH1E u_collar_grid_4 CH1E u_collar_grid_5 CH1E
+  u_lane_6 CH2E u_lane_7 CH2E grid_6 CH2E grid_7 CH2E u_collar_grid_6 CH2E u_collar_grid_7 CH2E
+  u_hit_port HIT u_config HIT u_divider RESULT u_result_port RESULT
 }
 
 # Label the named cells
@@ -27,8 +23,8 @@ set label {}
 set free_cells {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-  if {[regexp {^([A-Za-z0-9_]+)[./]} [$inst getName] -> prefix] && [dict exists $unit_regions $prefix]} {
-    dict set label $inst [dict get $unit_regions $prefix]
+  if {[regexp {^([A-Za-z0-9_]+)[./]} [$inst getName] -> prefix]} {
+    dict set label $inst [expr {[dict exists $unit_areas $prefix] ? [dict get $unit_areas $prefix] : "SPINE"}]
   } else {
     lappend free_cells $inst
   }
@@ -36,7 +32,7 @@ foreach inst [$block getInsts] {
 puts "regions: [dict size $label] named cells, [llength $free_cells] to label"
 
 # Label the rest by their neighbours
-# Each round gives a cell the region that most of its neighbours on nets of
+# Each round gives a cell the area that most of its neighbours on nets of
 # up to 16 pins have, until no cell changes.
 for {set round 0} {$round < 30} {incr round} {
   set changed 0
@@ -66,55 +62,88 @@ for {set round 0} {$round < 30} {incr round} {
   if {!$changed} break
 }
 foreach inst $free_cells {
-  dict set label $inst L3
+  dict set label $inst SPINE
 }
-puts "regions: [llength $free_cells] cells without a labelled neighbour go to L3"
+puts "regions: [llength $free_cells] cells without a labelled neighbour go to the spine"
 
-# Region boxes
-# The CH3 units outgrew CH3, so they may also take column 1 of CH2, beside
-# the calibration tables, and lanes 6 and 7 keep the rest of CH2.
+# Boxes of each area
+# A lane pair's mouth reaches 320 um into the spine and 230 um to either
+# side of its channel's centre line. The port areas are 400 um deep and
+# 600 um tall at mid-height.
 set regions [floorplan::plan_regions]
-set plan [floorplan::plan_macros]
-set split [expr {[lindex [dict get $plan grid_1] 0] - $floorplan::column_gap / 2.0}]
-lassign [dict get $regions CH2] x1 y1 x2 y2
-set region_boxes [list \
-  CH1 [list [dict get $regions CH1]] \
-  CH2 [list [list $split $y1 $x2 $y2]] \
-  CH3 [list [dict get $regions CH3] [list $x1 $y1 $split $y2]] \
-  L3 [list [dict get $regions L3]]]
+lassign [dict get $regions SPINE] spine_west spine_south spine_east spine_north
+lassign [floorplan::die_size] die_width die_height
+set middle [expr {$die_height / 2.0}]
+set area_boxes {}
+foreach channel {CH1W CH2W CH1E CH2E} {
+  lassign [dict get $regions $channel] x1 y1 x2 y2
+  set centre [expr {($y1 + $y2) / 2.0}]
+  set mouth_x [expr {[string match *W $channel] ? $spine_west : $spine_east - 320.0}]
+  set mouth [list $mouth_x [expr {max($spine_south, $centre - 230.0)}] \
+    [expr {$mouth_x + 320.0}] [expr {min($spine_north, $centre + 230.0)}]]
+  set halo $floorplan::halo_pin
+  dict set area_boxes $channel [list [list $x1 [expr {$y1 + $halo}] $x2 [expr {$y2 - $halo}]] $mouth]
+}
+dict set area_boxes HIT [list [list $spine_west [expr {$middle - 300.0}] [expr {$spine_west + 400.0}] [expr {$middle + 300.0}]]]
+dict set area_boxes RESULT [list [list [expr {$spine_east - 400.0}] [expr {$middle - 300.0}] $spine_east [expr {$middle + 300.0}]]]
+dict set area_boxes SPINE [lmap name {SPINE STS STN SW SE NW NE} {dict get $regions $name}]
 
-# Move every cell outside its region into the nearest box
-# Placement put whole lanes beside the wrong side of a macro row, and the
-# nets to their macros then crossed the row. A moved cell keeps its x and
-# takes a random height in the box, so that the moved cells do not pile up
-# along its edge.
+# Move every cell outside its area into the nearest box
+# A moved cell lands up to 30 um inside the box edge, at random, so that
+# the moved cells do not pile up along it.
 expr {srand(1)}
-set moved 0
+set moved {}
 dict for {inst name} $label {
   lassign [$inst getLocation] x y
   set cx [expr {double($x) / $unit}]
   set cy [expr {double($y) / $unit}]
   set best {}
-  foreach box [dict get $region_boxes $name] {
+  foreach box [dict get $area_boxes $name] {
     lassign $box x1 y1 x2 y2
-    set inside_y [expr {$cy >= $y1 + 5.0 && $cy <= $y2 - 10.0}]
-    set nx [expr {min(max($cx, $x1 + 5.0), $x2 - 5.0)}]
-    set ny [expr {$inside_y ? $cy : $y1 + 5.0 + rand() * ($y2 - $y1 - 15.0)}]
-    set distance [expr {abs($nx - $cx) + ($inside_y ? 0.0 : min(abs($cy - $y1), abs($cy - $y2)))}]
+    set nx [expr {min(max($cx, $x1), $x2)}]
+    set ny [expr {min(max($cy, $y1), $y2)}]
+    set distance [expr {abs($nx - $cx) + abs($ny - $cy)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $nx $ny]
+      set best [list $distance $nx $ny $box]
     }
   }
-  lassign $best distance nx ny
-  if {$distance > 0.0} {
-    $inst setLocation [expr {round($nx * $unit)}] [expr {round($ny * $unit)}]
-    incr moved
-  }
+  lassign $best distance nx ny box
+  if {$distance <= 0.0} continue
+  lassign $box x1 y1 x2 y2
+  set depth [expr {5.0 + rand() * 25.0}]
+  set nx [expr {min(max($nx, $x1 + $depth), $x2 - $depth)}]
+  set ny [expr {min(max($ny, $y1 + $depth), $y2 - $depth)}]
+  $inst setLocation [expr {round($nx * $unit)}] [expr {round($ny * $unit)}]
+  dict incr moved $name
 }
-puts "regions: $moved cells moved into their regions"
+dict for {name count} $moved {
+  puts "regions: $count cells moved into the $name area"
+}
 
 # Spread them from there
 # A high initial density penalty spreads the moved cells where they stand,
-# before the wires can pull them back across the macro rows.
+# before the wires can pull them back.
 global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -init_density_penalty 0.01 \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
+# Count the cells still outside their area
+set outside {}
+dict for {inst name} $label {
+  lassign [$inst getLocation] x y
+  set cx [expr {double($x) / $unit}]
+  set cy [expr {double($y) / $unit}]
+  set inside 0
+  foreach box [dict get $area_boxes $name] {
+    lassign $box x1 y1 x2 y2
+    if {$cx >= $x1 - 10.0 && $cx <= $x2 + 10.0 && $cy >= $y1 - 10.0 && $cy <= $y2 + 10.0} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} {
+    dict incr outside $name
+  }
+}
+dict for {name count} $outside {
+  puts "regions: $count cells of the $name area still outside it"
+}

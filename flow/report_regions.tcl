@@ -82,3 +82,74 @@ dict for {name region} [floorplan::plan_regions] {
   }
   puts "report:   registers by unit: [join $largest {, }]"
 }
+
+# Nets across the column edges and the end stacks
+# A net crosses a column edge when it has pins both in the column (its
+# channels, its macros or the die edge beside it) and in the spine. It goes
+# through a mouth when every column pin of it lies in one channel, and
+# over the macros on Metal5 otherwise. A net crosses an end stack when it
+# has pins on both sides of the stack, or in its channel and outside it.
+set regions [floorplan::plan_regions]
+lassign [dict get $regions SPINE] spine_west spine_south spine_east spine_north
+lassign [floorplan::die_size] die_width die_height
+
+proc place_of {x y} {
+  global regions spine_west spine_east
+  dict for {name box} $regions {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return $name
+    }
+  }
+  if {$x < $spine_west} {
+    return WEST
+  } elseif {$x > $spine_east} {
+    return EAST
+  }
+  return SPINE
+}
+
+set crossings {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set places {}
+  foreach pin [$net getITerms] {
+    lassign [microns [$pin getBBox]] x1 y1 x2 y2
+    dict set places [place_of [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] 1
+  }
+  foreach pin [$net getBTerms] {
+    set bpin [lindex [$pin getBPins] 0]
+    if {$bpin eq ""} continue
+    lassign [microns [lindex [$bpin getBoxes] 0]] x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2.0}]
+    dict set places [expr {$x < 1.0 ? "WEST" : ($x > $die_width - 1.0 ? "EAST" : [place_of $x [expr {($y1 + $y2) / 2.0}]])}] 1
+  }
+  set places [dict keys $places]
+  set inner 0
+  set column(W) {}
+  set column(E) {}
+  foreach place $places {
+    switch -glob $place {
+      SPINE - SW - SE - NW - NE { set inner 1 }
+      WEST - CH?W { lappend column(W) $place }
+      EAST - CH?E { lappend column(E) $place }
+    }
+  }
+  foreach side {W E} {
+    if {![llength $column($side)] || !$inner} continue
+    set way [expr {[llength $column($side)] == 1 && [string match CH* [lindex $column($side) 0]] ? "mouth" : "macros"}]
+    dict incr crossings "$side column edge, through a $way"
+  }
+  foreach {stack sides channel} {south {SW SE} STS north {NW NE} STN} {
+    lassign $sides west east
+    if {$west in $places && $east in $places} {
+      dict incr crossings "$stack stack, from strip to strip"
+    }
+    if {$channel in $places && [llength $places] > 1} {
+      dict incr crossings "$stack stack, out of its channel"
+    }
+  }
+}
+foreach name [lsort [dict keys $crossings]] {
+  puts [format "report: %6d nets across the %s" [dict get $crossings $name] $name]
+}

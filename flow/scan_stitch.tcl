@@ -42,6 +42,24 @@ proc port_side_net {port_name} {
   return $net
 }
 
+# Whether a flop may end a chain
+# A flop whose reset pin is tied high keeps an unknown value after reset.
+proc chain_end_ok {inst} {
+  if {[string match *stage_1* [$inst getName]]} {
+    return 0
+  }
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || $reset eq ""} {
+    return 0
+  }
+  set net [$reset getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" || ![string match sg13g2_tiehi* [master_name $driver]]}]
+}
+
 # Collect the scan flops
 # Only the core flops were swapped for scan flops, so the tck domain stays
 # off the chains.
@@ -80,16 +98,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   incr first $length
 
-  # End no chain on a synchronizer's first stage
-  # Its output would then reach scan_out, which the crossing rules forbid.
+  # End each chain on a flop that reset clears
+  # Its output reaches scan_out, which must be known after reset in
+  # functional mode, and a synchronizer's first stage there would break
+  # the crossing rules. The nearest such flop from the end moves last.
   set last [expr {[llength $members] - 1}]
-  while {$last > 0 && [string match *stage_1* [[lindex $members $last] getName]]} {
-    set members [linsert [lreplace $members $last $last] $last-1 [lindex $members $last]]
+  while {$last >= 0 && ![chain_end_ok [lindex $members $last]]} {
     incr last -1
   }
-  if {[string match *stage_1* [[lindex $members end] getName]]} {
-    error "scan: chain $chain ends on a synchronizer"
+  if {$last < 0} {
+    error "scan: chain $chain has no flop that reset clears"
   }
+  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
   # Stitch scan_in through every flop
   set previous [port_side_net scan_in\[$chain\]]

@@ -600,6 +600,30 @@ def make_gridload(detector):
     return case
 
 
+# Grid writes after events, one lane after another
+
+def make_gridwrite(detector):
+    case = Case("gridwrite", detector, seed=18)
+    case.load_tables()
+
+    # Win in each lane near the centre, then change and restore the word that decides the event
+    for lane in range(LANE_COUNT):
+        point = (4 - (lane >> 2 & 1), 4 - (lane >> 1 & 1), 2 - (lane & 1))
+        vertex = tuple(coordinate + case.rng.uniform(-0.15, 0.15) for coordinate in point)
+        records = converged_event(case, vertex)
+        before = case.result(records)
+        require(before.lane == lane, f"gridwrite: lane {before.lane} won, not lane {lane}")
+        word_lane, address = grid_location(*before.point, before.earliest)
+        original = case.model.grid[word_lane][address]
+        case.add([grid_beat(word_lane, address, flipped_entry(original, before.earliest))])
+        changed = case.result(records)
+        require(untagged(changed.word) != untagged(before.word), f"gridwrite: write to lane {lane} not seen")
+        case.add([grid_beat(word_lane, address, original)])
+        restored = case.result(records)
+        require(untagged(restored.word) == untagged(before.word), f"gridwrite: lane {lane} not restored")
+    return case
+
+
 CASES = {
     "basic": make_basic,
     "backpressure": make_backpressure,
@@ -608,6 +632,7 @@ CASES = {
     "malformed": make_malformed,
     "geometry": make_geometry,
     "gridload": make_gridload,
+    "gridwrite": make_gridwrite,
 }
 
 

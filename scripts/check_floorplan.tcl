@@ -93,15 +93,15 @@ if {$top_signals == 0 && $top_metal2 == 0} {
   fail "$top_signals signal shapes on TopMetal1 or TopMetal2, $top_metal2 grid shapes on TopMetal2"
 }
 
-# Macro rows and orientation
+# Macro columns, stacks and orientation
 # Each macro's lower-left corner and orientation must be the plan's, and its
-# pins must face the channel beside it.
+# pins must face the channel or the spine beside it.
 set plan [floorplan::plan_macros]
 dict for {wrapper place} $plan {
-  lassign $place x y orientation row column
+  lassign $place x y orientation group
   set inst [floorplan::find_macro $wrapper]
   set box [$inst getBBox]
-  set where "[$inst getName] in $row column $column"
+  set where "[$inst getName] in the $group [expr {[string match grid_* $wrapper] ? "column" : "stack"}]"
   if {![$inst isFixed]} {
     fail "$where is not fixed"
   }
@@ -160,7 +160,7 @@ dict for {wrapper place} $plan {
     fail "$wrapper has no blockage over its halo of $west, $south, $east and $north um"
   }
 }
-foreach {south north} {grid_3 grid_6 grid_4 grid_7} {
+foreach {south north} {grid_1 grid_2 grid_5 grid_6 event_b_low cal_even cal_odd event_a_high} {
   set lower [[floorplan::find_macro $south] getBBox]
   set upper [[floorplan::find_macro $north] getBBox]
   if {![covered [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]} {
@@ -230,20 +230,43 @@ if {$utilization > $target_utilization + $tolerance} {
   pass $summary
 }
 
+# Die and channels
+# The outline is 1.6:1 within the goal, and each grid channel takes what
+# the outline leaves beside the four macros of its column.
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set die_area [expr {$die_width * $die_height}]
+set summary [format "die %.2f x %.2f um, %.0f um2, aspect %.3f" $die_width $die_height $die_area \
+  [expr {$die_width / $die_height}]]
+if {$die_area > 4310000.0 || abs($die_width / $die_height - 1.6) > 0.01} {
+  fail "$summary, goal at most 4,310,000 um2 at 1.6:1"
+} else {
+  pass $summary
+}
+set regions [floorplan::plan_regions]
+foreach name {CH1W CH2W CH1E CH2E} {
+  lassign [dict get $regions $name] x1 y1 x2 y2
+  set height [expr {$y2 - $y1}]
+  set between [expr {$height - 2.0 * $floorplan::halo_pin}]
+  if {$between < 80.0} {
+    fail [format "%s is %.2f um tall, %.2f um between halos" $name $height $between]
+  } else {
+    pass [format "%s %.2f um tall, %.2f um between halos" $name $height $between]
+  }
+}
+
 # Pin sides
 # Each interface has its edge, and within it its stretch of the floorplan.
-set regions [floorplan::plan_regions]
-set die [$block getDieArea]
-set gap_west [expr {[lindex [dict get $plan grid_1] 0] - $floorplan::column_gap}]
-set gap_east [expr {[lindex [dict get $plan grid_2] 0] - $floorplan::column_gap}]
-lassign [dict get $regions CH3] - ch3_south - ch3_north
-lassign [dict get $regions L3] - l3_south - l3_north
+set middle [expr {$die_height / 2.0}]
+lassign [dict get $regions SW] sw_west - sw_east
+lassign [dict get $regions SE] se_west - se_east
 set interfaces [list \
-  hit {^hit_} west [expr {$ch3_south - 40.0}] [expr {$ch3_north + 40.0}] Metal3 \
-  result {^res_} east $l3_south $l3_north Metal3 \
-  clock {^(clk|rst_n)$} south $gap_east [expr {$gap_east + $floorplan::column_gap}] Metal2 \
-  tap {^(tck|tms|tdi|trst_n|tdo)$} south $gap_east [expr {$gap_east + $floorplan::column_gap}] Metal2 \
-  scan {^(scan_en|test_mode|scan_in|scan_out)} south $gap_west [expr {$gap_west + $floorplan::column_gap}] Metal2]
+  hit {^hit_} west [expr {$middle - 70.0}] [expr {$middle + 70.0}] Metal5 \
+  result {^res_} east [expr {$middle - 40.0}] [expr {$middle + 40.0}] Metal5 \
+  clock {^(clk|rst_n)$} south $sw_west $sw_east Metal2 \
+  scan {^(scan_en|test_mode|scan_in|scan_out)} south $sw_west $sw_east Metal2 \
+  tap {^(tck|tms|tdi|trst_n|tdo)$} south $se_west $se_east Metal2]
 set placed_pins 0
 foreach {name pattern edge low high layer} $interfaces {
   set wrong 0

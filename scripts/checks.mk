@@ -1,6 +1,6 @@
 # Post-layout checks
 
-FLOW_RESULTS ?= build/flow/results/ihp-sg13g2/reconstructor/base
+FLOW_RESULTS ?= build/flow/results/ihp-sg13g2/reconstructor/columns
 CHECK_DB ?= $(FLOW_RESULTS)/6_final.odb
 CHECKS_OUT ?= build/checks
 CHECK_OPENROAD := openroad -exit -no_splash -no_init

@@ -4,15 +4,18 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/reconstructor/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/reconstructor/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/reconstructor/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/reconstructor/columns/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/reconstructor/columns/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/reconstructor/columns/6_final.gds"
 
+# The bench's own memory models can hold a stuck-at cell for the BIST runs.
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = "tb/memory_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = "tb/memory_models.sv"
 
 # Scan chains are stitched by placement; the RTL ties scan_out low.
 [[inserted]]
@@ -96,16 +99,16 @@ workload = "test=workload"
 from_ns = "workload_steady_start_ns"
 to_ns = "workload_steady_end_ns"
 sources.VDD = [
-  ["TopMetal1", 659.07, 413.27],
-  ["TopMetal1", 2000.30, 413.27],
-  ["TopMetal1", 1304.85, 826.55],
-  ["TopMetal1", 659.07, 1239.83],
-  ["TopMetal1", 2000.30, 1239.83],
+  ["TopMetal1", 638.08, 410.13],
+  ["TopMetal1", 1950.30, 410.13],
+  ["TopMetal1", 1294.19, 820.26],
+  ["TopMetal1", 638.08, 1230.39],
+  ["TopMetal1", 1950.30, 1230.39],
 ]
 sources.VSS = [
-  ["TopMetal1", 684.33, 413.27],
-  ["TopMetal1", 1975.88, 413.27],
-  ["TopMetal1", 1330.10, 826.55],
-  ["TopMetal1", 684.33, 1239.83],
-  ["TopMetal1", 1975.88, 1239.83],
+  ["TopMetal1", 664.13, 410.13],
+  ["TopMetal1", 1976.35, 410.13],
+  ["TopMetal1", 1320.24, 820.26],
+  ["TopMetal1", 664.13, 1230.39],
+  ["TopMetal1", 1976.35, 1230.39],
 ]

@@ -144,6 +144,8 @@ module reconstructor_tb;
   int           expected_drops = 0;
   bit           model_tables_valid = 1'b0;
   bit           model_bist_done = 1'b0;
+  logic [13:0]  model_fail_flags = '0;
+  logic [13:0]  expected_fail_flags = '0;
 
   // Monitor state
   longint       cycle = 0;
@@ -589,6 +591,7 @@ module reconstructor_tb;
     expected_drops = 0;
     model_tables_valid = 1'b0;
     model_bist_done = 1'b0;
+    model_fail_flags = '0;
   endtask
 
   task automatic assert_core_reset();
@@ -796,7 +799,7 @@ module reconstructor_tb;
   function automatic logic [33:0] expected_status();
     int drops;
     drops = expected_drops > 16'hFFFF ? 16'hFFFF : expected_drops;
-    return {drops[15:0], 1'b0, model_tables_valid, 1'b0, model_bist_done, 14'd0};
+    return {drops[15:0], 1'b0, model_tables_valid, 1'b0, model_bist_done, model_fail_flags};
   endfunction
 
   // Read the status once it has settled and compare it with the bench's state
@@ -1010,8 +1013,8 @@ module reconstructor_tb;
           trst_done = 1'b1;
         end
       end else if (running_seen && status[14]) begin
-        if (status[13:0] != 0)
-          fail($sformatf("%s: BIST fail flags %04h", where, status[13:0]));
+        if (status[13:0] != expected_fail_flags)
+          fail($sformatf("%s: BIST fail flags %04h, expected %04h", where, status[13:0], expected_fail_flags));
         if (status[16])
           fail($sformatf("%s: tables_valid still set after BIST", where));
         note($sformatf("%s: BIST done, %s", where, status_text(status)));
@@ -1022,6 +1025,7 @@ module reconstructor_tb;
     end
     model_bist_done = 1'b1;
     model_tables_valid = 1'b0;
+    model_fail_flags = expected_fail_flags;
   endtask
 
   task automatic check_no_beat_before(input realtime limit, input string where);
@@ -1049,6 +1053,31 @@ module reconstructor_tb;
       fail($sformatf("%s: BIST started again (%s)", where, status_text(status)));
   endtask
 
+  // Run BIST with a stuck-at cell in each memory of a set, whose fail
+  // flags must then name exactly that set
+  task automatic run_faulty_bist(input logic [13:0] faulty_memories);
+    realtime last_running;
+    for (int index = 0; index < memory_faults::MEMORIES; index++)
+      if (!memory_faults::present[index])
+        fail($sformatf("no memory model with faults stands for %s", memory_faults::memory_name(index)));
+    for (int index = 0; index < memory_faults::MEMORIES; index++) begin
+      memory_faults::active[index] = faulty_memories[index];
+      memory_faults::address[index] = random_below(index < 8 ? 1024 : 64);
+      memory_faults::bit_index[index] = random_below(64);
+      memory_faults::value[index] = random_below(2) == 1;
+      if (faulty_memories[index])
+        note($sformatf("stuck-at-%0d cell in %s, word %0d, bit %0d", memory_faults::value[index],
+                       memory_faults::memory_name(index), memory_faults::address[index],
+                       memory_faults::bit_index[index]));
+    end
+    expected_fail_flags = faulty_memories;
+    request_bist();
+    wait_bist_done($sformatf("BIST with faults %04h", faulty_memories), 1'b0, last_running);
+    memory_faults::clear_all();
+    expected_fail_flags = '0;
+    check_status("after BIST with faults");
+  endtask
+
   task automatic run_tap_bist();
     logic [3:0] captured;
     logic bit_out;
@@ -1056,6 +1085,7 @@ module reconstructor_tb;
     logic [33:0] status;
     realtime last_running;
     realtime request_time;
+    logic [13:0] fault_set;
 
     load_case("basic");
     check_basic_layout();
@@ -1176,6 +1206,13 @@ module reconstructor_tb;
     end
     #(20000.0);
     check_status("rst_n during BIST, no restart");
+
+    // Inject faults into one half of the memories and then into the other
+    fault_set = 14'(next_random());
+    if (fault_set == 0 || fault_set == 14'h3FFF)
+      fault_set = 14'h2AAA;
+    run_faulty_bist(fault_set);
+    run_faulty_bist(~fault_set);
 
     // Reload and finish with the basic events
     load_tables();
@@ -1368,6 +1405,7 @@ module reconstructor_tb;
     if (random_state == 0)
       random_state = 1;
     ready_random_state = random_state ^ 32'h5A5A_A5A5;
+    memory_faults::clear_all();
     tck_phase_ns = random_below(1000) / 10.0;
     note($sformatf("seed %0d", seed));
 
@@ -1390,7 +1428,10 @@ module reconstructor_tb;
       "config": run_config();
       "malformed": run_case("malformed", READY_RANDOM);
       "geometry": run_case("geometry", READY_ALWAYS);
-      "gridload": run_case("gridload", READY_ALTERNATE);
+      "gridload": begin
+        run_case("gridload", READY_ALTERNATE);
+        run_case("gridwrite", READY_ALWAYS);
+      end
       "tap_bist": run_tap_bist();
       "resets": run_resets();
       default: fail($sformatf("unknown test '%s'", test_name));

@@ -3,8 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+build=${BENCH_BUILD:-build/bench}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 period_ns=9.433
 budget_seconds=40
@@ -34,10 +33,7 @@ build_start=$(date +%s)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     --x-initial unique --x-assign unique -DFUNCTIONAL -j 2 \
     --top-module reconstructor_tb --Mdir "$build/obj" -o reconstructor_tb \
-    rtl/*.v \
-    "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    tb/memory_models.sv rtl/*.v \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
     tb/reconstructor_tb.sv > "$build/build.log" 2>&1; then
   grep -m 20 "%Error" "$build/build.log"

@@ -1,0 +1,129 @@
+# Repair after routing
+
+set block [ord::get_db_block]
+
+# Record every instance and its master
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Extract the routed wires
+# One RC corner serves both library corners, as in sign-off's extraction.
+proc extract_routed {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_eco.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Report what the repair is held to
+proc report_repair_state {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Read the tree's latencies
+# The port budgets count from the mean clock arrival once the tree is
+# built, and every clock is propagated.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+extract_routed
+report_repair_state "before repair"
+set before [cell_masters]
+
+# Repair on the routed layout
+# Fillers are placed after this stage, so the rows hold only logic here.
+# Every cell that repair leaves alone is locked while new and resized
+# cells are legalised.
+source flow/fastroute.tcl
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set after [cell_masters]
+
+# List the changes
+set touched {}
+set added 0
+set resized 0
+dict for {name master} $after {
+  if {![dict exists $before $name]} {
+    puts "eco: added $name ($master)"
+    lappend touched $name
+    incr added
+  } elseif {[dict get $before $name] ne $master} {
+    puts "eco: resized $name from [dict get $before $name] to $master"
+    lappend touched $name
+    incr resized
+  }
+}
+set removed 0
+dict for {name master} $before {
+  if {![dict exists $after $name]} {
+    puts "eco: removed $name ($master)"
+    incr removed
+  }
+}
+puts "eco: $added cells added, $resized resized, $removed removed"
+
+# Legalise only the changed cells
+set changed {}
+foreach name $touched {
+  dict set changed $name 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Reroute the nets whose pins changed or moved
+set rerouted 0
+foreach name $touched {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "eco: $rerouted nets to reroute"
+global_route -end_incremental
+source flow/route_layers.tcl
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# Repair the antennas that the new wires break
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+global_connect
+
+# Judge the result on the new wires
+extract_routed
+report_repair_state "after repair"

@@ -1,0 +1,92 @@
+Columns floorplan, placement and global route
+=============================================
+
+The block was laid out again in columns: the eight grid macros in two columns
+at the west and east edges, each of two face-to-face pairs around a channel,
+the small macros in stacks at the ends of a full-height logic spine, and the
+die at 2,624.64 x 1,640.52 um (4,305,774 um2). Every run here was judged at
+placement with a global route of its own (four threads, ten congestion
+iterations, the flow's layer adjustments) before the clock tree was built.
+Slack is func at the slow corner with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - WNS (ns)
+     - global-route overflow
+     - where
+   * - first columns placement, no regions
+     - 1.019
+     - 1,716
+     - hit bus wires down the west die edge, lanes' and hit port's wires at
+       the CH1W and CH1E mouths
+   * - units moved into their areas
+     - 0.078
+     - 1,550
+     - hit bus wires only
+   * - macro straps cleared from the pin bands, hit registers at the spine's
+       west side
+     - 0.210
+     - 1,388
+     - hit bus wires only
+   * - global router given TopMetal1 with no capacity
+     - 0.210
+     - 211
+     - two nets across the east column on Metal4
+
+Hit bus
+-------
+
+The first two placements put part of the hit port in CH1W and CH2W, and
+the congestion report named the hit bus in nearly every overflowed gcell:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+   	srcs: net:hit_data[98] net:hit_data[106]
+   	comment: capacity:1 usage:2 overflow:1
+   	bbox = (734.4000, 828.0000) - (741.6000, 835.2000) on Layer -
+
+The macros' Metal5 straps (5 um for each net every 40 um) crossed the pin
+band, so the pins under them had no free track. The straps within 75 um of
+mid-height over the west column and 45 um over the east column were taken
+out with their vias, and the 131 hit bus input registers were placed before
+global placement in the band's rows at the spine's west edge. Overflow fell
+only to 1,388, and the guides showed why: no hit bus wire crossed a macro on
+Metal5 at all. They crossed only in the channels and in the 20 um keep-out
+at mid-height, and reached them down the 10 um margin at the west edge.
+
+A route of the hit bus nets alone (every other net made special) gave the
+same picture, with zero horizontal capacity in every gcell over a grid
+macro, straps or no straps, and none with the macros taken out. The global
+router blocks its own top routing layer over the macros, although their LEF
+obstructions reach only Metal4. With TopMetal1 as the router's
+top layer and an adjustment of 1.0 on it, Metal5's resources over the die
+rose from 351,686 to 654,744, the hit bus crossed the west column on Metal5
+between 650 and 900 um, no wire used TopMetal1, and the whole design's
+overflow fell to 211, all on Metal4:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          238439         97393           40.85%             0 /  0 /  0
+   Metal3          349277        158939           45.51%             0 /  0 /  0
+   Metal4          443350         84017           18.95%             0 /  1 / 211
+   Metal5          654744         99447           15.19%             0 /  0 /  0
+   TopMetal1            0             0            0.00%             0 /  0 /  0
+
+``flow/fastroute.tcl`` now sets the signal layers to Metal2 to TopMetal1 for
+the global router with no capacity on TopMetal1, and
+``flow/route_layers.tcl`` sets them back to Metal2 to Metal5 before detailed
+routing. The floorplan check fails on any signal above Metal5.
+
+Regions
+-------
+
+``flow/regions.tcl`` labels every cell with its unit's area (a lane pair's
+channel and mouth, the hit port's and the result port's sides of the spine,
+or anywhere outside the grid channels), moves each cell outside its area
+into the nearest box, and lets global placement spread them again. About
+as many cells drift out again as were moved, so the areas are kept only
+loosely, but the channels then hold only their own lanes.
