@@ -77,6 +77,80 @@ proc gate_below {inst} {
   return 0
 }
 
+# Nets of the clock trees
+# Every net from the clock ports through buffers, inverters and clock
+# gates.
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets [list [$block findNet clk] [$block findNet tck]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] $net
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        lappend nets [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+      } elseif {$master eq "sg13g2_slgcp_1" && [[$pin getMTerm] getName] eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return [dict values $seen]
+}
+
+# Split clock nets over the fanout limit
+# The tree builder's upper levels can drive up to 16 loads, and the
+# kit's fanout limit of 8 holds on clocks too. The loads of such a net are
+# cut by position into groups of at most 8, each behind a new buffer of
+# the driver's size at the group's centre.
+set split 0
+foreach net [clock_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} continue
+  set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  if {[llength $loads] <= 8} continue
+  set driver_master [[$driver getInst] getMaster]
+  if {![string match sg13g2_buf_* [$driver_master getName]]} {
+    set driver_master [[ord::get_db] findMaster sg13g2_buf_16]
+  }
+  set loads [lsort -command {apply {{a b} {
+    lassign [[$a getInst] getLocation] ax ay
+    lassign [[$b getInst] getLocation] bx by
+    expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
+  }}} $loads]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name clock_split_[incr split]
+    set inst [odb::dbInst_create $block $driver_master $name]
+    $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    foreach pin $group {
+      $pin connect $output
+    }
+  }
+  puts "clock tree: [$net getName] drove [llength $loads] loads, now $groups buffers"
+}
+puts "clock tree: $split buffers split the wide clock nets"
+
 # Clock arrival range of each group, in ns
 proc group_ranges {} {
   estimate_parasitics -placement
@@ -141,6 +215,10 @@ for {set round 0} {$round < 16} {incr round} {
   puts [format "clock tree: round %d, %d groups clocked %.3f to %.3f ns" $round [dict size $ranges] $low_all $high_all]
   if {$round == 0} {
     set ceiling $high_all
+    set latest_groups [lsort -real -decreasing -index 1 [lmap {name range} $ranges {list $name [lindex $range 1]}]]
+    foreach entry [lrange $latest_groups 0 4] {
+      puts [format "clock tree: late group %s to %.3f ns" {*}$entry]
+    }
   }
   set added 0
   dict for {name range} $ranges {
@@ -158,11 +236,12 @@ for {set round 0} {$round < 16} {incr round} {
 puts "clock tree: $::clock_delay_count balancing buffers"
 
 # Hang each macro on the register tree
-# A_CLK and A_BIST_CLK share one leaf, driven from two levels above the
-# output registers' leaf, or from the net ahead of the buffer before their
+# A_CLK and A_BIST_CLK share one leaf, driven from three levels above the
+# output registers' leaf, or from two nets ahead of the buffer before their
 # clock gate. The macro is then clocked about one buffer earlier than the
-# registers that take its data, and never behind a clock gate. One level up
-# left 13 of the 14 macros up to 0.13 ns late in the clock report.
+# registers that take its data, and never behind a clock gate. Two levels
+# up left 10 of the 14 macros up to 0.12 ns late in the clock report at the
+# tree stage.
 set macro_pins {}
 foreach entry $::macro_clock_pins {
   lassign $entry name pin
@@ -201,7 +280,7 @@ dict for {name pins} $macro_pins {
     }
     lappend chain $net
   }
-  set level [expr {max(2, $gated_top + 2)}]
+  set level [expr {max(3, $gated_top + 3)}]
 
   # Stay within the fanout limit of 8
   while {$level < [llength $chain] - 1 && [llength [[lindex $chain $level] getITerms]] > 8} {

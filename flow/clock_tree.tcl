@@ -90,7 +90,7 @@ set taps {}
 proc add_tap {name region x y driver} {
   upvar taps taps
   set net [add_clock_buffer clk_tap_$name $x $y $driver]
-  dict set taps $name [list $net $region $x $y]
+  dict set taps $name [list $net $region $x $y $driver]
 }
 foreach channel {CH1W CH2W CH1E CH2E} {
   lassign [dict get $regions $channel] x1 y1 x2 y2
@@ -189,6 +189,65 @@ foreach name [lsort [dict keys $moved]] {
 if {[llength [$clock_net getITerms]] != 1} {
   error "clock tree: clk still drives [expr {[llength [$clock_net getITerms]] - 1}] sinks besides the root"
 }
+
+# Feed the clock gates from one level above the taps
+# A gate on a tap stands below the tap's own tree, so its registers would
+# be clocked a whole tree later than the rest and the balancing would
+# delay every other register to match. Each gate takes its clock instead
+# from a feed buffer that the tap's mouth or quadrant buffer drives, at
+# the tap's level, and the tree builder builds only the gate's own tree.
+#
+# A gate whose registers spread over more than 1,000 um (half the
+# perimeter of their box) has a tree long enough to end later than every
+# other, so its feed hangs on the spine's centre buffer, two levels higher.
+set feeds {}
+dict for {name tap} $taps {
+  lassign $tap net region tap_x tap_y driver
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [[$pin getMTerm] getName] ne "CLK"} continue
+    set xs {}
+    set ys {}
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $unit}]
+    if {$spread > 1000.0} {
+      puts [format "clock tree: %s spreads over %.0f um, fed from the centre" [$inst getName] $spread]
+      dict lappend feeds [$centre_net getName] $pin
+    } else {
+      dict lappend feeds [$driver getName] $pin
+    }
+  }
+}
+set feed_count 0
+dict for {driver_name pins} $feeds {
+  set driver [$block findNet $driver_name]
+  for {set first 0} {$first < [llength $pins]} {incr first 8} {
+    set group [lrange $pins $first [expr {$first + 7}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $group {
+      lassign [[$pin getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $group] / $unit}]
+    set y [expr {$sum_y / [llength $group] / $unit}]
+    set feed_net [add_clock_buffer clk_feed_[incr feed_count] $x $y $driver]
+    foreach pin $group {
+      $pin connect $feed_net
+    }
+  }
+  set loads [expr {[llength [$driver getITerms]] - 1}]
+  if {$loads > 8} {
+    error "clock tree: $driver_name drives $loads clock buffers"
+  }
+}
+puts "clock tree: [llength [concat {*}[dict values $feeds]]] clock gates on $feed_count feed buffers"
 
 # Nets the tree builder buffers
 # Every tap net, every gated clock and tck. A net left out here gets no

@@ -13,8 +13,8 @@ proc cell_masters {} {
 
 # Extract the routed wires
 # One RC corner serves both library corners, as in sign-off's extraction.
+define_process_corner -ext_model_index 0 X
 proc extract_routed {} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_eco.spef
   write_spef $spef
@@ -32,6 +32,9 @@ proc report_repair_state {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Keep the platform's unusable cells out of the repair
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Read the tree's latencies
 # The port budgets count from the mean clock arrival once the tree is
 # built, and every clock is propagated.
@@ -43,14 +46,17 @@ report_repair_state "before repair"
 set before [cell_masters]
 
 # Repair on the routed layout
+# The hold margin is wider than the tree stage's 0.03 ns, which left no
+# margin at sign-off on a block of this kit.
 # Fillers are placed after this stage, so the rows hold only logic here.
 # Every cell that repair leaves alone is locked while new and resized
 # cells are legalised.
 source flow/fastroute.tcl
+set hold_margin 0.05
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 set after [cell_masters]
 
 # List the changes

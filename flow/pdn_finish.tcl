@@ -87,7 +87,8 @@ puts "pdn: $cleared macro straps cleared from the pin bands"
 # channels and the end stacks' channels, centred on Metal1 rails and on
 # that rail's net, so that a strap never covers a rail stack of the other
 # net. The spine takes every third rail, a strap every 22.68 um for each
-# net. The channels take every sixth, because the lanes' wires run along
+# net. The channels take two of every four such rails, one of each net,
+# a strap every 45.36 um for each net, because the lanes' wires run along
 # them on Metal5 as well.
 set strap_half [expr {round(2.5 * $unit)}]
 set regions [dict filter [floorplan::plan_regions] key CH* SPINE ST*]
@@ -107,7 +108,7 @@ for {set index 0} {$index < [llength $rail_ys]} {incr index 3} {
   set spans {}
   dict for {name box} $regions {
     lassign $box x1 y1 x2 y2
-    if {$name ne "SPINE" && ($index / 3) % 2} continue
+    if {$name ne "SPINE" && ($index / 3) % 4 >= 2} continue
     if {$y - $strap_half >= round($y1 * $unit) && $y + $strap_half <= round($y2 * $unit)} {
       lappend spans [list [expr {round($x1 * $unit)}] [expr {round($x2 * $unit)}]]
     }

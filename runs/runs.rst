@@ -254,6 +254,51 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 2,232 (router, after 5 iterations)
      - 0.832
      - `First full layout <first-full-layout.rst>`_
+   * - columns floorplan, no regions
+     - placement, global route of 10 iterations
+     - 1.019
+     - 0
+     - -0.669
+     - 1,716
+     - 
+     - 0.720
+     - `Columns floorplan, placement and global route <columns-floorplan.rst>`_
+   * - columns, units moved into their areas
+     - placement, global route of 10 iterations
+     - 0.078
+     - 0
+     - -0.676
+     - 1,550
+     - 
+     - 0.720
+     - `Columns floorplan, placement and global route <columns-floorplan.rst>`_
+   * - columns, macro straps out of the pin bands, hit registers at the spine
+     - placement, global route of 10 iterations
+     - 0.210
+     - 0
+     - -0.669
+     - 1,388
+     - 
+     - 0.720
+     - `Columns floorplan, placement and global route <columns-floorplan.rst>`_
+   * - columns, global router with TopMetal1 at no capacity
+     - placement, global route of 10 iterations
+     - 0.210
+     - 0
+     - -0.669
+     - 211
+     - 
+     - 0.720
+     - `Columns floorplan, placement and global route <columns-floorplan.rst>`_
+   * - columns, channel straps of both nets
+     - placement, global route of 10 iterations
+     - -0.326
+     - -0.326
+     - -0.670
+     - 17
+     - 
+     - 0.720
+     - `Columns floorplan, placement and global route <columns-floorplan.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels
