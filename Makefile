@@ -35,6 +35,8 @@ include flow/flow.mk
 include tests/scan/scan.mk
 include scripts/checks.mk
 include tests/xprop/xprop.mk
+include tests/virus/virus.mk
+include tests/bist/bist.mk
 include scripts/handoff.mk
 
 # Constraints and taps on the placed database

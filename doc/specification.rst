@@ -116,15 +116,139 @@ Units
      -
      -
 
+Size
+~~~~
+
 The plan estimated about 26,000 cells after synthesis and about 31,000 as placed.
 The waveform bin count (``WAVEFORM_BINS``) moves the size most, at about 74 cells a
-bin, and may be set anywhere from 48 to 96 to come nearest 31,000 placed cells. The
-first synthesis, at 64 bins, gave 32,007 cells with the generic Yosys mapping and
-46,703 with the flow's area script (its buffers included), and 48,695 cells were
-placed. Every bin count in the range therefore lies above the estimate, so the
-block uses 48 bins, the count nearest to it. The calibration products and the
-centroid sums account for most of the excess (about 9,500 cells against 3,700
-planned). The throughput does not depend on the bin count.
+bin in the plan, and may be set anywhere from 48 to 96 to come nearest 31,000
+placed cells. The first synthesis, at 64 bins, gave 32,007 cells with the generic
+Yosys mapping and 46,703 with the flow's area script (its buffers included), and
+48,695 cells were placed. Every bin count in the range therefore lies above the
+estimate, so the block uses 48 bins, the count nearest to it. The throughput does
+not depend on the bin count.
+
+At 48 bins the synthesized netlist holds 44,943 cells beside the 14 macros. 9,150
+of them are buffers and delay cells, which the flow's floorplan step removes, so
+35,793 cells enter placement, 37% over the planned 26,100. Placement and its
+repair bring the block to 46,663 cells before the clock tree, and the tree and
+hold repair to 50,171 in the final netlist. The 16 bins fewer than the first
+synthesis saved about 1,750 synthesized cells, or about 110 a bin against the 74
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 13 11 43
+
+   * - module
+     - planned cells
+     - synthesized, without buffers
+     - with buffers
+     - cause of a large excess
+   * - ``hit_port``
+     - 700
+     - 530
+     - 600
+     -
+   * - ``config_decoder``
+     - 400
+     - 148
+     - 164
+     -
+   * - ``calibration``
+     - 2,500
+     - 5,817
+     - 7,080
+     - four 16 x 8 gain multipliers (the gain in two bytes for each of the beat's
+       two PMTs), six clamped hit-time subtractions, two three-hit sorts, and 754
+       flops in the four-stage pipeline
+   * - ``centroid``
+     - 1,200
+     - 4,961
+     - 6,001
+     - six charge by position multipliers (16 x 6 for x and y, 16 x 4 for z, for
+       both PMTs of a beat), four accumulators of 23 to 29 bits, and three 30-bit
+       subtractors for the restoring division
+   * - ``event_store``
+     - 600
+     - 873
+     - 1,285
+     - metadata of both banks (174 flops) and the bank selection of 128 output
+       bits
+   * - ``pass_control``
+     - 700
+     - 494
+     - 650
+     -
+   * - ``vertex_lane`` (8 copies)
+     - 8 x 1,300
+     - 12,157 (1,486 to 1,554 a lane)
+     - 15,649
+     - in each lane, two 18-bit three-operand residual subtractions with their
+       clamps, a 16-bit event-time subtraction, a three-input 16-bit score
+       adder, and 233 flops, 64 of them for the grid write data. The buffers are
+       mostly on the nets broadcast to all eight lanes.
+   * - ``score_compare``
+     - 500
+     - 1,104
+     - 1,371
+     - 13 comparators of 16 bits, because each group of four lanes compares all
+       its pairs at once to keep the choice to two comparator delays
+   * - ``waveform``
+     - 5,000 at 64 bins
+     - 5,918
+     - 7,610
+     - in each of the 48 bins, six 7-bit index compares, a six-input hit count, a
+       9-bit add and 9 flops, and six 18-bit delay subtractions ahead of the bins
+   * - ``divider``
+     - 600
+     - 631
+     - 763
+     -
+   * - ``result_port``
+     - 400
+     - 495
+     - 622
+     -
+   * - ``tap_controller``
+     - 500
+     - 507
+     - 667
+     -
+   * - ``mbist_controller``, ``mbist_collar``
+     - 2,600
+     - 1,221
+     - 1,510
+     - below the plan, because flat synthesis merges the equal registers of the 14
+       collars
+   * - wrappers
+     -
+     - 936
+     - 962
+     - the 896 output registers of the 14 macros and ``u_reset_core``
+   * - top level
+     -
+     - 1
+     - 9
+     -
+   * - total
+     - 26,100
+     - 35,793
+     - 44,943
+     -
+
+``scripts/unit_cells.py`` counts every standard cell of the synthesized netlist
+(``1_2_yosys.v``), before scan replacement and placement, with inverters and tie
+cells and without the macros. Flat synthesis names only the registers and some
+nets after their unit, so a cell is counted with the unit in its instance name,
+else with the unit of its named output net, else with the unit to which most of
+its loads belong, repeated until every cell has one. Logic and buffers ahead of a
+register are therefore counted with that register's unit.
+
+The calibration multipliers and the centroid products hold about 7,100 of the
+9,700 cells of excess, and the lanes, the bins, the compare and the unplanned macro
+output registers most of the rest. Apart from the bins, none of it depends on the
+bin count, so even 48 bins leave the block above the 31,000 estimate.
 
 Reconstruction schedule
 -----------------------
@@ -244,136 +368,318 @@ macro pins.
 Floorplan
 ---------
 
-All macros are 784.48 um wide and stand in three columns. Every macro faces its
-pins onto a horizontal channel. The rows are, from south to north:
+The macros stand in columns. They block Metal1 to Metal4, and Metal5 runs east to
+west, so a wire can cross a macro only east to west on Metal5. In columns every
+wire that crosses a macro runs that way, and every north-south wire runs in one
+open region. Two grid columns stand at the west and east edges of the die, and a
+logic spine runs the full height between them. Each grid column holds four 1024x64
+macros in two face-to-face pairs, and each pair faces its pins onto a channel that
+opens onto the spine. The six small macros stand in two stacks at the south and
+north ends of the spine. The open spine between the stacks holds the channel
+mouths and all the logic that does not serve one lane.
+
+The die is 2,624.64 x 1,640.52 um, and the core runs from 2.88 to 2,621.76 um in x
+and from 3.78 to 1,636.74 um in y (``DIE_AREA`` and ``CORE_AREA`` in
+``flow/config.mk``). ``flow/geometry.tcl`` computes every macro place, region and
+channel from these edges and the macro sizes, so a change of the outline moves
+them all. You can hold a placed database to this plan with ``make
+check-floorplan``.
+
+Macro places
+~~~~~~~~~~~~
+
+Each macro is the instance ``u_macro`` of its wrapper. ``flow/macros.tcl`` places
+them at these lower-left corners and stops the flow if a macro's pins face neither
+a channel nor the open spine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 52 20 20
+   :widths: 24 28 16 32
 
-   * - row
-     - contents
+   * - wrapper
+     - lower-left corner (um)
      - orientation
-     - height (um)
-   * - R1
-     - ``grid_0``, ``grid_1``, ``grid_2``
-     - MX, pins north
-     - 336.46
-   * - CH1
-     - lanes 0 to 5 and their collars
-     -
-     - 160 planned, 170 built
-   * - R2
-     - ``grid_3``, ``grid_4``, ``grid_5``
-     - R0, pins south
-     - 336.46
-   * -
-     - keep-out between back-to-back rows
-     -
-     - 20
-   * - R3
-     - ``grid_6``, ``grid_7`` in columns 1 and 2, region L3 in column 3
-     - MX, pins north
-     - 336.46
-   * - CH2
-     - lanes 6 and 7 and their collars, replay broadcast
-     -
-     - 110 planned, 170 built
-   * - R4
-     - ``cal_even``, ``event_a_low``, ``event_b_low``
-     - MX, pins north
-     - 64.36
-   * - CH3
-     - ``hit_port``, ``config_decoder``, ``calibration``, ``event_store``, six
-       collars
-     -
-     - 110 planned, 125 built
-   * - R5
-     - ``cal_odd``, ``event_a_high``, ``event_b_high``
-     - R0, pins south
-     - 64.36
+     - pins face
+   * - ``grid_0``
+     - 10.00, 10.00
+     - MX
+     - north, CH1W
+   * - ``grid_1``
+     - 10.00, 473.80
+     - R0
+     - south, CH1W
+   * - ``grid_2``
+     - 10.00, 830.26
+     - MX
+     - north, CH2W
+   * - ``grid_3``
+     - 10.00, 1,294.06
+     - R0
+     - south, CH2W
+   * - ``grid_4``
+     - 1,830.16, 10.00
+     - MX
+     - north, CH1E
+   * - ``grid_5``
+     - 1,830.16, 473.80
+     - R0
+     - south, CH1E
+   * - ``grid_6``
+     - 1,830.16, 830.26
+     - MX
+     - north, CH2E
+   * - ``grid_7``
+     - 1,830.16, 1,294.06
+     - R0
+     - south, CH2E
+   * - ``event_a_low``
+     - 920.08, 10.00
+     - MX
+     - north, STS
+   * - ``event_b_low``
+     - 920.08, 174.36
+     - R0
+     - south, STS
+   * - ``cal_even``
+     - 920.08, 258.72
+     - MX
+     - north, open spine
+   * - ``cal_odd``
+     - 920.08, 1,317.44
+     - R0
+     - south, open spine
+   * - ``event_a_high``
+     - 920.08, 1,401.80
+     - MX
+     - north, STN
+   * - ``event_b_high``
+     - 920.08, 1,566.16
+     - R0
+     - south, STN
 
-Halos are 20 um on each pin edge and 10 um on the other edges. The channel heights
-include the halos on both sides.
+Every macro stands 10 um from the die edges next to it, and the small macros are
+centred in the spine. The even-PMT memories are at the south end and the odd-PMT
+memories at the north end, because each beat's even record is corrected with
+``cal_even`` and stored in the ``_low`` macros, and its odd record with ``cal_odd``
+in the ``_high`` macros. In each stack the two event-store macros at the die edge
+face each other across an end-stack channel (STS, STN), and the calibration macro
+stands back to back with the inner one and faces the open spine.
 
-Die size
-~~~~~~~~
+Halos are 20 um on each pin edge and 10 um on the other edges (``flow/tapcell.tcl``).
+The four 20 um keep-outs between back-to-back macros (``grid_1`` and ``grid_2``,
+``grid_5`` and ``grid_6``, ``event_b_low`` and ``cal_even``, ``cal_odd`` and
+``event_a_high``) are blocked as well. No pin faces them, so a cell placed there
+would have no short way out.
 
-The row stack is 3 x 336.46 + 2 x 64.36 + 160 + 110 + 110 + 20 = 1,538 um. With
-15 um margins at the north and south edges the die is about 1,570 um tall. The
-specification's aspect ratio of 1.6 then gives about 2,510 um of width. Three
-columns take 3 x 784.48 = 2,353 um, which leaves two column gaps of about 50 um and
-east and west margins of about 28 um. The die is about 2,510 x 1,570 um (3.9 mm2).
-Without the 15 um margins the row stack alone gives about 2,460 x 1,540 um at the
-same aspect ratio, and three columns with 40 um gaps (2,433 um) still fit in that
-width. This is the smallest die that the macros permit.
+Die size and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The placed cell area came out at about 0.74 mm2, not the 0.56 mm2 of the plan, and
-at the first outline placement stood at 72% of the free area and failed to
-legalize. The outline was therefore recomputed from the measured area: CH1 and CH2
-are 170 um and CH3 125 um tall, the column gaps are 60 um, and the 1.6:1 ratio
-gives east and west margins of 85.8 um. The die is now 2,644.96 x 1,653.10 um
-(4.37 mm2) with 1.464 mm2 free of macros and halos. The outline is computed again
-at RTL freeze, from the cell area after clock tree and hold repair.
+Utilization is the standard-cell area, without fill, over the free area, which is
+the row area outside the macros, their halos and the keep-outs. The RTL freeze
+measured 831,944 um2 of cells after the clock tree and hold repair, so the
+specification's 56% needs 1,485,614 um2 free. A grid macro with its halos takes
+804.48 x 366.46 um and a small macro 804.48 x 94.36 um, so the 14 macros take
+8 x 294,810 + 6 x 75,911 = 2,813,942 um2. The die then needs about 4,300,000 um2,
+which is about 2,623 x 1,639 um at 1.6:1. On the site and row grid it is
+2,624.64 x 1,640.52 um (4,305,774 um2, 1.600:1), within the outline goal of
+4,310,000 um2 that sign-off holds the die area to.
 
-The RTL is frozen at commit d8e9e30. After the clock tree and hold repair the cells
-take 831,944 um2 (without fill), which is 56.8% of the free area. At 56%, with the
-macros, halos and keep-out unchanged and the same margins, the die would be about
-2,651.6 x 1,657.3 um (4.394 mm2). The built die stays at 2,644.96 x 1,653.10 um.
+The grid columns fill the die height, so the two channels of a column share what
+the 10 um margins, the four macros and the keep-out leave. Each grid channel is
+(1,640.52 - 2 x 10 - 4 x 336.46 - 20) / 2 = 127.34 um tall between its macros, and
+87.34 um between their 20 um halos. CH1W and CH1E are then centred at y 410.13 um,
+one quarter of the height, the keep-out at 820.26 um, one half, and CH2W and CH2E
+at 1,230.39 um, three quarters. These are the heights of the chip's TopMetal2 rail
+pairs (Power grid).
 
-North-south connections run only in the column gaps and in the east and west
-margins, because the macros block Metal1 to Metal4 and Metal5 is horizontal. The
-hit bus pins are placed on the west edge beside CH3, the result pins on the east
-edge beside L3, and the clock, reset, TAP and scan pins on the south edge, with
-``clk`` and ``rst_n`` in a column gap near the middle.
+The spine is 2,624.64 - 2 x (10 + 784.48 + 10) = 1,015.68 um wide between the
+columns' halos, from x 804.48 to 1,820.16 um. Each end stack is
+10 + 3 x 64.36 + 100 + 20 + 20 = 343.08 um tall with its margin, end-stack channel,
+keep-out and pin-edge halo, so the open spine runs from y 343.08 to 1,297.44 um
+(954.36 um). The stacks are 804.48 um wide with their halos, which leaves a strip
+(1,015.68 - 804.48) / 2 = 105.6 um wide on each side of each stack. The end-stack
+channels are 100 um tall between macros and 60 um between halos.
 
-Regions and utilization
-~~~~~~~~~~~~~~~~~~~~~~~
+The floorplan check counts 1,481,189 um2 of free rows on this floorplan, a little
+under the 1,485,614 um2 above. The 719,945 um2 of cells placed before the clock
+tree stand at 48.6%, and the frozen 831,944 um2 after the tree and hold repair at
+56.2%.
 
-Region L3 is column 3 of row R3 together with the keep-out below it and the east
-end of CH2, about 784 x 470 um. It holds the units that do not serve one lane or
-one macro, so that the channels, which also take macro pins, buffers and straps,
-are not the fullest regions.
+Regions
+~~~~~~~
+
+The regions are the boxes between the macros' edges. The clock tree, the channel
+straps and the placement areas below are all built from them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 68 20
+   :widths: 12 22 22 44
 
    * - region
-     - units
-     - density (estimate)
-   * - CH1
-     - ``u_lane_0`` to ``u_lane_5``, collars of ``grid_0`` to ``grid_5``
-     - 63%
-   * - CH2
-     - ``u_lane_6``, ``u_lane_7``, collars of ``grid_6`` and ``grid_7``
-     - 47%
-   * - CH3
-     - ``u_hit_port``, ``u_config``, ``u_calibration``, ``u_event_store``, collars
-       of the six small macros
-     - 63%
-   * - L3
-     - ``u_waveform``, ``u_divider``, ``u_result_port``, ``u_pass_control``,
-       ``u_score_compare``, ``u_centroid``, ``u_mbist``, ``u_tap``
-     - 59%
+     - x (um)
+     - y (um)
+     - holds
+   * - CH1W
+     - 10.00 to 794.48
+     - 346.46 to 473.80
+     - lanes 0 and 1 with their collars, output registers of ``grid_0`` and
+       ``grid_1``
+   * - CH2W
+     - 10.00 to 794.48
+     - 1,166.72 to 1,294.06
+     - lanes 2 and 3 with their collars, output registers of ``grid_2`` and
+       ``grid_3``
+   * - CH1E
+     - 1,830.16 to 2,614.64
+     - 346.46 to 473.80
+     - lanes 4 and 5 with their collars, output registers of ``grid_4`` and
+       ``grid_5``
+   * - CH2E
+     - 1,830.16 to 2,614.64
+     - 1,166.72 to 1,294.06
+     - lanes 6 and 7 with their collars, output registers of ``grid_6`` and
+       ``grid_7``
+   * - STS
+     - 920.08 to 1,704.56
+     - 74.36 to 174.36
+     - output registers of ``event_a_low`` and ``event_b_low``
+   * - STN
+     - 920.08 to 1,704.56
+     - 1,466.16 to 1,566.16
+     - output registers of ``event_a_high`` and ``event_b_high``
+   * - SPINE
+     - 804.48 to 1,820.16
+     - 343.08 to 1,297.44
+     - the open spine: channel mouths, hit and result port areas, every other
+       unit
+   * - SW
+     - 804.48 to 910.08
+     - 0 to 343.08
+     - clock root, clock, reset and scan pins
+   * - SE
+     - 1,714.56 to 1,820.16
+     - 0 to 343.08
+     - TAP pins
+   * - NW
+     - 804.48 to 910.08
+     - 1,297.44 to 1,640.52
+     - spine logic
+   * - NE
+     - 1,714.56 to 1,820.16
+     - 1,297.44 to 1,640.52
+     - spine logic
 
-The densities assume about 18 um2 a placed cell over the region less its halos.
-The first placement measures them per region.
+Placement does not keep the units where they belong by itself, because a wire
+across a macro looks short to it. After global placement ``flow/regions.tcl``
+therefore gives every cell the area of its unit, moves each cell that lies outside
+it into the nearest box of that area, up to 30 um inside its edge, and places again
+from there. A cell that synthesis did not name after its unit takes the area of
+most of its neighbours on nets of up to 16 pins.
 
-Placement does not keep the units in their regions by itself, because a wire across
-a macro looks short to it. The flow therefore labels every cell with its unit's
-region after global placement, moves the cells that lie outside it into the region
-and places again from there (``flow/regions.tcl``). The CH3 units need more than CH3
-holds, so their region also takes column 1 of CH2, beside the calibration tables.
-The column gaps and edge strips beside the macro rows keep at most a fifth of their
-area for cells, so that their Metal2 is left to the wires that cross the rows.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
-Utilization is the standard-cell area, without fill, over the core area less the
-macros and their halos. The free area is about 1.0 mm2, and about 0.56 mm2 of cells
-fill it to the specification's 56%. At RTL freeze the outline is recomputed from
-the measured cell area and becomes the goal for the die area. If the cells come out
-under about 0.5 mm2, the macro columns hold the die at its smallest width and the
-utilization falls below 56%, which is then reported with the figure.
+   * - units
+     - area
+   * - ``u_lane_0`` and ``u_lane_1``, wrappers ``grid_0`` and ``grid_1``,
+       ``u_collar_grid_0`` and ``u_collar_grid_1``
+     - CH1W between its halos, and its mouth, which reaches 320 um into the open
+       spine and 230 um south and north of the channel's centre line, cut at the
+       open spine's edges
+   * - lanes 2 and 3, lanes 4 and 5, lanes 6 and 7, with their wrappers and
+       collars
+     - CH2W, CH1E and CH2E in the same way
+   * - ``u_hit_port``, ``u_config``
+     - 400 x 600 um at the open spine's west edge, centred at mid-height
+   * - ``u_divider``, ``u_result_port``
+     - 400 x 600 um at the open spine's east edge, centred at mid-height
+   * - every other unit
+     - the open spine, the end-stack channels and the four strips
+
+The areas are kept only loosely. About as many cells drift out of them again as
+were moved in (run record "Columns floorplan, placement and global route"), but the
+grid channels then hold only their own lanes.
+
+Pins
+~~~~
+
+``flow/pins.tcl`` places the pins from the regions above. The ranges are along the
+edge, in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 28 18 12
+
+   * - ports
+     - pins
+     - edge
+     - range (um)
+     - layer
+   * - ``hit_data[127:0]``, ``hit_valid``, ``hit_last``, ``hit_config``,
+       ``hit_ready``
+     - 132
+     - west, within 70 um of mid-height
+     - y 750.26 to 890.26
+     - Metal5
+   * - ``res_data[63:0]``, ``res_valid``, ``res_ready``
+     - 66
+     - east, within 40 um of mid-height
+     - y 780.26 to 860.26
+     - Metal5
+   * - ``clk``, ``rst_n``
+     - 2
+     - south, middle of SW
+     - x 851.28 to 863.28
+     - Metal2
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+     - 10
+     - south, west part of SW
+     - x 810.48 to 845.28
+     - Metal2
+   * - ``scan_out[7:0]``
+     - 8
+     - south, east part of SW
+     - x 869.28 to 904.08
+     - Metal2
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``
+     - 5
+     - south, SE
+     - x 1,720.56 to 1,814.16
+     - Metal2
+
+The hit and result pins are on Metal5, because their wires cross the grid columns
+over the macros. The 132 hit pins, two tracks apart, need 111 um of the 140 um
+band. The strips are the only stretches of the south edge with rows, because the
+grid columns and the south stack stand 10 um from it, so every south-edge pin is
+in SW or SE.
+
+The hit wires cross the west column on Metal5, about 800 um, to their first
+registers at the open spine's west edge. The input delay of 3.8 ns and the setup
+uncertainty leave 9.433 - 3.8 - 0.28 = 5.35 ns for that, so no register stands at
+the pins. Before global placement ``flow/pin_registers.tcl`` fixes the 131 hit bus
+input registers in name order, four to a row, in the 36 rows of the pin band at
+the spine's west edge, and pin placement then orders the pins to match, so that
+every wire crosses the column straight. ``hit_ready`` leaves from its register in
+the spine across the same column. The result wires cross the east column in the
+same way from the ``result_port`` registers, within the 4.45 ns left inside.
+
+The same script fixes the 896 registers that take a macro's ``A_DOUT`` directly in
+the two rows just beyond the 20 um halo of the macro's pin edge, each under its
+pin. The floorplan run put every one within 0.5 um east or west of its pin. This
+keeps the wire of the grid read short, because that path has only about 1.0 ns for
+wire and skew (Timing budgets).
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals are routed on Metal2 to Metal5, and the power grid uses Metal5 and
+TopMetal1. TopMetal2 belongs to the chip. The global router blocks its own top
+routing layer over every macro, although the macros' obstructions reach only
+Metal4, so with Metal5 as its top layer no wire could cross a grid column. The
+global router is therefore given TopMetal1 as its top layer with no capacity
+(``flow/fastroute.tcl``), and detailed routing stops at Metal5
+(``flow/route_layers.tcl``). The floorplan check fails on any signal above Metal5.
 
 Clocking
 --------
@@ -415,8 +721,8 @@ the fast corner. Every crossing between the two clocks goes through a two-stage
      - every functional path, crossings bounded
    * - ``shift``
      - 40 ns
-     - ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` 1
-     - scan chains
+     - ``test_mode`` 1, ``rst_n`` 1
+     - scan chains, and the ``scan_en`` net to every ``SCE`` pin
    * - ``capture``
      - 9.433 ns
      - ``test_mode`` 1, ``scan_en`` 0
@@ -432,24 +738,67 @@ is ``scan_en``, which holds every gate open while the chains shift.
 Clock tree
 ~~~~~~~~~~
 
-The root is the ``clk`` pin on the south edge. A trunk runs north in a column gap
-and branches into CH1, CH2, L3 and CH3, and every leaf drives at most 8 sinks.
-Insertion delay must stay under 3.0 ns and skew under 0.6 ns at every corner,
-measured over every register and macro clock pin. ``A_CLK`` and ``A_BIST_CLK`` of
-each macro hang on one leaf net, which must reach the macro no later than the clock
-of its output registers. This is needed because Liberty times ``A_DOUT`` only from
-``A_CLK``, and a late macro clock would eat into the 1.0 ns left on the read path.
+Insertion delay must stay under 3.0 ns and skew under 0.6 ns at the slow and the
+fast corner, over every register and macro clock pin. ``make clock-report``
+measures both on the routed layout with sign-off's extraction. ``A_CLK`` and
+``A_BIST_CLK`` of each macro hang on one leaf net, which must reach the macro no
+later than the clock of its output registers. Liberty times ``A_DOUT`` only from
+``A_CLK``, so a late macro clock would eat into the 1.0 ns left on the read path.
 
-As built (``flow/clock_tree.tcl`` and ``flow/clock_finish.tcl``), a root buffer
-beside the ``clk`` pin drives the trunk up the east column gap. On the trunk, a
-branch buffer at the height of each region drives a tap buffer at the region's
-centre, and every sink is moved to the tap of its region. The tree builder then
-adds leaves of at most 8 sinks below each tap and below each clock gate. Because it
-balances each of those nets alone, the flow puts buffers ahead of the early clock
-gates and tap subtrees until the middles of all groups' arrival ranges are within
-0.08 ns of the latest. Each macro's two clock pins get a leaf buffer of their own,
-driven two levels above the leaf of the macro's output registers, or from the net
-ahead of their clock gate.
+The upper levels of the tree are the project's own. ``flow/clock_tree.tcl`` places
+them as ``sg13g2_buf_16`` buffers at points computed from the regions, before the
+tree builder runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - level
+     - buffers
+     - place
+   * - root
+     - ``clk_root``
+     - beside the ``clk`` pin, in the middle of SW at the core's south edge
+   * - trunk
+     - ``clk_trunk_1``, ``clk_trunk_2``
+     - the north end of SW, then halfway from there to the centre of the die
+   * - centre
+     - ``clk_centre``
+     - the centre of the die (1,312.32, 820.26 um)
+   * - arms
+     - ``clk_arm_W``, ``clk_arm_E``
+     - at mid-height, 20 um inside the open spine's west and east edges
+   * - mouths
+     - ``clk_mouth_CH1W`` and the three others
+     - at its arm's x, on the centre line of each grid channel
+   * - quadrants
+     - ``clk_quadrant_SW``, ``_NW``, ``_SE``, ``_NE``
+     - halfway between the centre and an arm, and halfway between mid-height and
+       the open spine's south or north edge
+   * - taps
+     - 38 ``clk_tap_*``
+     - three along each grid channel, driven by its mouth, and three along each
+       end-stack channel, a 4 x 4 grid in the open spine about 250 um apart, and
+       one at the centre of each strip, each driven by the quadrant that holds it
+
+The trunk runs north through SW to the centre, and the H reaches the mouths of all
+four grid channels from there at equal distance. Each clock gate is moved beside
+the register nearest the median of its registers, so that its own tree starts
+among them. Every sink of ``clk`` then goes to the nearest tap of the region that
+holds it, so no leaf spans a channel. The macros' clock pins are taken off ``clk``
+before the tree is built and added again afterwards.
+
+The tree builder then buffers every tap net, every gated clock and ``tck``, with
+leaves of at most 8 sinks within 100 um. The trunk and the H are not buffered
+again. Because the tree builder balances each of those nets alone,
+``flow/clock_finish.tcl`` puts buffers ahead of the early clock gates and tap
+subtrees until the middle of every group's arrival range is within 0.08 ns of the
+latest, without moving any group's last register beyond the latest arrival
+before balancing. It then gives each macro's two clock pins a leaf buffer of their own
+beside them, driven two levels above the leaf of the macro's output registers, or
+from above their clock gate. The macro is then clocked about one buffer earlier
+than the registers that take its data. The SDC is read again with the tree's
+latencies, and timing is repaired.
 
 Resets
 ------
@@ -526,57 +875,102 @@ Power grid
 ----------
 
 The supplies are VDD, to which each macro's VDDARRAY is also connected, and VSS.
+``flow/pdn.tcl`` builds the rails, the TopMetal1 straps and the macro grids, and
+``flow/pdn_finish.tcl`` clears the pin bands, adds the channel straps and widens
+the straps under the taps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 14 14 72
 
    * - layer
      - direction
      - use
    * - Metal1
      - east-west
-     - standard-cell rails along the rows
+     - standard-cell rails along the rows, 0.44 um
+   * - Metal4
+     - north-south
+     - the macros' own ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins
    * - Metal5
      - east-west
-     - straps crossing the Metal4 supply pins of every macro (5 um every 40 um a
-       net as built, 5 um every 20 um in the estimate), and straps through every
-       channel and region L3 (5 um every 22.68 um a net, every 45.36 um in CH3)
+     - macro straps, 5 um wide at a pitch of 40 um a net, over every macro, and
+       channel straps, 5 um wide, in the open spine, the grid channels and the
+       end-stack channels
    * - TopMetal1
      - north-south
-     - straps over the whole die (10 um every 50 um a net in the estimate), widened
-       under each tap to hold the chip's via array
+     - straps 10 um wide and 14.42 um apart in a pair, at a pitch of 50.47 um a
+       net, over the whole die, 20 um wide under each tap
    * - TopMetal2
-     - none
+     -
      - belongs to the chip, nothing is drawn on it
 
-Without the Metal5 straps in the channels and L3, those areas have no east-west
-conductor above Metal1. The macro straps and the CH3 straps were thinned from the
-estimate's density because the wires that cross the macro rows and run along CH3
-found too few Metal5 tracks at global routing (run record "Wires across the macro
-rows").
+The TopMetal1 pitch is about 50 um a net, made a whole fraction of the die width
+(2,624.64 / 52 = 50.47 um), with each VDD and VSS pair centred in its pitch. The
+Metal1 rails are joined to TopMetal1 by via stacks at most two columns wide. A rail
+meets a strap every 25 um, and full-width stacks would close Metal2 to Metal4 under
+every strap.
+
+The macro straps cross each macro's Metal4 supply pins and are joined to them and
+to the TopMetal1 straps above. Over the grid columns Metal5 is also the only layer
+on which signals cross, so these straps are kept sparse. In the pin bands, within
+75 um of mid-height over the west column (y 745.26 to 895.26 um) and within 45 um
+over the east column (y 775.26 to 865.26 um), the macro straps are removed with
+their vias, so that the hit and result wires have clear Metal5 tracks. The
+floorplan run removed 12 straps there.
+
+The channel straps are the only east-west supply conductors above Metal1 outside
+the macros. Each is centred on a Metal1 rail and carries that rail's net, so that
+it never covers a rail via stack of the other net, and it has a via to every
+TopMetal1 strap of its net that it crosses. In the open spine every third rail
+takes a strap, which gives a strap every 22.68 um for each net. In the grid
+channels and the end-stack channels only every sixth rail takes one, because the
+lanes' wires run along them on Metal5 too. The rails alternate between the nets,
+so every sixth rail is a VSS rail. As built, each grid channel therefore holds five
+VSS straps and each end-stack channel four, 22.68 um apart, and there VDD has no
+Metal5 strap and reaches the cells through the rails and the TopMetal1 straps
+alone.
+
+Taps
+~~~~
 
 The chip's TopMetal2 rails cross the block east to west in VDD and VSS pairs at one
-quarter, one half and three quarters of its height. The block is fed only at five
-taps a rail, and each tap lands on the nearest TopMetal1 strap of its net. The
-sign-off configuration lists the tap points as its power sources.
+quarter, one half and three quarters of its height, over the centres of the CH1
+channels, the keep-out at mid-height and the CH2 channels. The chip feeds each rail
+only at five taps, at one quarter and three quarters of the width on the outer
+pairs and at the centre of the die on the middle pair. Each tap lands on the
+nearest TopMetal1 strap of its net, which is widened to 20 um to take the chip's
+via array. The flow writes the tap points to ``power_sources.toml`` in its reports
+folder, and the sign-off configuration lists them as its power sources.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 30 25 25 20
 
-   * - rail pair
-     - taps (fraction of the width)
-     - taps (um, about)
-   * - one quarter of the height (y 392)
-     - 1/4 and 3/4
-     - x 628 and 1,883
-   * - one half of the height (y 785)
-     - 1/2
-     - x 1,255
-   * - three quarters of the height (y 1,178)
-     - 1/4 and 3/4
-     - x 628 and 1,883
+   * - tap
+     - VDD (um)
+     - VSS (um)
+     - over
+   * - quarter height, quarter width
+     - 638.08, 410.13
+     - 664.13, 410.13
+     - CH1W
+   * - quarter height, three quarters width
+     - 1,950.30, 410.13
+     - 1,976.35, 410.13
+     - CH1E
+   * - centre
+     - 1,294.19, 820.26
+     - 1,320.24, 820.26
+     - open spine
+   * - three quarters height, quarter width
+     - 638.08, 1,230.39
+     - 664.13, 1,230.39
+     - CH2W
+   * - three quarters height, three quarters width
+     - 1,950.30, 1,230.39
+     - 1,976.35, 1,230.39
+     - CH2E
 
 Power virus and limit
 ~~~~~~~~~~~~~~~~~~~~~
@@ -589,16 +983,16 @@ each, the 6 small macros at 6 mW each, and logic and clock at about 110 mW.
 The specification's limit is 2% of 1.2 V (24 mV) per rail at 1.25 times the virus
 power. Static drop scales with current, so the limit at the virus power is 1.6%
 (19.2 mV), which is the figure that sign-off checks. At 1.25 x 250 mW each rail
-carries 260 mA, or 52 mA a tap. A resistive estimate of the grid above gives about
-17 mV at 1.25 times the virus power with the channel straps and 25 mV without,
-before the share of Metal1 and the via stacks. Most of the drop therefore comes from
-spreading the current of five taps across the die, and the strap density is sized
-for that first.
+carries 260 mA, or 52 mA a tap. The drop of this grid is reported by sign-off's
+static IR-drop analysis, with the virus activity on the routed layout.
 
-Hot spots will gather where current is dense, under the waveform bins and the clock
-buffers between the macros. The first grid is analysed as it is. The hot spots
-then get added straps and vias and spread clock buffers, and the worst drop of each
-rail is reported before and after, with timing closed in every mode.
+The centre tap is the nearest tap for about three fifths of the open spine, which
+holds most of the logic, so it will carry the largest share of the current. Hot
+spots are expected where current is dense, in the open spine around the centre
+tap, at the channel mouths and along the clock trunk and H. The first grid is
+analysed as it is. The hot spots then get added straps and vias and spread clock
+buffers, and the worst drop of each rail is reported before and after, with timing
+closed in every mode.
 
 Known risks
 -----------

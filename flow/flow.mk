@@ -32,6 +32,7 @@ STAGE_HOOKS := \
   3_3_place_gp:flow/place_global_finish.tcl,flow/regions.tcl,flow/scan_stitch.tcl \
   3_5_place_dp:flow/place_finish.tcl \
   4_1_cts:flow/clock_tree.tcl,flow/clock_finish.tcl,constraints/flow.sdc \
+  5_1_grt:flow/route_report.tcl \
   5_2_route:flow/route_layers.tcl \
   5_3_fillcell:flow/eco.tcl
 STAGE_CHECK := scripts/stage_hooks.sh check $(FLOW_RESULTS) $(STAGE_HOOKS)

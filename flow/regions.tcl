@@ -7,24 +7,38 @@ set unit [[$block getTech] getDbUnitsPerMicron]
 
 # Planned area of each unit
 # A lane pair, its wrappers and collars keep to their channel and its
-# mouth. The hit port and the configuration decoder stand at the spine's
-# west side, the divider and the result port at its east side, and every
-# other unit anywhere outside the grid channels.
+# mouth, and the event-store macros' wrappers and collars to their stack's
+# channel and the strips beside it. The hit port and the configuration
+# decoder stand at the spine's west side, the divider and the result port
+# at its east side, and every other unit anywhere outside the channels.
+# A stack's channel reaches the spine only through the strips, since the
+# macros block the layers that run north, so a cell of the spine placed in
+# it made wires of twice their length.
 set unit_areas {
   u_lane_0 CH1W u_lane_1 CH1W grid_0 CH1W grid_1 CH1W u_collar_grid_0 CH1W u_collar_grid_1 CH1W
   u_lane_2 CH2W u_lane_3 CH2W grid_2 CH2W grid_3 CH2W u_collar_grid_2 CH2W u_collar_grid_3 CH2W
   u_lane_4 CH1E u_lane_5 CH1E grid_4 CH1E grid_5 CH1E u_collar_grid_4 CH1E u_collar_grid_5 CH1E
   u_lane_6 CH2E u_lane_7 CH2E grid_6 CH2E grid_7 CH2E u_collar_grid_6 CH2E u_collar_grid_7 CH2E
   u_hit_port HIT u_config HIT u_divider RESULT u_result_port RESULT
+  event_a_low STS event_b_low STS u_collar_event_a_low STS u_collar_event_b_low STS
+  event_a_high STN event_b_high STN u_collar_event_a_high STN u_collar_event_b_high STN
 }
 
 # Label the named cells
+# Synthesis merged the collars' equal registers, so one collar's stage
+# registers drive the BIST ports of all 14 macros. Only each collar's fail
+# flag follows its macro, and the rest of the collar registers stand in
+# the spine, at the middle of the macros that they drive.
 set label {}
 set free_cells {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
   if {[regexp {^([A-Za-z0-9_]+)[./]} [$inst getName] -> prefix]} {
-    dict set label $inst [expr {[dict exists $unit_areas $prefix] ? [dict get $unit_areas $prefix] : "SPINE"}]
+    set area [expr {[dict exists $unit_areas $prefix] ? [dict get $unit_areas $prefix] : "SPINE"}]
+    if {[string match u_collar_* $prefix] && ![string match *.fail* [$inst getName]]} {
+      set area SPINE
+    }
+    dict set label $inst $area
   } else {
     lappend free_cells $inst
   }
@@ -86,7 +100,13 @@ foreach channel {CH1W CH2W CH1E CH2E} {
 }
 dict set area_boxes HIT [list [list $spine_west [expr {$middle - 300.0}] [expr {$spine_west + 400.0}] [expr {$middle + 300.0}]]]
 dict set area_boxes RESULT [list [list [expr {$spine_east - 400.0}] [expr {$middle - 300.0}] $spine_east [expr {$middle + 300.0}]]]
-dict set area_boxes SPINE [lmap name {SPINE STS STN SW SE NW NE} {dict get $regions $name}]
+foreach stack {STS STN} strips {{SW SE} {NW NE}} {
+  lassign [dict get $regions $stack] x1 y1 x2 y2
+  set halo $floorplan::halo_pin
+  dict set area_boxes $stack [concat [list [list $x1 [expr {$y1 + $halo}] $x2 [expr {$y2 - $halo}]]] \
+    [lmap name $strips {dict get $regions $name}]]
+}
+dict set area_boxes SPINE [lmap name {SPINE SW SE NW NE} {dict get $regions $name}]
 
 # Move every cell outside its area into the nearest box
 # A moved cell lands up to 30 um inside the box edge, at random, so that
@@ -147,3 +167,41 @@ dict for {inst name} $label {
 dict for {name count} $outside {
   puts "regions: $count cells of the $name area still outside it"
 }
+
+# Take the spine's cells out of the stacks' channels again
+# Placement pulls logic of the spine back towards the event-store
+# registers, into channels whose wires reach the spine only round the
+# stack. Those cells go to the nearest box of their own area once more,
+# and detailed placement legalises them where they land.
+set cleared 0
+dict for {inst name} $label {
+  if {$name in {STS STN}} continue
+  lassign [$inst getLocation] x y
+  set cx [expr {double($x) / $unit}]
+  set cy [expr {double($y) / $unit}]
+  set inside 0
+  foreach stack {STS STN} {
+    lassign [dict get $regions $stack] x1 y1 x2 y2
+    if {$cx >= $x1 && $cx <= $x2 && $cy >= $y1 && $cy <= $y2} {
+      set inside 1
+    }
+  }
+  if {!$inside} continue
+  set best {}
+  foreach box [dict get $area_boxes $name] {
+    lassign $box x1 y1 x2 y2
+    set nx [expr {min(max($cx, $x1), $x2)}]
+    set ny [expr {min(max($cy, $y1), $y2)}]
+    set distance [expr {abs($nx - $cx) + abs($ny - $cy)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $box]
+    }
+  }
+  lassign [lindex $best 1] x1 y1 x2 y2
+  set depth [expr {5.0 + rand() * 25.0}]
+  set nx [expr {min(max($cx, $x1 + $depth), $x2 - $depth)}]
+  set ny [expr {min(max($cy, $y1 + $depth), $y2 - $depth)}]
+  $inst setLocation [expr {round($nx * $unit)}] [expr {round($ny * $unit)}]
+  incr cleared
+}
+puts "regions: $cleared cells of other areas taken out of the stacks' channels"

@@ -30,3 +30,4 @@ foreach {lower upper} {grid_1 grid_2 grid_5 grid_6 event_b_low cal_even cal_odd 
 # The wider halo on the pin edges is a blockage above, so the rows only need
 # the narrow side halo here.
 cut_rows -halo_width_x $::floorplan::halo_side -halo_width_y $::floorplan::halo_side
+

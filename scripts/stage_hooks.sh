@@ -2,8 +2,8 @@
 # Stage hooks by content
 # ORFS does not count a stage's hook scripts among its inputs. Before the
 # flow runs, a database whose hooks have changed since it was built is
-# removed, so that stage and every later one are redone, and the hooks'
-# content is noted. After the run, each database built since gets that
+# removed, so that stage and every later one are redone, and so is one
+# with no record of its hooks. The hooks' content is then noted. After the run, each database built since gets that
 # note as its record.
 set -eo pipefail
 mode=$1
@@ -15,8 +15,8 @@ for entry in "$@"; do
   case $mode in
     check)
       digest=$(cat ${hooks//,/ } | sha1sum | cut -c1-40)
-      if [ -f "$odb" ] && [ -f "$odb.hooks" ] && [ "$(cat "$odb.hooks")" != "$digest" ]; then
-        echo "stage hooks: ${hooks//,/ } changed, ${entry%%:*} is redone"
+      if [ -f "$odb" ] && { [ ! -f "$odb.hooks" ] || [ "$(cat "$odb.hooks")" != "$digest" ]; }; then
+        echo "stage hooks: ${hooks//,/ } changed or unrecorded, ${entry%%:*} is redone"
         rm -f "$odb" "$odb.hooks"
       fi
       mkdir -p "$results"

@@ -1,0 +1,16 @@
+# Memory BIST simulation target
+
+BIST_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+BIST_ODB ?= $(FLOW_RESULTS)/6_final.odb
+BIST_SPEF ?= build/signoff/reconstructor/parasitics/slow_1p08V_125C.spef
+BIST_TIMING ?= sdf
+
+.PHONY: bist-netlist
+
+# Run March C- on the final netlist through the TAP
+# Three cases: clean, a stuck bit in grid_5 and one in event_b_high. An
+# empty BIST_NETLIST writes the netlist from BIST_ODB, and BIST_TIMING=zero
+# runs without the SDF.
+bist-netlist:
+	BIST_NETLIST="$(BIST_NETLIST)" BIST_ODB=$(BIST_ODB) BIST_SPEF=$(BIST_SPEF) BIST_TIMING=$(BIST_TIMING) \
+	  tests/bist/run.sh

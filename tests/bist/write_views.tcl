@@ -1,0 +1,37 @@
+# Netlist and slow-corner SDF for the BIST simulation
+
+foreach library $::env(BIST_LIBS) {
+  read_liberty $library
+}
+read_db $::env(BIST_ODB)
+
+# Write the netlist when none is given
+# Fill, tap and decap cells have no simulation model.
+if {$::env(BIST_WRITE_NETLIST) ne ""} {
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^sg13g2_(fill|decap|tap|antenna)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(BIST_WRITE_NETLIST)
+  puts "bist: wrote $::env(BIST_WRITE_NETLIST)"
+}
+
+if {$::env(BIST_SDF) eq ""} {
+  exit
+}
+read_spef $::env(BIST_SPEF)
+
+# Drive the ports as the mode constraints do
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {res_data[*] res_valid}]
+
+# Write the delays
+# Flat instance names such as grid_5.u_macro hold a dot, so the divider is
+# the slash, which no name contains.
+write_sdf -divider / -digits 4 $::env(BIST_SDF)
+puts "bist: wrote $::env(BIST_SDF)"
