@@ -81,11 +81,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Global routing
-# No timing repair at global route: timing is repaired on the routed and
-# extracted layout (flow/eco.tcl). Antennas are repaired here and again
-# after detailed routing. A route that still overflows stops the flow, and
-# its congestion report shows where.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired once more on the global router's parasitics, because
+# setup read -0.75 ns and hold -0.27 ns there against -0.42 and +0.03 ns
+# at the tree stage, and again on the routed and extracted layout
+# (flow/eco.tcl). Antennas are repaired here and again after detailed
+# routing. A route that still overflows stops the flow, and its congestion
+# report shows where.
+export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = flow/route_report.tcl

@@ -90,3 +90,55 @@ or anywhere outside the grid channels), moves each cell outside its area
 into the nearest box, and lets global placement spread them again. About
 as many cells drift out again as were moved, so the areas are kept only
 loosely, but the channels then hold only their own lanes.
+
+Stack channels
+--------------
+
+The first global route with the clock tree in had no overflow, but setup on
+its parasitics was -6.39 ns against +0.01 ns at the tree stage. The worst
+path ran from ``u_waveform.result_time[0]`` through gates that the placer had
+put in the south stack's channel (y about 130 um) and back to the spine
+(y about 950 um):
+
+.. code-block:: text
+
+   1    2.262    5.168 ^ _42239_/X (sg13g2_xor2_1)
+   2    1.906    8.573 ^ _42579_/Y (sg13g2_a21oi_1)
+   2    2.509   14.690 v _42610_/Y (sg13g2_xnor2_1)
+                -6.391   slack (VIOLATED)
+
+A stack's channel reaches the spine only round the stack through the strips,
+since the stack's macros block the layers that run north, so each such net
+was about twice its placed length. A partial blockage over the channels
+broke detailed placement (DPL-0004, the event-store output registers fixed
+there were no longer "in rows"), and was taken out again. Instead the
+event-store wrappers and collars keep the channel and its strips, and after
+global placement every other cell still in a stack's channel (1,518 of them)
+is moved to the nearest box of its own area and legalised there. The
+collars' stage registers, which synthesis merged into ``u_collar_grid_0``
+and drive the BIST ports of all 14 macros, stand in the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - overflow
+     - setup at global route (ns)
+     - hold at global route (ns)
+   * - logic of the spine in the stack channels
+     - 0
+     - -6.391
+     - -0.109
+   * - stack channels cleared
+     - 0
+     - -0.749 (3 endpoints)
+     - -0.272
+   * - the same, with repair on the global router's parasitics
+     - 0
+     - -0.211 (TNS -0.381)
+     - 0.024
+
+The usage per layer with the tree, its repair and the repair at global
+route in: Metal2 44.6%, Metal3 47.7%, Metal4 22.7%, Metal5 18.0%, no
+TopMetal1. Antenna repair at global route left 0 violations. Detailed
+routing started from the last row.

@@ -299,6 +299,33 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 
      - 0.720
      - `Columns floorplan, placement and global route <columns-floorplan.rst>`_
+   * - columns, own tree, spine logic in the stack channels
+     - global route
+     - -6.391 at global route
+     - 
+     - -0.109
+     - 0
+     - 
+     - 0.83
+     - `Columns floorplan, placement and global route <columns-floorplan.rst>`_
+   * - columns, stack channels cleared
+     - global route
+     - -0.749 at global route
+     - -1.676
+     - -0.272
+     - 0
+     - 
+     - 
+     - `Columns floorplan, placement and global route <columns-floorplan.rst>`_
+   * - columns, repair at global route
+     - global route, then detailed routing
+     - -0.211 at global route
+     - -0.381
+     - 0.024
+     - 0
+     - 
+     - 
+     - `Columns floorplan, placement and global route <columns-floorplan.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels
