@@ -306,7 +306,7 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - -0.109
      - 0
      - 
-     - 0.83
+     - 
      - `Columns floorplan, placement and global route <columns-floorplan.rst>`_
    * - columns, stack channels cleared
      - global route
