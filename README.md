@@ -10,83 +10,102 @@ event. It has full scan, memory BIST on all 14 macros and an IEEE 1149.1 TAP. Th
 block is flat (top module `reconstructor`) on IHP SG13G2 at 106 MHz, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout](doc/layout.png)
+![Layout of the row floorplan](doc/layout.png)
 
-The picture is the final database with its wires (`make doc/layout.png`): grid-table
-macros in three rows with the lanes in the channels between them, the event store
-and calibration macros at the top, hit bus pins on the west edge beside the top
-channel, result pins on the east edge beside the logic region in the north-east.
-The vertical wires over the middle of the second row are wires that found no room
-in a column gap.
+The picture is still the final database of the replaced row floorplan (`make
+doc/layout.png`); the columns layout below has not yet reached a final database
+from which to draw it.
+
+## Floorplan
+
+The block is laid out in columns on a die of 2,624.64 x 1,640.52 um (4,305,774 um2,
+1.6:1). The eight grid-table macros stand in two columns at the west and east edges,
+each of two face-to-face pairs around a channel (CH1W, CH2W, CH1E, CH2E, 127.34 um
+between macros), and the channels open onto a full-height logic spine between the
+columns. The event-store and calibration macros stand in two stacks at the spine's
+ends, even-PMT memories south and odd-PMT memories north. The hit bus enters on
+Metal5 at mid-height of the west edge, the results leave on Metal5 at mid-height of
+the east edge, and the clock, reset, scan and TAP pins are on the south edge in the
+strips beside the south stack. Every wire that crosses a macro runs east to west
+on Metal5. The specification's floorplan, power-grid and clock-tree sections give
+the places, regions, pins, straps, taps and tree, and the run records "Columns
+floorplan, placement and global route" and "Clock tree of the columns floorplan"
+give the runs that set them.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit d8e9e30 (its last
-change, `WAVEFORM_BINS` set to 48); a later RTL change needs a reason from a report,
-a review or a failing test. The layout has been taken through the project's own
-clock tree, routing and fill to a GDS, and the whole sign-off has been run on it
-once, in all four modes at both corners. That run (`signoff run
-signoff/reconstructor.toml -j 8 --record`, on the layout of the run "base flow,
-regions, own tree, bounded routing" in runs/runs.rst, with the flow settings of
-commit 136fa65) ended SIGNOFF FAIL. It left the routing, antenna, DRC, LVS, electrical, slack and
-clocks checks open, and those misses stand in `signoff/pending` with their figures.
-Every other failure of that run was a pending row under which nothing failed any
-more (gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
-power, ir, corners, parasitics, sdc, constrained, exceptions, goals, record); those
-rows were removed after the run, so the next whole run is expected to end OPEN, but
-it has not been made. `runs/signoff.csv` holds the run's figures (written with
-`--record`). The design is flat, so its flat timing is the
-sign-off's own. What the flow does and why is in the run records "Own clock tree",
-"Wires across the macro rows" and "First full layout".
+The design is **not signed off**. The RTL is frozen at commit d8e9e30
+(`WAVEFORM_BINS` at 48); a later RTL change needs a reason from a report, a review
+or a failing test.
+
+The layout was replaced by the columns floorplan after the row floorplan's whole
+sign-off run ended SIGNOFF FAIL on routing (4,268 global-routing overflow, 2,232
+router violations). On the columns layout, with the flow settings of this commit:
+
+* placement holds every macro, halo, keep-out, pin side and chain as planned
+  (`make check-floorplan` passes, 48.6% utilization before the tree, 56.2% at the
+  frozen cell area);
+* the clock tree stage reads 2.534 ns insertion and 0.501 ns skew at the slow
+  corner, 1.445 ns and 0.392 ns at the fast corner, on placement parasitics;
+* global routing with the tree and its repair in has no overflow, with setup
+  at -0.211 ns and hold at +0.024 ns on the global router's parasitics after
+  repair there, and no antenna violation;
+* detailed routing reached zero violations in its own iterations (no cap).
+
+The repair after routing (`flow/eco.tcl`), fill, GDS and a whole sign-off run on
+this layout had not finished when this commit was made, so no sign-off figure of
+the columns layout exists yet. Every sign-off check that was open on the row
+floorplan stays listed in `signoff/pending`, with the row floorplan's figure and,
+where one exists, the columns layout's figure from the flow. `runs/signoff.csv`
+still holds the row floorplan's whole run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | full sign-off run, bench |
+| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | `signoff run --only lock,design,bench,coverage,mutants -j 4` on this commit |
 | pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | `tests/turnaround/run.sh` on the frozen RTL |
-| bench, gate level | every run passes | 16 of 16 items on the RTL; the synthesized and final netlists pass every run | full sign-off run, bench and gatesim |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | full sign-off run |
-| coverage | 90% of lines and of branches | 99.3% of lines, 96.0% of branches | full sign-off run |
-| equivalence, RTL match, structure, crossings | proved, no unlisted crossing | pass (crossings: 13 items in func, capture and mbist; shift is not searched) | full sign-off run |
-| scan chains (DR-4) | eight balanced chains, no synchronizer first stage at a chain end, shift intact | 722 to 723 flops in each of eight chains on the final netlist; 1,480 bits out of each chain, none wrong or unknown | `tests/scan/run.sh` on `6_final.odb` |
-| size | about 31,000 cells as placed | 46,663 placed before the tree, 50,171 in the final netlist, 0.832 mm2 of cells after the tree and hold repair; over the estimate at every allowed bin count, so `WAVEFORM_BINS` is 48 | `scripts/check_floorplan.tcl` on `6_final.odb` |
-| outline | 1.6:1, 56% utilization | 2,644.96 x 1,653.10 um (4.372 mm2), 56.8% (831,944 um2 of cells in 1,463,678 um2 free); 56% would need about 2,652 x 1,657 um (4.394 mm2) | same |
-| floorplan | macro rows, orientations, pin sides, no signal above Metal5 | pass | same |
-| supply taps | five a rail at the plan's points, on widened straps | pass | `scripts/check_taps.tcl` on `6_final.odb` |
-| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 13.7 mV, VSS 11.2 mV worst at 117.0 mW of workload power, first grid as built (the 'before' figure); map in `doc/ir_before.png`, made by `scripts/ir_map.py` | full sign-off run, ir and power |
-| skew, insertion delay | 0.6 ns and 3.0 ns at every corner | not met: on the final layout with sign-off's extraction 4.937 ns insertion and 2.145 ns skew at the slow corner, 2.354 ns and 1.152 ns at the fast corner (299 drivers missing from the SPEF, so the report fails anyway); at the tree stage, placement parasitics, 3.131 ns and 0.592 ns; `grid_1` and `grid_4` 3 to 4 ps after their output registers at the fast corner | `make clock-report` on `6_final.odb` and on the tree database, run record "Own clock tree" |
-| setup, hold | no negative slack in any mode or corner | not met: setup -12.39 ns and hold -1.41 ns in func at the slow corner | full sign-off run, slack |
-| routing | no overflow, no violation, signals on Metal1 to Metal5 | not met: 4,268 global-routing overflow, 2,232 router violations after five iterations, 9 shorts in LVS | run record "First full layout" |
-| antennas | none | not met: 322 nets, antenna repair left out | full sign-off run, antenna |
-| DRC | clean | not met: 216 violations of the kit deck (M4.b 117, M4.e 45, M5.b 38, V4.b 9, M2.b 6, M5.e 1), all in the congested route | full sign-off run, drc (68 minutes) |
+| bench | every run passes | 16 of 16 items on the RTL | same sign-off run |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | same sign-off run |
+| coverage | 90% of lines and of branches | 99.4% of lines, 96.2% of branches | same sign-off run |
+| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 48.6% before the tree (720,250 um2 of cells in 1,481,189 um2 free), 56.2% at the frozen 831,944 um2 | `scripts/check_floorplan.tcl` on the placed columns database |
+| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5 | pass | same |
+| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 722 to 723 flops in each of eight chains; 1,480 bits out of each chain, none wrong or unknown | `tests/scan/run.sh` on the placed columns database |
+| skew, insertion delay | 0.6 ns and 3.0 ns at every corner | at the tree stage, placement parasitics: 2.534 ns and 0.501 ns slow, 1.445 ns and 0.392 ns fast; `event_b_low` 8 ps after its output registers at the fast corner; not yet measured on the routed layout | `make clock-report` on the columns `4_cts.odb`, run record "Clock tree of the columns floorplan" |
+| routing | no overflow, no violation, signals on Metal1 to Metal5 | 0 global-routing overflow, 0 detailed-routing violations; not yet judged by sign-off | flow logs of the columns layout, run record "Columns floorplan, placement and global route" |
+| setup, hold | no negative slack in any mode or corner | -0.211 ns setup and +0.024 ns hold at global route; not yet judged by sign-off | same |
+| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | not yet measured on the columns grid (the row floorplan's 13.7 mV and 11.2 mV belong to the replaced grid) | |
+| DRC, LVS, antennas, electrical | clean | not yet run on the columns layout | |
+| size | about 31,000 cells as placed | 46,663 placed cells on the row floorplan; the specification's size table gives each unit's planned and synthesized cells | `scripts/unit_cells.py`, specification |
 
 ## Known weaknesses
 
-* Three mutants of the draw survive: a collar compare stuck at 0 (a macro fault
-  cannot be injected from the ports), a clock gate's test enable stuck at 1, and
-  an idle-lane read condition inverted during the realignment pass. The bars are
-  met, but these are not caught.
+* One mutant of the draw survives: a clock gate's test enable stuck at 1
+  (`u_lane_7.u_gate_datapath`). It changes no port and no macro pin in any
+  cycle, only clock power, so no test from the ports or the memory models can
+  catch it.
+* The bench runs with its own models of the two SRAMs (`tb/memory_models.sv`),
+  written to behave like the kit's functional model, so that the BIST runs can
+  put a stuck-at cell in any memory.
+* The power-virus check (`make virus`) fails: the waveform bins change on 91.8% of
+  the realignment beats against 99%, because one event of the workload case
+  (tag 7) bins 3 of its hits. Every other part of the definition is met.
+* The memory BIST simulation of the final netlist (`make bist-netlist`) passed
+  at zero delay on the row floorplan's netlist and failed at the slow corner
+  there, on a 1.66 ns setup miss from the collars' merged stage registers across
+  the die. Those registers now stand in the spine, and the repair stages time
+  the paths, but the simulation has not been run on the columns layout.
+* The four-state check of the final netlist failed on the row floorplan because
+  seven chains ended on flops without reset; chains now end on flops that reset
+  clears, and the check runs in `make signoff` but has not been run on a columns
+  netlist.
+* The units' areas are kept only loosely: incremental placement lets about as
+  many cells drift out of their areas as were moved into them. Only the stack
+  channels are cleared again after placement.
+* The global router blocks its own top routing layer over every macro, so it is
+  given TopMetal1 with no capacity, and detailed routing stops at Metal5.
 * The memory enable rule around every change of `A_BIST_EN` (design review DR-2)
-  was checked by a unit harness of the BIST controller with two macro models, not
-  by the committed testbench, which cannot look inside the design.
-* The testbench's checks for unknown values do nothing under Verilator, which
-  simulates two states. The four-state check (`tests/xprop`) covers the control
-  outputs after reset on the RTL only; on the netlist it is not run yet. It was
-  seen to fail on a copy of `hit_port` whose `hit_ready` reset value is unknown.
+  was checked by a unit harness of the BIST controller with two macro models.
 * `early_stop` changes only the pass count, never a result, so its effect is seen
   only in the cycle counts.
-* The layout is congested. Wires between CH1 and CH2 or L3 and between CH2 and
-  CH3 can cross the macro rows only in the column gaps and edge strips, and the
-  lanes' registers stand spread along CH1, so their clock leaves are long. The
-  clock tree and its repair added a fifth to the routing usage. The route was
-  stopped after five iterations with its violations, which also cause the slew,
-  capacitance and slack misses, since no repair ran after routing.
-* Antenna repair is left out, and the kit's stricter antenna deck for wires into
-  the macros was not run.
-* Hold repair and the scan links between regions (for example from `u_waveform` to
-  `u_lane_5`) give the worst hold paths; the chains are stitched by location
-  before the cells are moved into their regions.
-* The region labels of unnamed cells come from their neighbours, and about one
-  cell in five still drifted out of its region when placement spread them.
 
 ## Test command
 
@@ -115,7 +134,11 @@ landing. It runs:
 layout checks: the clock report (`scripts/clock_report.tcl`, insertion, skew and
 macro clocks at each corner), the tap check (`scripts/check_taps.tcl`), the drop
 map (`scripts/ir_map.py`), the floorplan check and the scan shift on the final
-database, the turnaround probe and the four-state check.
+database, the turnaround probe and the four-state check on the RTL and on the
+final netlist. Outside CI, `make virus`, `make activity`, `make power-split`,
+`make bist-netlist` and `make handoff` measure the power virus, write its activity,
+split the power, run the March test through the TAP on the final netlist and
+build the hand-off views.
 
 ## Tools
 
@@ -137,7 +160,7 @@ copied into the repository.
 | `flow/` | ORFS settings and the floorplan, pin, power-grid, scan and report hooks |
 | `scripts/` | own checks and the layout picture |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification, interface, microarchitecture and design review |
+| `doc/` | specification, interface, microarchitecture, constraints record, integration notes and design review |
 | `runs/` | the run table and a record of each run that decided something |
 
 `build/` holds every result and is rebuilt from committed files.
