@@ -83,22 +83,25 @@ dict for {name master} $before {
 }
 puts "eco: $added cells added, $resized resized, $removed removed"
 
-# Legalise only the changed cells
-set changed {}
-foreach name $touched {
-  dict set changed $name 1
-}
-set locked {}
+# Legalise the changed cells
+# Locking the rest left a new cell overlapping its neighbour, so every
+# cell may move, and each cell that moved joins the changed ones.
+set places {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    if {$name ni $touched} {
+      lappend touched $name
+      incr moved
+    }
+  }
 }
+puts "eco: $moved more cells moved by legalisation"
 check_placement
 
 # Reroute the nets whose pins changed or moved
@@ -119,14 +122,12 @@ foreach name $touched {
 puts "eco: $rerouted nets to reroute"
 global_route -end_incremental
 source flow/route_layers.tcl
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 
 # Repair the antennas that the new wires break
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 }
 global_connect
 

@@ -142,3 +142,28 @@ The usage per layer with the tree, its repair and the repair at global
 route in: Metal2 44.6%, Metal3 47.7%, Metal4 22.7%, Metal5 18.0%, no
 TopMetal1. Antenna repair at global route left 0 violations. Detailed
 routing started from the last row.
+
+Repair after routing
+--------------------
+
+Detailed routing reached zero violations in its own iterations (15,853 after
+the first, none after antenna repair's reroutes). The repair stage
+(``flow/eco.tcl``, run before fill on the saved routed database) then read,
+on the extracted wires at the slow and fast corners with the flow's
+constraints:
+
+.. code-block:: text
+
+   eco: before repair
+   worst slack max -1.356
+   worst slack min -0.112
+   tns max -11.650
+
+Repair fixed 58 slew, 34 fanout and 27 capacitance misses and brought setup
+to +0.010 ns and hold to +0.050 ns (223 cells added, 28 resized). Its first
+try locked every unchanged cell while legalising the new ones, and left one
+overlap (DPL-0033); the stage now lets every cell move and reroutes the nets
+of the 693 cells that moved as well. The second try stopped at the router,
+which no longer takes layer options (DRT-0509); the stage now relies on the
+layers that ``flow/route_layers.tcl`` sets. The reroute, fill and GDS have
+not been run with these fixes.

@@ -52,9 +52,15 @@ router violations). On the columns layout, with the flow settings of this commit
   repair there, and no antenna violation;
 * detailed routing reached zero violations in its own iterations (no cap).
 
-The repair after routing (`flow/eco.tcl`), fill, GDS and a whole sign-off run on
-this layout had not finished when this commit was made, so no sign-off figure of
-the columns layout exists yet. Every sign-off check that was open on the row
+The repair after routing (`flow/eco.tcl`) ran once on the routed database and
+stopped before its own reroute: on the extracted wires it found setup at
+-1.356 ns (TNS -11.65 ns, 27 endpoints) and hold at -0.112 ns (137 endpoints),
+and repaired them to +0.010 ns and +0.050 ns by adding 223 cells and resizing 28,
+with 693 neighbours moved by legalisation and 1,377 nets to reroute, but the
+router then refused its layer options (DRT-0509, fixed in this commit). The
+first try before it failed legalisation with the unchanged cells locked
+(DPL-0033). Fill, GDS and a whole sign-off run on this layout were not reached,
+so no sign-off figure of the columns layout exists yet. Every sign-off check that was open on the row
 floorplan stays listed in `signoff/pending`, with the row floorplan's figure and,
 where one exists, the columns layout's figure from the flow. `runs/signoff.csv`
 still holds the row floorplan's whole run.
@@ -71,7 +77,7 @@ still holds the row floorplan's whole run.
 | scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 722 to 723 flops in each of eight chains; 1,480 bits out of each chain, none wrong or unknown | `tests/scan/run.sh` on the placed columns database |
 | skew, insertion delay | 0.6 ns and 3.0 ns at every corner | at the tree stage, placement parasitics: 2.534 ns and 0.501 ns slow, 1.445 ns and 0.392 ns fast; `event_b_low` 8 ps after its output registers at the fast corner; not yet measured on the routed layout | `make clock-report` on the columns `4_cts.odb`, run record "Clock tree of the columns floorplan" |
 | routing | no overflow, no violation, signals on Metal1 to Metal5 | 0 global-routing overflow, 0 detailed-routing violations; not yet judged by sign-off | flow logs of the columns layout, run record "Columns floorplan, placement and global route" |
-| setup, hold | no negative slack in any mode or corner | -0.211 ns setup and +0.024 ns hold at global route; not yet judged by sign-off | same |
+| setup, hold | no negative slack in any mode or corner | -0.211 ns setup and +0.024 ns hold at global route; -1.356 ns and -0.112 ns on the extracted routed layout before the repair after routing, +0.010 ns and +0.050 ns after it (before its reroute); not yet judged by sign-off | flow logs of the columns layout |
 | static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | not yet measured on the columns grid (the row floorplan's 13.7 mV and 11.2 mV belong to the replaced grid) | |
 | DRC, LVS, antennas, electrical | clean | not yet run on the columns layout | |
 | size | about 31,000 cells as placed | 46,663 placed cells on the row floorplan; the specification's size table gives each unit's planned and synthesized cells | `scripts/unit_cells.py`, specification |
