@@ -113,7 +113,7 @@ its totals differ from the sign-off run's. It takes about 3 minutes:
 
 .. code-block:: text
 
-   EXCEPTION_DB=build/flow/results/ihp-sg13g2/reconstructor/base/6_final.odb \
+   EXCEPTION_DB=build/flow/results/ihp-sg13g2/reconstructor/columns/6_final.odb \
      openroad -exit -no_splash -no_init scripts/exception_counts.tcl
 
 ``EXCEPTION_DB`` defaults to the database named in the sign-off configuration,

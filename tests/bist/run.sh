@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 out=${BIST_OUT:-build/bist}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-results=build/flow/results/ihp-sg13g2/reconstructor/base
+results=build/flow/results/ihp-sg13g2/reconstructor/${FLOW_VARIANT:-columns}
 odb=${BIST_ODB:-$results/6_final.odb}
 netlist=${BIST_NETLIST-$results/6_final.v}
 spef=${BIST_SPEF:-build/signoff/reconstructor/parasitics/slow_1p08V_125C.spef}

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 out=build/scan
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-placed=${SCAN_DB:-build/flow/results/ihp-sg13g2/reconstructor/base/3_place.odb}
+placed=${SCAN_DB:-build/flow/results/ihp-sg13g2/reconstructor/${FLOW_VARIANT:-columns}/3_place.odb}
 mkdir -p $out
 start=$SECONDS
 

@@ -4,4 +4,4 @@
 
 # Shift random and 0011 patterns through all eight chains of the placed netlist
 scan-shift: place
-	tests/scan/run.sh
+	FLOW_VARIANT=$(FLOW_VARIANT) tests/scan/run.sh
