@@ -213,10 +213,16 @@ def make_backpressure(detector):
     return case
 
 
+def binned_share(reconstruction):
+    hits = sum(hit != NO_HIT for pmt in reconstruction.pmts for hit in pmt.hits)
+    return reconstruction.total / max(1, hits)
+
+
 def make_workload(detector):
     case = Case("workload", detector, seed=13)
     case.load_tables()
     case.add([control_beat(REGISTER_SEARCH, search_value(6, 0))])
+    least_binned = 0.9
 
     # Alternate opposite corners and start each event just below a power of two, so that
     # hit times of neighbouring PMTs often straddle it and flip many bits
@@ -225,12 +231,22 @@ def make_workload(detector):
     for number in range(16):
         vertex = corners[number % len(corners)]
         start = (1024 << (number % 4)) - 20
-        records = case.physical_event(vertex, case.rng.uniform(25.0, 60.0), start=start,
-                                      slow_fraction=0.15 + 0.2 * (number % 2), three_hits=True)
+
+        # Draw again until the waveform takes most hits. A PMT that sees no light gets a dark
+        # hit in the first 2,400 units, ahead of a late start, and as the earliest hit it sets
+        # an event time that leaves every other hit past the waveform.
+        for _ in range(20):
+            records = case.physical_event(vertex, case.rng.uniform(25.0, 60.0), start=start,
+                                          slow_fraction=0.15 + 0.2 * (number % 2), three_hits=True)
+            if binned_share(case.preview(records)) >= least_binned:
+                break
         for record in records:
             require(NO_HIT not in unpack_record(record)[1], "workload: PMT with fewer than three hits")
         reconstruction = case.result(records)
         require(len(reconstruction.passes) == 6, "workload: event did not run six passes")
+        share = binned_share(reconstruction)
+        require(share >= least_binned,
+                f"workload: event {number} bins {share:.1%} of its hits, at least {least_binned:.0%} needed")
     return case
 
 

@@ -91,9 +91,6 @@ still holds the row floorplan's whole run.
 * The bench runs with its own models of the two SRAMs (`tb/memory_models.sv`),
   written to behave like the kit's functional model, so that the BIST runs can
   put a stuck-at cell in any memory.
-* The power-virus check (`make virus`) fails: the waveform bins change on 91.8% of
-  the realignment beats against 99%, because one event of the workload case
-  (tag 7) bins 3 of its hits. Every other part of the definition is met.
 * The memory BIST simulation of the final netlist (`make bist-netlist`) passed
   at zero delay on the row floorplan's netlist and failed at the slow corner
   there, on a 1.66 ns setup miss from the collars' merged stage registers across
