@@ -235,6 +235,69 @@ for {set round 0} {$round < 16} {incr round} {
 }
 puts "clock tree: $::clock_delay_count balancing buffers"
 
+# Spread the clock buffers
+# A balancing buffer starts on the cell that it delays and the tree builder
+# puts its first buffer on the tap, so several clock buffers switched in one
+# spot and made the worst local drop of the first grid (about 1 mV above
+# their surroundings at the strip taps and the east mouths). A clock buffer
+# within 10 um of another moves up to 20 um towards the centre of its loads,
+# or straight away from the other when its loads are centred on it. The
+# planned trunk, H and tap buffers stay where the plan puts them.
+set drivers {}
+foreach net [clock_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} continue
+  set inst [$driver getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    lappend drivers [list $inst $net]
+  }
+}
+set near [expr {10.0 * $unit}]
+set reach [expr {20.0 * $unit}]
+set spread 0
+foreach entry $drivers {
+  lassign $entry inst net
+  if {[string match clk_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set neighbour {}
+  foreach other $drivers {
+    set other_inst [lindex $other 0]
+    if {$other_inst eq $inst} continue
+    lassign [$other_inst getLocation] other_x other_y
+    if {hypot($other_x - $x, $other_y - $y) < $near} {
+      set neighbour [list $other_x $other_y]
+      break
+    }
+  }
+  if {![llength $neighbour]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [[$pin getInst] getLocation] load_x load_y
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+    incr count
+  }
+  if {!$count} continue
+  set dx [expr {$sum_x / $count - $x}]
+  set dy [expr {$sum_y / $count - $y}]
+  if {hypot($dx, $dy) < 2.0 * $unit} {
+    lassign $neighbour other_x other_y
+    set dx [expr {$x - $other_x}]
+    set dy [expr {$y - $other_y}]
+    if {hypot($dx, $dy) < 1.0} {
+      set dx 1.0
+      set dy 0.0
+    }
+  }
+  set scale [expr {min($reach, hypot($dx, $dy)) / hypot($dx, $dy)}]
+  $inst setLocation [expr {round($x + $dx * $scale)}] [expr {round($y + $dy * $scale)}]
+  incr spread
+}
+puts "clock tree: $spread clock buffers spread from their neighbours"
+
 # Hang each macro on the register tree
 # A_CLK and A_BIST_CLK share one leaf, driven from three levels above the
 # output registers' leaf, or from two nets ahead of the buffer before their

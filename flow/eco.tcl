@@ -119,7 +119,31 @@ foreach name $touched {
     }
   }
 }
-puts "eco: $rerouted nets to reroute"
+
+# Reroute the wires that end in an extended point
+# The detailed router wrote these wires (pin access with an extension,
+# mostly into macro pins) but does not read them back: on reading, it
+# joins the extended point to the next path's first point and drops that
+# segment as non-orthogonal (DRT-1010, 41 nets in the first repair run),
+# which would leave the net open. Each such wire is routed again.
+set extended 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set op [$decoder next]
+  while {$op != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      odb::dbWire_destroy $wire
+      incr extended
+      break
+    }
+    set op [$decoder next]
+  }
+}
+puts "eco: $rerouted nets to reroute for changed cells, $extended for wires with an extended point"
 global_route -end_incremental
 source flow/route_layers.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1

@@ -16,16 +16,18 @@ set block [ord::get_db_block]
 set unit [[$block getTech] getDbUnitsPerMicron]
 set die_width [expr {double([[$block getDieArea] dx]) / $unit}]
 set core_west [expr {double([[$block getCoreArea] xMin]) / $unit}]
-set strap_width 10.0
-set strap_spacing 14.42
+set strap_width 16.0
+set strap_spacing 9.0
 set strap_pitch [expr {round($die_width / round($die_width / 50.0) * 100.0) / 100.0}]
 set pair_width [expr {2.0 * $strap_width + $strap_spacing}]
 set strap_offset [expr {round((($strap_pitch - $pair_width) / 2.0 - $core_west) * 100.0) / 100.0}]
 puts [format "pdn: TopMetal1 straps every %.3f um from %.3f um" $strap_pitch $strap_offset]
 
 # Standard-cell grid
-# TopMetal1 straps run north to south over the whole die, 10 um wide and
-# about 50 um apart for each net. The Metal5 straps of the channels are
+# TopMetal1 straps run north to south over the whole die, 16 um wide and
+# about 50 um apart for each net. With 10 um straps the first grid lost
+# about a quarter of its worst drop along TopMetal1, the largest share of
+# any layer, and the layer carries no signal. The Metal5 straps of the channels are
 # added after pdngen (flow/pdn_finish.tcl), because pdngen insists on
 # joining the Metal1 rails to the next strap layer, and Metal5 runs parallel
 # to them.
@@ -35,9 +37,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
   -spacing $strap_spacing -offset $strap_offset -extend_to_boundary
 
 # Keep the rail stacks small
-# A rail meets a 10 um strap every 25 um, and a full-width via stack there
-# would close Metal2 to Metal4 under the straps.
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+# A rail meets a strap every 25 um, and a full-width via stack there would
+# close Metal2 to Metal4 under the straps. Four cuts a stack halve the
+# stacks' share of the drop (about 0.8 mV of the first grid's 5.7 mV at
+# two cuts) and still leave those layers open under most of each strap.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # Macro grids
 # The macros' VDD!, VDDARRAY! and VSS! pins run upright on Metal4, and

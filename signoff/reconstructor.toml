@@ -99,16 +99,16 @@ workload = "test=workload"
 from_ns = "workload_steady_start_ns"
 to_ns = "workload_steady_end_ns"
 sources.VDD = [
-  ["TopMetal1", 638.08, 410.13],
-  ["TopMetal1", 1950.30, 410.13],
-  ["TopMetal1", 1294.19, 820.26],
-  ["TopMetal1", 638.08, 1230.39],
-  ["TopMetal1", 1950.30, 1230.39],
+  ["TopMetal1", 635.37, 410.13],
+  ["TopMetal1", 1947.59, 410.13],
+  ["TopMetal1", 1291.48, 820.26],
+  ["TopMetal1", 635.37, 1230.39],
+  ["TopMetal1", 1947.59, 1230.39],
 ]
 sources.VSS = [
-  ["TopMetal1", 664.13, 410.13],
-  ["TopMetal1", 1976.35, 410.13],
-  ["TopMetal1", 1320.24, 820.26],
-  ["TopMetal1", 664.13, 1230.39],
-  ["TopMetal1", 1976.35, 1230.39],
+  ["TopMetal1", 660.84, 410.13],
+  ["TopMetal1", 1973.06, 410.13],
+  ["TopMetal1", 1316.95, 820.26],
+  ["TopMetal1", 660.84, 1230.39],
+  ["TopMetal1", 1973.06, 1230.39],
 ]
