@@ -794,7 +794,10 @@ again. Because the tree builder balances each of those nets alone,
 ``flow/clock_finish.tcl`` puts buffers ahead of the early clock gates and tap
 subtrees until the middle of every group's arrival range is within 0.08 ns of the
 latest, without moving any group's last register beyond the latest arrival
-before balancing. It then gives each macro's two clock pins a leaf buffer of their own
+before balancing. A clock buffer that the tree builder or the balancing leaves
+within 10 um of another is then moved up to 20 um towards the centre of its
+loads, because buffers that switch together in one spot draw their current from
+one rail segment. It then gives each macro's two clock pins a leaf buffer of their own
 beside them, driven two levels above the leaf of the macro's output registers, or
 from above their clock gate. The macro is then clocked about one buffer earlier
 than the registers that take its data. The SDC is read again with the tree's
@@ -899,7 +902,7 @@ the straps under the taps.
        end-stack channels
    * - TopMetal1
      - north-south
-     - straps 10 um wide and 14.42 um apart in a pair, at a pitch of 50.47 um a
+     - straps 16 um wide and 9 um apart in a pair, at a pitch of 50.47 um a
        net, over the whole die, 20 um wide under each tap
    * - TopMetal2
      -
@@ -907,9 +910,11 @@ the straps under the taps.
 
 The TopMetal1 pitch is about 50 um a net, made a whole fraction of the die width
 (2,624.64 / 52 = 50.47 um), with each VDD and VSS pair centred in its pitch. The
-Metal1 rails are joined to TopMetal1 by via stacks at most two columns wide. A rail
+Metal1 rails are joined to TopMetal1 by via stacks at most four columns wide. A rail
 meets a strap every 25 um, and full-width stacks would close Metal2 to Metal4 under
-every strap.
+every strap. TopMetal1 carries no signal, so its straps are made wide: the first
+grid's 10 um straps and two-column stacks were the two largest shares of its drop
+(see the drop section below).
 
 The macro straps cross each macro's Metal4 supply pins and are joined to them and
 to the TopMetal1 straps above. Over the grid columns Metal5 is also the only layer
@@ -952,24 +957,24 @@ folder, and the sign-off configuration lists them as its power sources.
      - VSS (um)
      - over
    * - quarter height, quarter width
-     - 638.08, 410.13
-     - 664.13, 410.13
+     - 635.37, 410.13
+     - 660.84, 410.13
      - CH1W
    * - quarter height, three quarters width
-     - 1,950.30, 410.13
-     - 1,976.35, 410.13
+     - 1,947.59, 410.13
+     - 1,973.06, 410.13
      - CH1E
    * - centre
-     - 1,294.19, 820.26
-     - 1,320.24, 820.26
+     - 1,291.48, 820.26
+     - 1,316.95, 820.26
      - open spine
    * - three quarters height, quarter width
-     - 638.08, 1,230.39
-     - 664.13, 1,230.39
+     - 635.37, 1,230.39
+     - 660.84, 1,230.39
      - CH2W
    * - three quarters height, three quarters width
-     - 1,950.30, 1,230.39
-     - 1,976.35, 1,230.39
+     - 1,947.59, 1,230.39
+     - 1,973.06, 1,230.39
      - CH2E
 
 Power virus and limit

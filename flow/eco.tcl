@@ -12,12 +12,14 @@ proc cell_masters {} {
 }
 
 # Extract the routed wires
-# One RC corner serves both library corners, as in sign-off's extraction.
-define_process_corner -ext_model_index 0 X
-proc extract_routed {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_eco.spef
-  write_spef $spef
+# Extraction drops the router's patches from the database it runs on, and the
+# router then finds every patched wire short of its minimum area again, so
+# each database is extracted by its own process from a file. One RC corner
+# serves both library corners, as in sign-off's extraction.
+proc extract_routed {odb} {
+  set spef [file rootname $odb].spef
+  exec env EXTRACT_DB=$odb EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_splash -no_init \
+    -threads $::env(NUM_CORES) flow/extract.tcl > [file rootname $odb]_extract.log 2>@1
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -41,7 +43,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-extract_routed
+extract_routed $::env(RESULTS_DIR)/5_2_route.odb
 report_repair_state "before repair"
 set before [cell_masters]
 
@@ -156,5 +158,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 global_connect
 
 # Judge the result on the new wires
-extract_routed
+set routed $::env(RESULTS_DIR)/5_3_eco_routed.odb
+write_db $routed
+extract_routed $routed
 report_repair_state "after repair"

@@ -165,5 +165,20 @@ try locked every unchanged cell while legalising the new ones, and left one
 overlap (DPL-0033); the stage now lets every cell move and reroutes the nets
 of the 693 cells that moved as well. The second try stopped at the router,
 which no longer takes layer options (DRT-0509); the stage now relies on the
-layers that ``flow/route_layers.tcl`` sets. The reroute, fill and GDS have
-not been run with these fixes.
+layers that ``flow/route_layers.tcl`` sets.
+
+The third try reached the reroute and showed two faults of the stage itself.
+First, the router refused 41 of the routed wires on reading them back
+(``DRT-1010 Unsupported non-orthogonal wire``), each from a pin-access path
+that ends in an extended point, mostly into a macro pin: it joins that point
+to the first point of the next path and drops the segment, which would leave
+the net open. Every wire that holds an extended point (3,958 nets) is now
+routed again with the changed ones. Second, the router's first iteration
+counted 109,869 violations at 30% of the die and 217,592 at 60%, against
+2,217 and 4,886 in the first routing. The stage had extracted the routed
+database in its own session, and extraction drops the router's patches, so
+the router found every patched wire short of its minimum area. Extraction now
+runs in a separate process on the saved routed database (``flow/extract.tcl``),
+and the stage writes its rerouted database before it is extracted for the
+final report. With both fixes the first iteration ended at 16,380 violations,
+about as many as the first routing's 15,853.
