@@ -145,7 +145,24 @@ foreach net [$block getNets] {
     set op [$decoder next]
   }
 }
-puts "eco: $rerouted nets to reroute for changed cells, $extended for wires with an extended point"
+
+# Reroute the nets of the router's last violations
+# A short that the router's own iterations could not clear stays where it
+# is unless one of its nets is routed again from its guides.
+set marked 0
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach name [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $report]]] {
+  set net [$block findNet [string range $name 4 end]]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+    puts "eco: rerouting [$net getName], named in a routing violation"
+    incr marked
+  }
+}
+close $report
+puts "eco: $rerouted nets to reroute for changed cells, $extended for wires with an extended point, $marked for routing violations"
 global_route -end_incremental
 source flow/route_layers.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
