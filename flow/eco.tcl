@@ -106,63 +106,25 @@ foreach inst [$block getInsts] {
 puts "eco: $moved more cells moved by legalisation"
 check_placement
 
-# Reroute the nets whose pins changed or moved
-set rerouted 0
-foreach name $touched {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL" && $wire ne ""} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-}
-
-# Reroute the wires that end in an extended point
-# The detailed router wrote these wires (pin access with an extension,
-# mostly into macro pins) but does not read them back: on reading, it
-# joins the extended point to the next path's first point and drops that
-# segment as non-orthogonal (DRT-1010, 41 nets in the first repair run),
-# which would leave the net open. Each such wire is routed again.
-set extended 0
+# Route every signal net again
+# A reroute of the changed nets alone kept every other wire fixed and worked
+# on a few tiles at a time: on the first columns grid its first iteration
+# took 32 minutes on two of its eight threads, and eight iterations left
+# 1,073 violations. The router also drops a segment of some wires that it
+# reads back (DRT-1010 on 41 nets, each ending in an extended point), and a
+# short that its own iterations left stays unless a net of it is routed
+# again. So every signal wire is removed, and the block is routed again
+# from the guides, which the global router updates for the changed nets.
+set removed_wires 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
-  if {$wire eq "NULL" || $wire eq ""} continue
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set op [$decoder next]
-  while {$op != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      odb::dbWire_destroy $wire
-      incr extended
-      break
-    }
-    set op [$decoder next]
-  }
-}
-
-# Reroute the nets of the router's last violations
-# A short that the router's own iterations could not clear stays where it
-# is unless one of its nets is routed again from its guides.
-set marked 0
-set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-foreach name [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $report]]] {
-  set net [$block findNet [string range $name 4 end]]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  set wire [$net getWire]
   if {$wire ne "NULL" && $wire ne ""} {
     odb::dbWire_destroy $wire
-    puts "eco: rerouting [$net getName], named in a routing violation"
-    incr marked
+    incr removed_wires
   }
 }
-close $report
-puts "eco: $rerouted nets to reroute for changed cells, $extended for wires with an extended point, $marked for routing violations"
+puts "eco: [llength $touched] cells changed or moved, $removed_wires nets to route again"
 global_route -end_incremental
 source flow/route_layers.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
