@@ -48,15 +48,17 @@ report_repair_state "before repair"
 set before [cell_masters]
 
 # Repair on the routed layout
+# Long nets driven by size-1 gates still within the slew limit (2.0 to 2.5 ns)
+# cost about 2 ns a stage, and six of them in a row made the worst setup miss
+# of the wide grid (the compare tree of event_a_low's collar, -2.49 ns), so
+# design repair keeps slews 40% inside the limit.
 # The hold margin is wider than the tree stage's 0.03 ns, which left no
 # margin at sign-off on a block of this kit.
 # Fillers are placed after this stage, so the rows hold only logic here.
-# Every cell that repair leaves alone is locked while new and resized
-# cells are legalised.
 source flow/fastroute.tcl
 set hold_margin 0.05
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin 40 -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 set after [cell_masters]
@@ -114,7 +116,10 @@ check_placement
 # reads back (DRT-1010 on 41 nets, each ending in an extended point), and a
 # short that its own iterations left stays unless a net of it is routed
 # again. So every signal wire is removed, and the block is routed again
-# from the guides, which the global router updates for the changed nets.
+# from the guides, once the global router has updated them for the changed
+# nets. Removed before that, the wires made the global router reroute every
+# net alone, which ran for over 25 minutes on one thread.
+global_route -end_incremental
 set removed_wires 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -125,7 +130,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $touched] cells changed or moved, $removed_wires nets to route again"
-global_route -end_incremental
 source flow/route_layers.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 

@@ -326,6 +326,42 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 
      - 
      - `Columns floorplan, placement and global route <columns-floorplan.rst>`_
+   * - columns, first grid, repair after routing with the extraction in the stage's own session
+     - repair after routing, stopped in the reroute
+     - -1.356 extracted, +0.010 after repair
+     - -11.650 extracted
+     - -0.112 extracted
+     - 
+     - 109,869 at 30% of the reroute's first iteration
+     - 
+     - `Columns floorplan, placement and global route <columns-floorplan.rst>`_
+   * - columns, first grid, drop check of the routed database
+     - routing (drop check only)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `Drop of the columns power grid <columns-power-grid.rst>`_
+   * - columns, first grid, extraction in its own process, changed nets rerouted
+     - repair after routing, stopped after eight reroute iterations
+     - +0.010 after repair
+     - 
+     - +0.050 after repair
+     - 
+     - 1,073 after eight iterations
+     - 
+     - `Columns floorplan, placement and global route <columns-floorplan.rst>`_
+   * - columns, wide TopMetal1 straps, four-cut stacks, spread clock buffers
+     - global route, detailed routing
+     - -0.510 at global route, -2.492 extracted
+     - -1.019 at global route, -15.082 extracted
+     - -0.020 at global route, -0.139 extracted
+     - 0
+     - 1 short after routing and antenna repair
+     - 
+     - `Release run <release-run.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels
