@@ -13,8 +13,8 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 ![Layout of the row floorplan](doc/layout.png)
 
 The picture is still the final database of the replaced row floorplan (`make
-doc/layout.png`); the columns layout below has not yet reached a final database
-from which to draw it.
+doc/layout.png`); no columns layout has yet reached a final database from which
+to draw it.
 
 ## Floorplan
 
@@ -38,48 +38,36 @@ The design is **not signed off**. The RTL is frozen at commit d8e9e30
 (`WAVEFORM_BINS` at 48); a later RTL change needs a reason from a report, a review
 or a failing test.
 
-The layout was replaced by the columns floorplan after the row floorplan's whole
-sign-off run ended SIGNOFF FAIL on routing (4,268 global-routing overflow, 2,232
-router violations). On the columns layout, with the flow settings of this commit:
-
-* placement holds every macro, halo, keep-out, pin side and chain as planned
-  (`make check-floorplan` passes, 48.6% utilization before the tree, 56.2% at the
-  frozen cell area);
-* the clock tree stage reads 2.534 ns insertion and 0.501 ns skew at the slow
-  corner, 1.445 ns and 0.392 ns at the fast corner, on placement parasitics;
-* global routing with the tree and its repair in has no overflow, with setup
-  at -0.211 ns and hold at +0.024 ns on the global router's parasitics after
-  repair there, and no antenna violation;
-* detailed routing reached zero violations in its own iterations (no cap).
-
-The repair after routing (`flow/eco.tcl`) ran once on the routed database and
-stopped before its own reroute: on the extracted wires it found setup at
--1.356 ns (TNS -11.65 ns, 27 endpoints) and hold at -0.112 ns (137 endpoints),
-and repaired them to +0.010 ns and +0.050 ns by adding 223 cells and resizing 28,
-with 693 neighbours moved by legalisation and 1,377 nets to reroute, but the
-router then refused its layer options (DRT-0509, fixed in this commit). The
-first try before it failed legalisation with the unchanged cells locked
-(DPL-0033). Fill, GDS and a whole sign-off run on this layout were not reached,
-so no sign-off figure of the columns layout exists yet. Every sign-off check that was open on the row
-floorplan stays listed in `signoff/pending`, with the row floorplan's figure and,
-where one exists, the columns layout's figure from the flow. `runs/signoff.csv`
-still holds the row floorplan's whole run.
+The columns layout has been routed twice, but no final database of it has yet
+been judged by sign-off. The first grid (10 um TopMetal1 straps, two-cut rail
+stacks) was routed to zero router violations and analysed for drop; its repair
+after routing never finished a reroute (run record "Columns floorplan, placement
+and global route"). The grid was then widened at the causes that its drop map
+showed (run record "Drop of the columns power grid"), and `make signoff` was
+started on a clean checkout to build and sign the release. That run is resumed
+from the repair stage at commit 4f6632e after three fixes to that stage, and
+its repair stage is routing the block again (run record "Release run"). Until it
+ends, every sign-off check of the layout stays open in `signoff/pending`, with
+the best figure that the flow has measured.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | `signoff run --only lock,design,bench,coverage,mutants -j 4` on this commit |
-| pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | `tests/turnaround/run.sh` on the frozen RTL |
-| bench | every run passes | 16 of 16 items on the RTL | same sign-off run |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | same sign-off run |
-| coverage | 90% of lines and of branches | 99.4% of lines, 96.2% of branches | same sign-off run |
-| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 48.6% before the tree (720,250 um2 of cells in 1,481,189 um2 free), 56.2% at the frozen 831,944 um2 | `scripts/check_floorplan.tcl` on the placed columns database |
+| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | `signoff run --only lock,design,bench,coverage,mutants`, in `make test` at d271a7a |
+| pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | `tests/turnaround/run.sh` in `make test` at d271a7a |
+| bench | every run passes | 16 of 16 items on the RTL | same |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | same |
+| coverage | 90% of lines and of branches | 99.4% of lines, 96.2% of branches | same |
+| power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: waveform bins change on 768 of 768 realignment beats, lanes on at least 99.49% of beats, grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52 | `make virus` at 000acf8 |
+| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 48.7% before the tree (720,968 um2 of cells in 1,481,189 um2 free) | `scripts/check_floorplan.tcl` in `make test` at d271a7a |
 | floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5 | pass | same |
-| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 722 to 723 flops in each of eight chains; 1,480 bits out of each chain, none wrong or unknown | `tests/scan/run.sh` on the placed columns database |
-| skew, insertion delay | 0.6 ns and 3.0 ns at every corner | at the tree stage, placement parasitics: 2.534 ns and 0.501 ns slow, 1.445 ns and 0.392 ns fast; `event_b_low` 8 ps after its output registers at the fast corner; not yet measured on the routed layout | `make clock-report` on the columns `4_cts.odb`, run record "Clock tree of the columns floorplan" |
-| routing | no overflow, no violation, signals on Metal1 to Metal5 | 0 global-routing overflow, 0 detailed-routing violations; not yet judged by sign-off | flow logs of the columns layout, run record "Columns floorplan, placement and global route" |
-| setup, hold | no negative slack in any mode or corner | -0.211 ns setup and +0.024 ns hold at global route; -1.356 ns and -0.112 ns on the extracted routed layout before the repair after routing, +0.010 ns and +0.050 ns after it (before its reroute); not yet judged by sign-off | flow logs of the columns layout |
-| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | not yet measured on the columns grid (the row floorplan's 13.7 mV and 11.2 mV belong to the replaced grid) | |
-| DRC, LVS, antennas, electrical | clean | not yet run on the columns layout | |
+| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 722 to 723 flops in each chain, shift pass | `tests/scan/run.sh` in `make test` at d271a7a |
+| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow (Metal2 44.8%, Metal3 48.3%, Metal4 23.8%, Metal5 18.6%); setup -0.510 ns, hold -0.020 ns after repair at global route | release run, flow log `5_1_grt` |
+| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | first grid: 5.74 mV VDD, 5.91 mV VSS at 111.95 mW (routed, before the repair after routing) | `signoff run --only power,ir` on the first grid's routed database, run record "Drop of the columns power grid" |
+| routing | no overflow, no violation, signals on Metal1 to Metal5 | routing stage: one Metal5 short after 64 iterations; the repair stage's reroute is not finished | release run, flow logs `5_2_route` and `5_3_fillcell` |
+| setup, hold | no negative slack in any mode or corner | -2.492 ns setup and -0.139 ns hold on the extracted routed wires before repair, -0.366 ns and +0.050 ns after the repair stage's repair (func mode, the flow's own extraction); not yet judged by sign-off | release run, flow log `5_3_fillcell` |
+| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | zero delay: clean, `grid_5` and `event_b_high` faults all as expected, on the routed netlist before the repair stage | `tests/bist/run.sh` with `BIST_TIMING=zero` |
+| skew, insertion delay | 0.6 ns and 3.0 ns at every corner | first grid's tree stage, placement parasitics: 2.534 ns and 0.501 ns slow, 1.445 ns and 0.392 ns fast; not yet measured on a routed layout | `make clock-report` on the first grid's `4_cts.odb` |
+| DRC, LVS, antennas, electrical | clean | not yet run on a columns layout | |
 | size | about 31,000 cells as placed | 46,663 placed cells on the row floorplan; the specification's size table gives each unit's planned and synthesized cells | `scripts/unit_cells.py`, specification |
 
 ## Known weaknesses
