@@ -83,6 +83,14 @@ was used to try the project's own netlist runs on a columns layout:
 * ``tests/bist/run.sh`` at zero delay passed all three cases in 75 s: the clean
   memories, a stuck bit in ``grid_5`` (status 0x4020) and one in
   ``event_b_high`` (status 0x6000), each flagged by the right macro;
+* the same BIST run at the slow corner, with an SDF from the flow's extraction
+  of that database, failed all three cases in 22 minutes: the clean case read
+  status 0x6c00 instead of 0x4000, with ``event_a_low``, ``event_a_high`` and
+  ``event_b_high`` flagged, and the fault cases flagged the same three memories
+  beside the right one. That netlist carried the -2.49 ns setup miss through
+  ``event_a_low``'s collar compare tree, so the false flags point at the
+  collars' compare paths, which the repair stage works on; the run is to be
+  repeated on the final netlist;
 * ``tests/virus/activity.sh`` built the bench on that netlist in 35 minutes and
   wrote the steady window's activity (243,114 nets over 55,579 ns, 19 MB of
   SAIF).

@@ -65,7 +65,7 @@ the best figure that the flow has measured.
 | static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | first grid: 5.74 mV VDD, 5.91 mV VSS at 111.95 mW (routed, before the repair after routing) | `signoff run --only power,ir` on the first grid's routed database, run record "Drop of the columns power grid" |
 | routing | no overflow, no violation, signals on Metal1 to Metal5 | routing stage: one Metal5 short after 64 iterations; the repair stage's reroute is not finished | release run, flow logs `5_2_route` and `5_3_fillcell` |
 | setup, hold | no negative slack in any mode or corner | -2.492 ns setup and -0.139 ns hold on the extracted routed wires before repair, -0.366 ns and +0.050 ns after the repair stage's repair (func mode, the flow's own extraction); not yet judged by sign-off | release run, flow log `5_3_fillcell` |
-| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | zero delay: clean, `grid_5` and `event_b_high` faults all as expected, on the routed netlist before the repair stage | `tests/bist/run.sh` with `BIST_TIMING=zero` |
+| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | routed netlist before the repair stage: zero delay, clean, `grid_5` and `event_b_high` faults all as expected; slow corner with SDF, all three cases fail with `event_a_low`, `event_a_high` and `event_b_high` flagged | `tests/bist/run.sh` at f952610 |
 | skew, insertion delay | 0.6 ns and 3.0 ns at every corner | first grid's tree stage, placement parasitics: 2.534 ns and 0.501 ns slow, 1.445 ns and 0.392 ns fast; not yet measured on a routed layout | `make clock-report` on the first grid's `4_cts.odb` |
 | DRC, LVS, antennas, electrical | clean | not yet run on a columns layout | |
 | size | about 31,000 cells as placed | 46,663 placed cells on the row floorplan; the specification's size table gives each unit's planned and synthesized cells | `scripts/unit_cells.py`, specification |
@@ -79,11 +79,17 @@ the best figure that the flow has measured.
 * The bench runs with its own models of the two SRAMs (`tb/memory_models.sv`),
   written to behave like the kit's functional model, so that the BIST runs can
   put a stuck-at cell in any memory.
-* The memory BIST simulation of the final netlist (`make bist-netlist`) passed
-  at zero delay on the row floorplan's netlist and failed at the slow corner
-  there, on a 1.66 ns setup miss from the collars' merged stage registers across
-  the die. Those registers now stand in the spine, and the repair stages time
-  the paths, but the simulation has not been run on the columns layout.
+* The memory BIST simulation (`make bist-netlist`) has not been run on a final
+  columns netlist. On the wide-grid layout's routed netlist before the repair
+  stage it passes all three cases at zero delay, and fails all three at the slow
+  corner with the flow's extraction (SDF): the event-store memories `event_a_low`,
+  `event_a_high` and `event_b_high` are flagged in every case. That netlist still
+  had the -2.49 ns setup miss through `event_a_low`'s collar compare tree, which
+  the repair stage works on, so the result says only that the collar compare
+  paths decide BIST at the slow corner.
+* The release run is not one uninterrupted run of one commit: it was resumed
+  from the repair stage three times, after fixes to that stage only (run record
+  "Release run").
 * The four-state check of the final netlist failed on the row floorplan because
   seven chains ended on flops without reset; chains now end on flops that reset
   clears, and the check runs in `make signoff` but has not been run on a columns
