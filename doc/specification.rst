@@ -999,6 +999,14 @@ analysed as it is. The hot spots then get added straps and vias and spread clock
 buffers, and the worst drop of each rail is reported before and after, with timing
 closed in every mode.
 
+The first grid, routed and analysed at the virus activity (111.95 mW), dropped
+5.74 mV on VDD and 5.91 mV on VSS, with the centre tap carrying 37 mA of each
+rail's 93 mA. The spine stood at about 4.5 mV almost everywhere, and the worst
+spots, at clusters of clock buffers and at the east channel mouths, about 1 mV
+above their surroundings. TopMetal1 and the rail stacks were the largest shares,
+which the wider straps, the four-cut stacks and the spread clock buffers above
+address. The drop of the widened grid has not yet been measured.
+
 Known risks
 -----------
 
