@@ -51,10 +51,14 @@ test: model-test signoff-function turnaround xprop ci-place early check-floorpla
 # Builds the layout to GDS, runs every sign-off check and then the
 # project's own checks on the same layout. Each part runs even when an
 # earlier one fails, and the target fails if any did.
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
+# instead of comparing them, for a release run whose layout moved them;
+# the file is then committed with the run.
 SIGNOFF_OUT := build/signoff/reconstructor
+SIGNOFF_RECORD ?=
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	exit $$status
 
