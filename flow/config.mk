@@ -23,6 +23,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_HOME)/lib/$(m)_t
 # Synthesis maps against the slow corner, and every later stage repairs
 # both corners.
 export CORNERS = slow fast
+# Wire capacitance of each corner, as sign-off's extraction: maximum RC at the
+# slow corner and minimum at the fast one (flow/layer_rc.tcl, flow/eco.tcl)
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
+export RC_SCALE_SLOW = 1.12
+export RC_SCALE_FAST = 0.88
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis

@@ -14,14 +14,34 @@ proc cell_masters {} {
 # Extract the routed wires
 # Extraction drops the router's patches from the database it runs on, and the
 # router then finds every patched wire short of its minimum area again, so
-# each database is extracted by its own process from a file. One RC corner
-# serves both library corners, as in sign-off's extraction.
+# each database is extracted by its own process from a file. One extraction
+# serves both library corners, with its capacitance unit scaled for each
+# corner as in sign-off's extraction (maximum RC at the slow corner, minimum
+# at the fast one; RC_SCALE_SLOW and RC_SCALE_FAST, as flow/layer_rc.tcl).
 proc extract_routed {odb} {
   set spef [file rootname $odb].spef
   exec env EXTRACT_DB=$odb EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_splash -no_init \
     -threads $::env(NUM_CORES) flow/extract.tcl > [file rootname $odb]_extract.log 2>@1
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    set scale $::env(RC_SCALE_[string toupper $corner])
+    set scaled [file rootname $odb]_$corner.spef
+    set in [open $spef r]
+    set out [open $scaled w]
+    set units 0
+    while {[gets $in line] >= 0} {
+      if {$line eq "*C_UNIT 1 PF"} {
+        set line "*C_UNIT $scale PF"
+        incr units
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {$units != 1} {
+      error "eco: $spef holds $units lines '*C_UNIT 1 PF', not one"
+    }
+    puts "eco: $corner corner reads $scaled, capacitance unit $scale pF"
+    read_spef -corner $corner $scaled
   }
 }
 
