@@ -135,10 +135,14 @@ check_placement
 # 1,073 violations. The router also drops a segment of some wires that it
 # reads back (DRT-1010 on 41 nets, each ending in an extended point), and a
 # short that its own iterations left stays unless a net of it is routed
-# again. So every signal wire is removed, and the block is routed again
-# from the guides, once the global router has updated them for the changed
-# nets. Removed before that, the wires made the global router reroute every
-# net alone, which ran for over 25 minutes on one thread.
+# again. So every signal wire is removed and the block is routed again.
+# From the global router's incremental update of the guides, the wide grid's
+# first iteration left 24,065 violations after 21.5 minutes and 72 minutes
+# of CPU time, against the routing stage's 16,455 after 3.6 and 26, and it
+# took three iterations to get to 9,396; the repair had moved 2,349 cells.
+# So the guides are made again as the global route stage makes them, with
+# pin access found again for the moved cells and every net routed with the
+# stage's congestion iterations.
 global_route -end_incremental
 set removed_wires 0
 foreach net [$block getNets] {
@@ -150,6 +154,11 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $touched] cells changed or moved, $removed_wires nets to route again"
+# The arguments are the global route stage's (GLOBAL_ROUTE_ARGS in
+# flow/config.mk), which ORFS clears from this stage's environment.
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 10 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 source flow/route_layers.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 
