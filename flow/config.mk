@@ -104,5 +104,8 @@ export POST_GLOBAL_ROUTE_TCL = flow/route_report.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FILLCELL_TCL = flow/eco.tcl
+# Overlapping TopVia1 arrays of the grid are removed from the routed
+# database before the final report writes it (flow/pdn_vias.tcl)
+export PRE_FINAL_REPORT_TCL = flow/pdn_vias.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1
