@@ -702,8 +702,11 @@ Clocking
      - TAP, asynchronous to ``core_clk``
 
 Clock uncertainty is 280 ps for setup and 50 ps for hold on both clocks. Setup and
-hold are timed at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at
-the fast corner. Every crossing between the two clocks goes through a two-stage
+hold are timed at the slow corner (1.08 V, 125 C) with 5% OCV and maximum RC, and
+hold also at the fast corner with minimum RC. Maximum and minimum RC are the
+extraction's capacitance scaled by 1.12 and 0.88, as sign-off extracts them; the
+flow's estimates and its repair after routing use the same scales
+(``flow/layer_rc.tcl``, ``flow/eco.tcl``). Every crossing between the two clocks goes through a two-stage
 ``sync_cell`` or is held data qualified by one, and is bounded by a
 ``set_max_delay`` of at most 9.433 ns.
 
