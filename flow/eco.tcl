@@ -159,18 +159,37 @@ puts "eco: [llength $touched] cells changed or moved, $removed_wires nets to rou
 pin_access
 global_route -congestion_iterations 30 -congestion_report_iter_step 10 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-source flow/route_layers.tcl
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-
-# Repair the antennas that the new wires break
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# Route in a process of its own
+# In this session the antenna repair after routing stopped the tool on an
+# assertion in the global router (removeWireUsage, from repair_antennas'
+# update of the routes), once the guides had been made again here; the
+# routing stage, which reads its guides from a file, repairs antennas
+# without it. So the database with its guides is written, and
+# flow/eco_route.tcl routes it, repairs the antennas and places the
+# fillers in a process of its own, as the routing and fill stages do.
+set guides $::env(RESULTS_DIR)/5_3_eco_guides.odb
+set routed $::env(RESULTS_DIR)/5_3_eco_routed.odb
+write_db $guides
+puts "eco: routing $guides in its own process, log $::env(LOG_DIR)/5_3_eco_route.log"
+exec env ECO_GUIDES_DB=$guides ECO_ROUTED_DB=$routed \
+  $::env(OPENROAD_EXE) -exit -no_splash -no_init -threads $::env(NUM_CORES) flow/eco_route.tcl \
+  > $::env(LOG_DIR)/5_3_eco_route.log 2>@1
+if {[catch {exec grep {^eco_route:} $::env(LOG_DIR)/5_3_eco_route.log} lines]} {
+  error "eco: the routing process wrote no result line"
 }
-global_connect
+puts $lines
 
 # Judge the result on the new wires
-set routed $::env(RESULTS_DIR)/5_3_eco_routed.odb
-write_db $routed
+# This session's netlist lacks the antenna diodes and the fillers that the
+# routing process added, so the parasitics of the diodes' pins are not read;
+# sign-off times the routed database itself.
 extract_routed $routed
 report_repair_state "after repair"
+
+# The routed database is the stage's result
+# This session's own database has no wires, so it must not be written: the
+# routed one takes its place, and the session ends here instead of placing
+# the fillers again.
+file copy -force $routed $::env(RESULTS_DIR)/5_3_fillcell.odb
+puts "eco: $routed written as 5_3_fillcell.odb"
+exit
