@@ -24,8 +24,8 @@ def latest(triple):
 
 
 def main():
-    if len(sys.argv) not in (3, 6):
-        sys.exit("usage: icarus_views.py NETLIST PLAIN_NETLIST [SDF PLAIN_SDF MACRO_DELAYS]")
+    if len(sys.argv) not in (3, 7):
+        sys.exit("usage: icarus_views.py NETLIST PLAIN_NETLIST [SDF PLAIN_SDF MACRO_DELAYS LEFT_OUT]")
     netlist_in, netlist_out = sys.argv[1:3]
 
     # Map every escaped name of the netlist
@@ -51,7 +51,11 @@ def main():
             handle.write(netlist)
         print(f"bist: wrote {netlist_out}")
         return
-    sdf_in, sdf_out, macro_out = sys.argv[3:6]
+    sdf_in, sdf_out, macro_out, left_out_in = sys.argv[3:7]
+    # Instances of cells without a model (fill, tap, decap, antenna diodes),
+    # which no netlist holds
+    with open(left_out_in) as handle:
+        left_out = set(handle.read().split())
 
     # Rename the same instances in the SDF
     # An SDF name escapes each special character on its own, and a pin's
@@ -131,6 +135,14 @@ def main():
     first = INSTANCE.search(netlist).start()
     netlist = netlist[:first] + INSTANCE.sub(delay_pins, netlist[first:])
     missing = set(wires) - placed
+    # A diode's pin is a load with no function, so its wire delay changes no
+    # simulated value; any other delay that finds no pin is an error.
+    unmodelled = {key for key in missing if key[0] in left_out}
+    missing -= unmodelled
+    if unmodelled:
+        longest = max(unmodelled, key=lambda key: max(wires[key]))
+        print(f"bist: left out {len(unmodelled)} wire delays into cells without a model, "
+              f"at most {max(wires[longest]):.4f} ns ({longest[0]}/{longest[1]})")
     if missing:
         sys.exit(f"bist: {len(missing)} wire delays found no pin, for example {sorted(missing)[0]}")
 

@@ -75,6 +75,7 @@ if [ -n "$write_netlist$sdf" ]; then
   echo "bist: reading $odb"
   rm -f $sdf $write_netlist
   BIST_LIBS="$libs" BIST_ODB=$odb BIST_SPEF=$spef BIST_SDF="$sdf" BIST_WRITE_NETLIST="$write_netlist" \
+    BIST_LEFT_OUT=$out/left_out.txt \
     openroad -exit -no_splash -no_init -threads $jobs tests/bist/write_views.tcl > $out/views.log 2>&1 \
     || { tail -20 $out/views.log; fail "views not written"; }
   grep '^bist:' $out/views.log
@@ -89,7 +90,7 @@ echo "bist: netlist $netlist"
 # Make the names plain for Icarus
 if [ $timing = sdf ]; then
   [ -f "$sdf" ] || fail "no SDF $sdf"
-  python3 tests/bist/icarus_views.py $netlist $out/plain.v $sdf $out/plain.sdf $out/macro_delays.txt \
+  python3 tests/bist/icarus_views.py $netlist $out/plain.v $sdf $out/plain.sdf $out/macro_delays.txt $out/left_out.txt \
     || fail "netlist and SDF not converted"
 else
   python3 tests/bist/icarus_views.py $netlist $out/plain.v || fail "netlist not converted"

@@ -5,17 +5,31 @@ foreach library $::env(BIST_LIBS) {
 }
 read_db $::env(BIST_ODB)
 
-# Write the netlist when none is given
-# Fill, tap and decap cells have no simulation model.
-if {$::env(BIST_WRITE_NETLIST) ne ""} {
-  set physical {}
-  foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-      if {[regexp {^sg13g2_(fill|decap|tap|antenna)} [$master getName]]} {
-        lappend physical [$master getName]
-      }
+# Cells without a simulation model
+# Fill, tap, decap and antenna diode cells have none, so no netlist holds
+# them. Their instances are listed, so that the wire delays into the
+# diodes' pins can be told from delays that find no pin.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^sg13g2_(fill|decap|tap|antenna)} [$master getName]]} {
+      lappend physical [$master getName]
     }
   }
+}
+set left_out [open $::env(BIST_LEFT_OUT) w]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $physical} {
+    puts $left_out [$inst getName]
+    incr count
+  }
+}
+close $left_out
+puts "bist: $count instances of cells without a model listed in $::env(BIST_LEFT_OUT)"
+
+# Write the netlist when none is given
+if {$::env(BIST_WRITE_NETLIST) ne ""} {
   write_verilog -remove_cells $physical $::env(BIST_WRITE_NETLIST)
   puts "bist: wrote $::env(BIST_WRITE_NETLIST)"
 }
