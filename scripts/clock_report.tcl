@@ -61,11 +61,44 @@ if {$spef ne ""} {
     puts "clock_report: FAIL"
     exit 1
   }
-  sta::with_output_to_variable annotation { report_parasitic_annotation }
+  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     fail "no annotation count after reading $spef"
-  } elseif {$unannotated > 0} {
-    fail "$unannotated drivers have no parasitics in $spef"
+  } else {
+    # A driver whose net has no load has no wire to extract: the tree's
+    # dummy loads (clkload*) drive nothing. Every other driver must be
+    # annotated.
+    set missing {}
+    set unloaded 0
+    foreach line [split $annotation \n] {
+      if {![regexp {^\s+(\S+/\S+)\s*$} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        lappend missing $name
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      set loads 0
+      if {$net ne ""} {
+        foreach other [get_pins -quiet -of_objects $net] {
+          if {[get_property $other direction] eq "input"} {
+            incr loads
+          }
+        }
+      }
+      if {$loads == 0} {
+        incr unloaded
+      } else {
+        lappend missing $name
+      }
+    }
+    if {$unloaded + [llength $missing] != $unannotated} {
+      fail "$unannotated unannotated drivers counted, [expr {$unloaded + [llength $missing]}] listed"
+    }
+    puts "clock_report: $unloaded drivers without a load have no parasitics (nothing to extract)"
+    if {[llength $missing] > 0} {
+      fail "[llength $missing] drivers with loads have no parasitics in $spef, for example [lindex $missing 0]"
+    }
   }
 } else {
   puts "clock_report: parasitics estimated from placement"

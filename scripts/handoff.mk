@@ -7,7 +7,10 @@
 HANDOFF_CONFIG ?= signoff/reconstructor.toml
 HANDOFF_ODB ?= $(shell sed -n 's/^odb *= *"\(.*\)"/\1/p' $(HANDOFF_CONFIG))
 HANDOFF_GDS ?= $(shell sed -n 's/^gds *= *"\(.*\)"/\1/p' $(HANDOFF_CONFIG))
-HANDOFF_NETLIST ?= $(dir $(HANDOFF_ODB))6_final.v
+# The netlist is the one that sign-off exports from the same database: the
+# flow's 6_final.v leaves out the antenna diodes, whose pins the parasitics
+# name (1,064 of them on release 1.0), so it reads back with a warning for each.
+HANDOFF_NETLIST ?= $(HANDOFF_PARASITICS)/../layout/final.v
 HANDOFF_PARASITICS ?= build/signoff/reconstructor/parasitics
 HANDOFF_IR ?= build/signoff/reconstructor/ir
 HANDOFF_OUT ?= build/handoff
