@@ -11,10 +11,9 @@ clock tree and the power grid in *Event reconstructor specification*.
 
 Every table below that says it is generated is written by ``make
 integration-tables`` from the signed database, the final netlist and the sign-off
-run of the same layout. The tables of this revision were generated on the previous
-layout (macro rows), which has not signed off. They must be generated again on the
-released layout, and the views built again with ``make handoff``, before the block
-is released to the chip.
+run of the same layout. The tables of this revision come from the layout of release
+1.0 and its release run (run record "Release run"), which sign-off left open on
+setup slack and on slew and capacitance limits (see Known limitations).
 
 Outline and pins
 ----------------
@@ -248,16 +247,12 @@ interface*, TAP.
 Known limitations
 -----------------
 
-* The block is not signed off. The views and tables of this revision come from the
-  previous layout, which misses setup and hold, the clock tree targets, routing,
-  antennas, DRC and LVS. They stand in until the released layout is built and
-  signed off.
-* On the previous layout, 299 drivers have no parasitics in sign-off's extraction.
-  The read-back prints the count and does not fail on it.
-* On the previous layout, the flow's final netlist was written before four clock
-  branch nets were renamed in the database, so it does not match the parasitics
-  and its read-back fails. The views of this revision were built with the netlist
-  that sign-off exported from the same database.
+* The block is not signed off. The layout of release 1.0 misses setup at the
+  slow corner and slew and capacitance limits on some nets (README, Status, and
+  ``signoff/pending``); the views carry those misses.
+* The flow's own final netlist leaves out the 1,064 antenna diodes, whose pins
+  the parasitics name, so the views carry the netlist that sign-off exports
+  from the same database (``HANDOFF_NETLIST``), which holds them.
 * The timing models are of the functional mode only. Scan shift, scan capture and
   the memory BIST must be timed at the chip with the netlist, the parasitics and
   the constraints of the mode.

@@ -2,7 +2,8 @@ Memory BIST on the final netlist
 ================================
 
 The memory BIST was simulated at gate level on the final netlist of the
-layout before the columns floorplan (``base`` variant, ``6_final.odb``),
+layout before the columns floorplan (``base`` variant, ``6_final.odb``), and
+again on release 1.0 (section Release 1.0),
 with the PDK's standard-cell and SRAM Verilog models in Icarus. The check
 is ``make bist-netlist``, which runs ``tests/bist/run.sh``. The testbench
 (``tests/bist/bist_tb.v``) holds ``scan_en`` and ``test_mode`` at 0, as the
@@ -42,6 +43,43 @@ testbench read through ``tdo`` with its own expected word as well.
 The stuck bit is written into the model's ``memory`` array from the
 testbench on every falling edge of that macro's clock, so every read after
 a write sees it. An array word cannot be forced in Icarus.
+
+Release 1.0
+-----------
+
+The run was repeated on the database of release 1.0 (run record "Release
+run") with sign-off's slow-corner SPEF of that run, at 743a16c:
+``make bist-netlist BIST_NETLIST= BIST_ODB=... BIST_SPEF=...`` with both
+paths in the release run's build folder; the netlist is written from the
+database without fill, tap, decap and antenna diode cells. At 853cf5d the
+run had stopped before simulating, on 1,064 wire delays into the antenna
+diodes' pins, which no netlist holds; from 743a16c those are left out,
+counted and bounded, and any other delay without a pin still stops it. All
+three cases passed at the slow corner, each flagging the right macro:
+
+.. code-block:: text
+
+   bist: 72262 instances of cells without a model listed in build/bist/left_out.txt
+   bist: wrote build/bist/final.v
+   bist: wrote build/bist/slow_1p08V_125C.sdf
+   bist: 20976 escaped names made plain
+   bist: 108530 wire delays moved into the netlist
+   bist: left out 75 wire delays into ports, at most 0.4370 ns (scan_out[6])
+   bist: left out 1064 wire delays into cells without a model, at most 0.5986 ns (ANTENNA_386/A)
+   bist: wrote build/bist/plain.v
+   bist: RM_IHPSG13_1P_1024x64_c2_bm_bist read delay 7.3265 ns rising, 7.2105 ns falling
+   bist: RM_IHPSG13_1P_64x64_c2_bm_bist read delay 5.2031 ns rising, 5.0873 ns falling
+   bist: wrote build/bist/plain.sdf
+   BIST PASS: 3 cases on build/bist/final.v, sdf timing
+   [run 0] bist: case clean final status 0x000004000, expected 0x000004000
+   [run 0] bist: case clean pass
+   [run 1] bist: case grid_fault final status 0x000004020, expected 0x000004020
+   [run 1] bist: case grid_fault pass
+   [run 0] bist: case small_fault final status 0x000006000, expected 0x000006000
+   [run 0] bist: case small_fault pass
+
+So on the release layout the slow corner does not flag the event stores
+that the wide grid's netlist before the repair stage flagged.
 
 Timing
 ------

@@ -142,3 +142,82 @@ script:
 The tap points follow the new strap centres, 2.71 um west of the old ones
 for VDD and 3.29 um for VSS, and ``scripts/check_taps.tcl`` passes on the new
 floorplan.
+
+After the fixes
+---------------
+
+The grid with these fixes is the grid of release 1.0. Sign-off's power and
+drop checks in the release run (run record "Release run", at 853cf5d) read
+the final routed database with its own extraction, fed only at the five taps
+a rail, at the same workload window:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   figures: power_mw=112.92
+
+``make ir-map`` drew ``doc/ir_after.png`` from that run's voltage files. The
+worst drop of each rail, and the drop at each spot of the first grid's map,
+read from the same files (the largest value within 20 um of the spot, and the
+median 60 to 150 um around it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - place
+     - first grid (mV)
+     - release 1.0 (mV)
+     - surroundings now (mV)
+   * - VDD
+     - worst of the rail
+     - 5.74 at (1,773, 521)
+     - 5.43 at (1,274, 144), ``clkbuf_3_3__f_clk_tap_STS_1_net``
+     - 5.05
+   * - VDD
+     - 1,773, 521 (CH1E mouth)
+     - 5.74
+     - 4.65
+     - 4.39
+   * - VDD
+     - 886, 167 (``clk_tap_SW``)
+     - 5.73
+     - 4.85
+     - 4.37
+   * - VDD
+     - 1,795, 1,142 (CH2E mouth)
+     - 5.52
+     - 4.62
+     - 4.33
+   * - VSS
+     - worst of the rail
+     - 5.91 at (908, 1,410)
+     - 5.16 at (1,063, 125), ``clkbuf_0_clk_tap_STS_0_net``
+     - 4.89
+   * - VSS
+     - 908, 1,410 (``clk_tap_NW``)
+     - 5.91
+     - 4.65
+     - 4.35
+   * - VSS
+     - 1,761, 526 (CH1E mouth)
+     - 5.74
+     - 4.46
+     - 4.26
+   * - VSS
+     - 1,806, 827 (``clk_arm_E``)
+     - 5.46
+     - 4.66
+     - 4.33
+
+Each spot of the first grid's map fell by 0.8 to 1.3 mV and stands 0.2 to
+0.5 mV above its surroundings now; the spine's median fell from 4.45 to
+about 4.2 mV. The worst drop of each rail moved to the south end of the
+spine, beside the south stack where the clock trunk's first taps stand
+(``clk_tap_STS``), 0.3 to 0.4 mV above its surroundings. Both rails stay
+under a third of the limit of 19.2 mV. The two layouts differ in more than
+the grid (the repair after routing, the maximum-RC repairs), so the change
+is not the grid's alone. The taps carry 94.1 mA a rail at 112.9 mW
+(``doc/integration_taps.rst``): 13.2 to 15.1 mA at each outer tap and
+37.1 to 37.3 mA at the centre.

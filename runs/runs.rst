@@ -362,6 +362,33 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 1 short after routing and antenna repair
      - 
      - `Release run <release-run.rst>`_
+   * - columns, wide grid, nominal RC, second clean release attempt (d440223)
+     - repair stage's reroute, stopped after its second iteration
+     - -0.510 at global route, -2.492 extracted, -0.366 after repair
+     - -1.019 at global route
+     - -0.020 at global route, +0.050 after repair
+     - 0
+     - 11,482 in the reroute when stopped
+     - 
+     - `Flow and sign-off on the routed wide grid <flow-signoff-correlation.rst>`_
+   * - the same routing stage's database, fill and GDS without the repair stage, judged by sign-off (``--only``)
+     - sign-off, eleven checks
+     - -3.694 (sign-off, slow)
+     - 
+     - -0.136 (sign-off, slow)
+     - 
+     - 0 router; 169 DRC (TopVia1 overlaps), none after ``flow/pdn_vias.tcl``
+     - 0.825
+     - `Flow and sign-off on the routed wide grid <flow-signoff-correlation.rst>`_
+   * - release 1.0: maximum RC in the flow, guides made again, reroute in its own process (853cf5d)
+     - sign-off, whole: SIGNOFF OPEN (slack, electrical)
+     - -0.439 at global route, -2.261 extracted, -1.122 at sign-off
+     - -0.993 at global route, -3.266 at sign-off
+     - +0.010 at sign-off (capture, fast)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 0.836
+     - `Release run <release-run.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels

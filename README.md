@@ -10,11 +10,27 @@ event. It has full scan, memory BIST on all 14 macros and an IEEE 1149.1 TAP. Th
 block is flat (top module `reconstructor`) on IHP SG13G2 at 106 MHz, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Layout of the row floorplan](doc/layout.png)
+![Layout of release 1.0](doc/layout.png)
 
-The picture is still the final database of the replaced row floorplan (`make
-doc/layout.png`); no columns layout has yet reached a final database from which
-to draw it.
+The picture is the final routed database of release 1.0 (`make doc/layout.png`,
+from the release run's database): the grid columns at the west and east edges,
+the stacks at the ends of the spine, the logic in the spine, and the wires that
+cross the macros east to west on Metal5 (red).
+
+## Release 1.0
+
+Release 1.0 is commit 853cf5d. The release run (`make signoff
+SIGNOFF_RECORD=--record` on a clean checkout; run record "Release run") built its
+layout to GDS and judged it whole: **SIGNOFF OPEN**, 27 checks passed, and two are
+open in `signoff/pending`, setup slack at the slow corner and slew and capacitance
+limits. The block is **not signed off**. The run is not one uninterrupted run of
+one commit: it was fast-forwarded twice before later stages and resumed once from
+the repair stage after routing, each time with changes to later stages' scripts
+only (run record "Release run"). Its figures are in `runs/signoff.csv`, written by
+that run.
+
+The RTL is frozen at commit d8e9e30 (`WAVEFORM_BINS` at 48); a later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Floorplan
 
@@ -34,66 +50,81 @@ give the runs that set them.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit d8e9e30
-(`WAVEFORM_BINS` at 48); a later RTL change needs a reason from a report, a review
-or a failing test.
-
-The columns layout has been routed twice, but no final database of it has yet
-been judged by sign-off. The first grid (10 um TopMetal1 straps, two-cut rail
-stacks) was routed to zero router violations and analysed for drop; its repair
-after routing never finished a reroute (run record "Columns floorplan, placement
-and global route"). The grid was then widened at the causes that its drop map
-showed (run record "Drop of the columns power grid"), and `make signoff` was
-started on a clean checkout to build and sign the release. That run is resumed
-from the repair stage at commit 4f6632e after three fixes to that stage, and
-its repair stage is routing the block again (run record "Release run"). Until it
-ends, every sign-off check of the layout stays open in `signoff/pending`, with
-the best figure that the flow has measured.
+Every figure below is of release 1.0 (853cf5d) and its release run, unless the
+row names another run. "Sign-off" is `signoff run signoff/reconstructor.toml` in
+that run; "own" is the project's check named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | `signoff run --only lock,design,bench,coverage,mutants`, in `make test` at d271a7a |
-| pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | `tests/turnaround/run.sh` in `make test` at d271a7a |
-| bench | every run passes | 16 of 16 items on the RTL | same |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | same |
-| coverage | 90% of lines and of branches | 99.4% of lines, 96.2% of branches | same |
-| power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: waveform bins change on 768 of 768 realignment beats, lanes on at least 99.49% of beats, grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52 | `make virus` at 000acf8 |
-| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 48.7% before the tree (720,968 um2 of cells in 1,481,189 um2 free) | `scripts/check_floorplan.tcl` in `make test` at d271a7a |
-| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5 | pass | same |
-| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 722 to 723 flops in each chain, shift pass | `tests/scan/run.sh` in `make test` at d271a7a |
-| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow (Metal2 44.8%, Metal3 48.3%, Metal4 23.8%, Metal5 18.6%); setup -0.510 ns, hold -0.020 ns after repair at global route | release run, flow log `5_1_grt` |
-| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | first grid: 5.74 mV VDD, 5.91 mV VSS at 111.95 mW (routed, before the repair after routing) | `signoff run --only power,ir` on the first grid's routed database, run record "Drop of the columns power grid" |
-| routing | no overflow, no violation, signals on Metal1 to Metal5 | routing stage: one Metal5 short after 64 iterations; the repair stage's reroute is not finished | release run, flow logs `5_2_route` and `5_3_fillcell` |
-| setup, hold | no negative slack in any mode or corner | -2.492 ns setup and -0.139 ns hold on the extracted routed wires before repair, -0.366 ns and +0.050 ns after the repair stage's repair (func mode, the flow's own extraction); not yet judged by sign-off | release run, flow log `5_3_fillcell` |
-| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | routed netlist before the repair stage: zero delay, clean, `grid_5` and `event_b_high` faults all as expected; slow corner with SDF, all three cases fail with `event_a_low`, `event_a_high` and `event_b_high` flagged | `tests/bist/run.sh` at f952610 |
-| skew, insertion delay | 0.6 ns and 3.0 ns at every corner | first grid's tree stage, placement parasitics: 2.534 ns and 0.501 ns slow, 1.445 ns and 0.392 ns fast; not yet measured on a routed layout | `make clock-report` on the first grid's `4_cts.odb` |
-| DRC, LVS, antennas, electrical | clean | not yet run on a columns layout | |
-| size | about 31,000 cells as placed | 46,663 placed cells on the row floorplan; the specification's size table gives each unit's planned and synthesized cells | `scripts/unit_cells.py`, specification |
+| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | sign-off `bench`, release run |
+| pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | own `tests/turnaround/run.sh`, release run |
+| bench | every run passes | 16 of 16 items on the RTL; gate-level 24 of 24 on the synthesized and final netlists | sign-off `bench`, `gatesim`, release run |
+| mutants | 85% of 30, 70% of 20 in control | pass; one survivor, a clock gate's test enable stuck at 1 | sign-off `mutants`, release run |
+| coverage | 90% of lines and of branches | pass | sign-off `coverage`, release run |
+| equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, release run |
+| power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: waveform bins change on 768 of 768 realignment beats, lanes on at least 99.49% of beats, grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52 | own `make virus` at 000acf8 |
+| power | plan's estimate 250 mW | 112.92 mW at the typical corner over the virus window | sign-off `power`, release run |
+| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.43 mV (0.45%), VSS 5.16 mV (0.43%); first grid 5.74 and 5.91 mV | sign-off `ir`, release run; own `scripts/ir_map.py` (`doc/ir_after.png`, `doc/ir_before.png`) |
+| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 56.4% (835,658 um2 of cells in 1,481,189 um2 free) | sign-off `goals`; own `scripts/check_floorplan.tcl`, release run |
+| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5 | pass | own `scripts/check_floorplan.tcl`, release run |
+| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 722 to 723 flops a chain, 5,777 in all; shift pass on the final database | own `tests/scan/run.sh`, release run |
+| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow (Metal2 44.7%, Metal3 48.8%, Metal4 23.6%, Metal5 18.7%); setup -0.439 ns at maximum RC: **missed** | flow log `5_1_grt`, release run |
+| routing | no overflow, no violation, signals on Metal1 to Metal5 | 0 router violations after the repair stage's reroute; pass | sign-off `routing`, release run |
+| antennas | none | 0 after two rounds (507 diodes); pass | sign-off `antenna`, release run |
+| DRC, LVS | clean | pass, pass (macros are the kit's black boxes) | sign-off `drc`, `lvs`, release run |
+| setup | no negative slack in any mode or corner | **-1.1224 ns** (TNS -3.27 ns, 9 endpoints) in func, capture and mbist at the slow corner, worst `u_collar_grid_0.expected_q` to `u_collar_event_b_high.fail`; typical +2.478, fast +3.188; shift +7.165 | sign-off `slack`, release run (open) |
+| hold | no negative slack in any mode or corner | pass; worst +0.0098 ns (capture, fast) | sign-off `slack`, release run |
+| electrical | Liberty's slew, capacitance and fanout limits | **123 slew and 12 capacitance misses** at the slow corner (worst 2.44 ns at `event_a_low`'s address pins, limit 0.595; 627 fF at `fanout18397`, limit 300) | sign-off `electrical`, release run (open) |
+| clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass | sign-off `clocks`, release run |
+| insertion delay | under 3.0 ns at the slow and fast corners | 2.506 ns slow, 1.076 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF at 084eeed, on the release database |
+| skew | under 0.6 ns at the slow and fast corners | **0.614 ns slow**, 0.246 ns fast; every macro clocked no later than its output registers at both corners | same |
+| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 | own `make bist-netlist` at 743a16c on the release database |
+| four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | own `tests/xprop/run.sh`, release run |
+| size | about 31,000 cells as placed | **50,345** cells in the final netlist (44,943 synthesized); the specification's size table gives each unit's planned and synthesized cells | sign-off `size` (under 1.5 times the plan), release run |
+
+## Open items
+
+`signoff/pending` lists what is not met, a row each with its figure and cause:
+
+* `reconstructor:slack`: setup -1.1224 ns at the slow corner on the event
+  stores' collar compare trees and the waveform's `bin_hit` paths. The repair
+  after routing can only resize gates there (its buffering fails on every
+  driver, `RSZ-0075`), and its figure before the reroute (-0.481 ns) is worse
+  after it (run record "Release run").
+* `reconstructor:electrical`: slews and capacitance over the limits on nets
+  that the repair after routing split or could not buffer: its long-wire
+  buffers are placed and sized against the parasitics of the net that they
+  split (`wire18285`, a `buf_1` 510 um from `event_a_low`'s address pin, 2.44 ns),
+  and placement's fanout buffers span up to 1 mm (`fanout18397`, 627 fF).
+* `clock_skew` (own): 0.614 ns at the slow corner against 0.6 ns.
+* `placed_cells` (own): 50,345 cells against the estimate of 31,000.
+
+Attempts on this floorplan at setup and at the repair after routing: the
+first grid (repair stopped in its reroute), the wide grid at nominal RC
+(-0.366 ns before its reroute, stopped in it), and release 1.0 at maximum RC
+(-1.122 ns signed). The next fix is a repair on the new nets' own parasitics
+after the reroute (a second extraction and repair), which none of the three
+made.
 
 ## Known weaknesses
 
+* The signed layout is not one uninterrupted `make signoff` of one commit (see
+  Release 1.0); a single clean run of 853cf5d has not been made.
+* Global route started detailed routing at -0.439 ns, outside the 0.1 ns that
+  the plan sets.
 * One mutant of the draw survives: a clock gate's test enable stuck at 1
   (`u_lane_7.u_gate_datapath`). It changes no port and no macro pin in any
   cycle, only clock power, so no test from the ports or the memory models can
   catch it.
 * The bench runs with its own models of the two SRAMs (`tb/memory_models.sv`),
   written to behave like the kit's functional model, so that the BIST runs can
-  put a stuck-at cell in any memory.
-* The memory BIST simulation (`make bist-netlist`) has not been run on a final
-  columns netlist. On the wide-grid layout's routed netlist before the repair
-  stage it passes all three cases at zero delay, and fails all three at the slow
-  corner with the flow's extraction (SDF): the event-store memories `event_a_low`,
-  `event_a_high` and `event_b_high` are flagged in every case. That netlist still
-  had the -2.49 ns setup miss through `event_a_low`'s collar compare tree, which
-  the repair stage works on, so the result says only that the collar compare
-  paths decide BIST at the slow corner.
-* The release run is not one uninterrupted run of one commit: it was resumed
-  from the repair stage three times, after fixes to that stage only (run record
-  "Release run").
-* The four-state check of the final netlist failed on the row floorplan because
-  seven chains ended on flops without reset; chains now end on flops that reset
-  clears, and the check runs in `make signoff` but has not been run on a columns
-  netlist.
+  put a stuck-at cell in any memory. The BIST netlist run uses the kit's models.
+* The BIST netlist run leaves out the wire delays into the 1,064 antenna
+  diodes' pins (at most 0.599 ns), since the kit has no model of the diode, and
+  the 75 into block ports. It ran at 743a16c, after the release commit, on the
+  release database.
+* The flow's own `6_final.v` leaves out the antenna diodes; the hand-off views
+  and the integration tables use the netlist that sign-off exports.
 * The units' areas are kept only loosely: incremental placement lets about as
   many cells drift out of their areas as were moved into them. Only the stack
   channels are cleared again after placement.
@@ -127,7 +158,9 @@ landing. It runs:
    them in four states (design review DR-4).
 
 `make signoff` builds the layout to GDS from a clean checkout, runs
-`signoff run signoff/reconstructor.toml -j 8` whole and then the project's own
+`signoff run signoff/reconstructor.toml -j 8` whole (with
+`SIGNOFF_RECORD=--record` it writes the run's figures to `runs/signoff.csv`
+instead of comparing them) and then the project's own
 layout checks: the clock report (`scripts/clock_report.tcl`, insertion, skew and
 macro clocks at each corner), the tap check (`scripts/check_taps.tcl`), the drop
 map (`scripts/ir_map.py`), the floorplan check and the scan shift on the final
