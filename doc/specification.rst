@@ -988,6 +988,18 @@ passes each, and data that toggles the lanes and the waveform on every beat with
 all 14 macros busy. Its power is estimated at 250 mW: the 8 grid macros at 12.5 mW
 each, the 6 small macros at 6 mW each, and logic and clock at about 110 mW.
 
+On release 1.0 the virus draws 112.92 mW at the typical corner (sign-off's
+power check; ``make power-split`` reads 113.33 mW with the netlist's own
+activity file): macros 64.69 mW (57%), clock 25.68 mW (23%), registers 19.28 mW
+(17%) and the other logic 3.68 mW (3%), 45% of the estimate. The macros take
+less than half of the 136 mW estimated for them: the estimate counted every
+macro busy on every cycle, while the virus keeps the grid macros busy on 81 to
+82% of the cycles and the event stores on 52% (``make virus``), and the kit's
+Liberty gives less energy an access than the estimate assumed. Logic and clock
+take 48.6 mW against about 110 mW: the activity comes from a simulation without
+cell delays, so glitches are left out, and the combinational logic is small
+beside the registers and the clock tree.
+
 The specification's limit is 2% of 1.2 V (24 mV) per rail at 1.25 times the virus
 power. Static drop scales with current, so the limit at the virus power is 1.6%
 (19.2 mV), which is the figure that sign-off checks. At 1.25 x 250 mW each rail

@@ -195,3 +195,9 @@ netlist simulation"); ``make handoff-read`` built and read back every view
 with sign-off's netlist, and ``make integration-tables`` wrote the tables of
 ``doc/integration.rst``; ``make doc/layout.png`` and ``make ir-map`` drew the
 pictures.
+
+``make activity`` wrote the virus window's activity of the final netlist
+(243,510 nets over 55,579 ns, 19 MB of SAIF, 35 minutes to build the bench);
+``make handoff`` then passed with every view read back, and ``make
+power-split`` read 113.33 mW (macros 64.69, clock 25.68, registers 19.28,
+logic 3.68 mW), 0.36% above sign-off's 112.92 mW.

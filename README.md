@@ -63,7 +63,7 @@ that run; "own" is the project's check named.
 | coverage | 90% of lines and of branches | pass | sign-off `coverage`, release run |
 | equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, release run |
 | power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: waveform bins change on 768 of 768 realignment beats, lanes on at least 99.49% of beats, grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52 | own `make virus` at 000acf8 |
-| power | plan's estimate 250 mW | 112.92 mW at the typical corner over the virus window | sign-off `power`, release run |
+| power | plan's estimate 250 mW | 112.92 mW at the typical corner over the virus window; split: macros 64.7, clock 25.7, registers 19.3, logic 3.7 mW (specification, power section, for the difference) | sign-off `power`, release run; own `make power-split` in the release checkout (853cf5d) |
 | static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.43 mV (0.45%), VSS 5.16 mV (0.43%); first grid 5.74 and 5.91 mV | sign-off `ir`, release run; own `scripts/ir_map.py` (`doc/ir_after.png`, `doc/ir_before.png`) |
 | outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 56.4% (835,658 um2 of cells in 1,481,189 um2 free) | sign-off `goals`; own `scripts/check_floorplan.tcl`, release run |
 | floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5 | pass | own `scripts/check_floorplan.tcl`, release run |
@@ -78,6 +78,7 @@ that run; "own" is the project's check named.
 | clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass | sign-off `clocks`, release run |
 | insertion delay | under 3.0 ns at the slow and fast corners | 2.506 ns slow, 1.076 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF at 084eeed, on the release database |
 | skew | under 0.6 ns at the slow and fast corners | **0.614 ns slow**, 0.246 ns fast; every macro clocked no later than its output registers at both corners | same |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back (`make handoff`: PASS); not committed | own `make handoff HANDOFF_NETLIST=...` in the release checkout (853cf5d), with sign-off's netlist, which 084eeed makes the default |
 | BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 | own `make bist-netlist` at 743a16c on the release database |
 | four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | own `tests/xprop/run.sh`, release run |
 | size | about 31,000 cells as placed | **50,345** cells in the final netlist (44,943 synthesized); the specification's size table gives each unit's planned and synthesized cells | sign-off `size` (under 1.5 times the plan), release run |
