@@ -27,7 +27,12 @@ limits. The block is **not signed off**. The run is not one uninterrupted run of
 one commit: it was fast-forwarded twice before later stages and resumed once from
 the repair stage after routing, each time with changes to later stages' scripts
 only (run record "Release run"). Its figures are in `runs/signoff.csv`, written by
-that run.
+that run. Of the project's own layout checks in the same run, the tap, drop-map,
+floorplan, scan-shift, turnaround and four-state checks passed and the clock
+report failed (skew 0.614 ns at the slow corner), so `make signoff` ended with an
+error. The commits after 853cf5d change the BIST netlist conversion, the clock
+report's count of unannotated drivers, the hand-off netlist's default and the
+documents, not the layout.
 
 The RTL is frozen at commit d8e9e30 (`WAVEFORM_BINS` at 48); a later RTL change
 needs a reason from a report, a review or a failing test.
