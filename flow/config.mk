@@ -69,6 +69,16 @@ export POST_DETAIL_PLACE_TCL = flow/place_finish.tcl
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.03
+# Design repair at placement and global route keeps slews 40% and loads 20%
+# inside their limits. Release 1.0 timed its long nets 30 to 40% light
+# before routing: the wire from _69853_ (sg13g2_o21ai_1) in event_a_high's
+# collar compare tree, 585 um long, was 0.117 pF on the placement estimate
+# and 0.166 pF extracted, which took its slew from 1.75 to 2.50 ns (limit
+# 2.51) and its delay from 0.9 to 2.0 ns. Such nets made the collar paths
+# -2.26 ns on the routed wires (global route -0.44 ns), and 476 nets broke
+# 60% of the slew limit there.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Clock tree

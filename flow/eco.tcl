@@ -63,6 +63,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Give the repair an estimate for the nets that it makes
+# The extraction annotates only the routed nets. Without an estimate source
+# the release run's repair warned EST-0027 (wire load models, none here),
+# sized its new buffers against pin loads alone, and every rebuffering
+# stopped on RSZ-0075 (makeBufferedNet failed), since the resizer builds a
+# buffered net only from a placement or global-route estimate. So the
+# placement estimate is made first, and the extraction read over it: every
+# routed net is timed on its extracted wires, and each net that the repair
+# splits, adds or moves is estimated again from its Steiner tree at the
+# corner's own wire values (flow/layer_rc.tcl).
+estimate_parasitics -placement
 extract_routed $::env(RESULTS_DIR)/5_2_route.odb
 report_repair_state "before repair"
 set before [cell_masters]
