@@ -66,15 +66,24 @@ set_propagated_clock [all_clocks]
 
 # Give the repair an estimate for the nets that it makes
 # The extraction annotates only the routed nets. Without an estimate source
-# the release run's repair warned EST-0027 (wire load models, none here),
-# sized its new buffers against pin loads alone, and every rebuffering
-# stopped on RSZ-0075 (makeBufferedNet failed), since the resizer builds a
-# buffered net only from a placement or global-route estimate. So the
-# placement estimate is made first, and the extraction read over it: every
-# routed net is timed on its extracted wires, and each net that the repair
-# splits, adds or moves is estimated again from its Steiner tree at the
-# corner's own wire values (flow/layer_rc.tcl).
-estimate_parasitics -placement
+# release 1.0's repair warned EST-0027 (wire load models, none here), sized
+# its new buffers against pin loads alone, and every rebuffering stopped on
+# RSZ-0075 (makeBufferedNet failed), since the resizer builds a buffered net
+# only from a placement or global-route estimate. With the placement
+# estimate, on the same routed database, it rebuffered and reached +0.027 ns
+# on its own figures, but the routed result read -2.240 ns: a long-wire
+# buffer that it put 349 um from its driver across the south stack
+# (wire18164, from _70412_) was reached by a route of about 1.3 mm (0.24 pF,
+# 4.22 ns slew), since a Steiner tree does not go round the macros. So the
+# block is routed globally first, as the global-route stage does, and its
+# estimate made under the extraction: every routed net is timed on its
+# extracted wires, and each net that the repair splits, adds or moves is
+# estimated again from the global router's route of it, which goes round
+# the macros, at the corner's own wire values (flow/layer_rc.tcl).
+source flow/fastroute.tcl
+global_route -congestion_iterations 30 -congestion_report_iter_step 10 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_estimate.rpt
+estimate_parasitics -global_routing
 extract_routed $::env(RESULTS_DIR)/5_2_route.odb
 report_repair_state "before repair"
 set before [cell_masters]
@@ -87,12 +96,15 @@ set before [cell_masters]
 # The hold margin is wider than the tree stage's 0.03 ns, which left no
 # margin at sign-off on a block of this kit.
 # Fillers are placed after this stage, so the rows hold only logic here.
-source flow/fastroute.tcl
+# The resizer updates the global route of each net that it changes itself,
+# so the incremental route is opened only around legalisation, as in the
+# global-route stage.
 set hold_margin 0.05
-global_route -start_incremental
 repair_design -slew_margin 40 -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+report_repair_state "after repair, on the estimate of the changed nets"
+global_route -start_incremental
 set after [cell_masters]
 
 # List the changes
