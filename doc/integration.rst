@@ -11,9 +11,11 @@ clock tree and the power grid in *Event reconstructor specification*.
 
 Every table below that says it is generated is written by ``make
 integration-tables`` from the signed database, the final netlist and the sign-off
-run of the same layout. The tables of this revision come from the layout of release
-1.0 and its release run (run record "Release run"), which sign-off left open on
-setup slack and on slew and capacitance limits (see Known limitations).
+run of the same layout. The pin and chain tables of this revision come from the
+layout of release 1.1 and are equal to release 1.0's; the clock-arrival and tap
+tables come from release 1.1 and its release run (run record "Release 1.1 run"),
+which sign-off left open on setup slack and on slew and capacitance limits (see
+Known limitations).
 
 Outline and pins
 ----------------
@@ -247,10 +249,12 @@ interface*, TAP.
 Known limitations
 -----------------
 
-* The block is not signed off. The layout of release 1.0 misses setup at the
-  slow corner and slew and capacitance limits on some nets (README, Status, and
-  ``signoff/pending``); the views carry those misses.
-* The flow's own final netlist leaves out the 1,064 antenna diodes, whose pins
+* The block is not signed off. The layout of release 1.1 misses setup at the
+  slow corner by 0.491 ns on three endpoints and slew and capacitance limits on
+  one net (README, Status, and ``signoff/pending``). The hand-off views were
+  built and read back from release 1.0's layout and were not built again from
+  release 1.1's; both carry their layout's misses.
+* The flow's own final netlist leaves out the antenna diodes (1,064 in release 1.0), whose pins
   the parasitics name, so the views carry the netlist that sign-off exports
   from the same database (``HANDOFF_NETLIST``), which holds them.
 * The timing models are of the functional mode only. Scan shift, scan capture and

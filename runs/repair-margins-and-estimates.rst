@@ -50,7 +50,54 @@ release run, copied to a scratch folder, 6 threads):
      - 28 buffers, +0.050 ns
    * - setup after the reroute (extracted)
      - -1.122 ns (sign-off -1.1224)
-     - see below
+     - -2.240 ns, TNS -5.266; hold +0.009 ns
+   * - pins over the slew and capacitance limits after the reroute
+     - 123 and 12 (sign-off, slow)
+     - 31 and 5 (flow's extraction), among them ``_70412_/Y`` at 4.22 ns (limit 2.51) and the event
+       stores' ``A_DIN`` pins at up to 1.00 ns (limit 0.60)
+
+The estimate made the repair work, but its figures did not hold on the
+rerouted wires. The worst net of the result, from ``_70412_``
+(``sg13g2_nand4_1``, at 1171, 355 um) to the long-wire buffer ``wire18164``
+that the repair put at 1308, 144 um, is 349 um apart on the placement
+estimate and 0.24 pF extracted, about 1.3 mm of wire: the route goes round
+the south stack, which a Steiner tree does not see.
+
+Fix (db99a82): the repair stage routes the block globally first and makes
+the global router's estimate under the extraction, so that each changed net
+is estimated from a route that goes round the macros. On the same routed
+database (6 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - global-route estimate under the extraction
+   * - design repair
+     - 456 slew, 27 fanout, 1 capacitance violations; 322 buffers in 346
+       nets, 150 resized
+   * - setup repair (estimate)
+     - -1.108 to +0.039 ns; 2 buffers, 9 resized, 8 pin swaps
+   * - hold repair
+     - 8 buffers, +0.050 ns
+   * - slews over the limit on the estimate after repair
+     - 4 (``cal_odd``'s ``A_BIST_DIN[11]`` to ``[14]``, 0.92 ns, limit 0.60)
+   * - setup after the reroute (extracted)
+     - -1.480 ns, TNS -4.002; hold +0.018 ns
+   * - pins over the slew and capacitance limits after the reroute
+     - 7 and 3 (flow's extraction), worst slew ``u_lane_2.grid_din[12]`` D pin 2.91 ns (limit 2.51)
+
+On release 1.0's routed database the estimate still misses what the
+reroute gives. The worst path after the reroute is again the collar
+compare tree from ``u_collar_grid_0.expected_q``: its placement buffers of
+size 1 (``place14696``, ``place14695``) and the repair's own fanout buffer
+``fanout18307`` (``sg13g2_buf_1``) drive 0.24 to 0.27 pF each on the
+rerouted wires, with slews of 1.5 to 1.7 ns and 1.5 to 1.6 ns of delay a
+stage, a path that the repair read with slack. The repair stage routes
+every net again after the repair, so the figures it repairs against hold
+only as far as the new routes match the old and the estimate. A second
+extraction and repair after the reroute is the next step that this record
+names; it was not run.
 
 Cause 2: long nets were timed light before routing
 --------------------------------------------------

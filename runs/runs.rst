@@ -389,6 +389,51 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 0 router, DRC and LVS pass
      - 0.836
      - `Release run <release-run.rst>`_
+   * - release 1.0's flow with slew and load margins in design repair (cc662dd), in the working build
+     - global route
+     - -0.09 after the tree, -0.410 at global route
+     - -1.052 at global route
+     - +0.012 at global route
+     - 0
+     - 
+     - 
+     - `Repair margins and estimates before and after routing <repair-margins-and-estimates.rst>`_
+   * - a second repair at global route with 0.3 ns of margin (71d4140), in the working build
+     - global route
+     - +0.154 at global route
+     - 0
+     - +0.031 at global route
+     - 0
+     - 
+     - 
+     - `Repair margins and estimates before and after routing <repair-margins-and-estimates.rst>`_
+   * - repair stage with the placement estimate under the extraction, on release 1.0's routed database
+     - repair after routing, rerouted
+     - -2.261 extracted, +0.027 after repair, -2.240 rerouted
+     - -9.360 extracted, -5.266 rerouted
+     - +0.009 rerouted
+     - 
+     - 0 router
+     - 
+     - `Repair margins and estimates before and after routing <repair-margins-and-estimates.rst>`_
+   * - repair stage with the global router's estimate under the extraction, on release 1.0's routed database
+     - repair after routing, rerouted
+     - -2.261 extracted, +0.039 after repair, -1.480 rerouted
+     - -9.360 extracted, -4.002 rerouted
+     - +0.018 rerouted
+     - 
+     - 0 router
+     - 
+     - `Repair margins and estimates before and after routing <repair-margins-and-estimates.rst>`_
+   * - release 1.1: margins, second repair at global route, global-route estimate in the repair stage (db99a82)
+     - sign-off, whole: SIGNOFF OPEN (slack, electrical)
+     - +0.154 at global route, -0.552 extracted, -0.491 at sign-off
+     - -2.685 extracted, -1.228 at sign-off
+     - +0.012 at sign-off (capture, fast)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 0.839
+     - `Release 1.1 run <release-1.1.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels
