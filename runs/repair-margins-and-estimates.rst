@@ -155,3 +155,45 @@ No overflow before or after (Metal2 45.1%, Metal3 49.1%, Metal4 23.5%,
 Metal5 18.6% after the stage's own route). Detailed routing now starts
 inside the start criterion. The release run of 71d4140 repeated these
 figures to the picosecond (run record "Release run").
+
+A second round on release 1.1's database
+----------------------------------------
+
+After the release 1.1 run, its repair stage was run a second time on that
+run's final routed database (fillers removed; scratch folder, 8 threads, the
+repair stage of db99a82 unchanged), as a trial of the next step above. It is
+not part of the flow or of any release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - second round on release 1.1
+   * - setup before repair (flow's extraction, slow)
+     - -0.491 ns, TNS -1.228 (sign-off read -0.49085 on the same layout)
+   * - design repair
+     - 103 slew and 21 fanout violations (40% margin); 50 buffers in 72
+       nets, 53 resized
+   * - setup and hold repair (estimate)
+     - +0.043 ns setup (2 buffers, 3 resized), +0.051 ns hold (3 buffers);
+       58 cells added, 56 resized, 338 more moved by legalisation
+   * - after the reroute of every net (flow's extraction, slow)
+     - setup -0.023 ns (TNS -0.023), hold +0.018 ns; 32 pins over the slew
+       limit (20 of them cell pins, the rest antenna diodes on the same
+       nets) and 7 over the capacitance limit, worst ``fanout18690``
+       0.46 pF and 2.98 ns
+
+The second round took setup to within 23 ps, but it made more electrical
+misses than it cleared. The worst of them drive ``grid_din`` bits of the
+lanes (``u_lane_4`` and ``u_lane_5`` bit 58, ``u_lane_6`` and ``u_lane_7``
+bit 47, ``u_lane_0`` and ``u_lane_1`` bit 26) through the round's new fanout
+buffers (``fanout18690``, ``fanout18693``, ``fanout18702``), whose wires the
+reroute made 0.43 to 0.46 pF: the same kind of net as ``place13593`` in
+release 1.1, a ``grid_din`` bit shared by the lanes of one grid column, whose
+loads in release 1.1 stand in both of the column's channels. The placement
+of the new buffers and their loads was not read in this trial. So the misses
+follow the shared ``grid_din`` nets, whose route between a column's channels
+the estimate does not fix, and a further round of the same stage would move
+them rather than end them. A fix at the cause would give each channel its
+own copy of those drivers before routing, so that no net has to cross
+between a column's channels; it was not run.

@@ -434,6 +434,15 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 0 router, DRC and LVS pass
      - 0.839
      - `Release 1.1 run <release-1.1.rst>`_
+   * - a second round of the repair stage on release 1.1's database (trial, not in the flow)
+     - repair after routing, rerouted
+     - -0.491 extracted, +0.043 after repair, -0.023 rerouted
+     - -1.228 extracted, -0.023 rerouted
+     - +0.018 rerouted
+     - 
+     - 0 router; 20 cell pins over the slew limit, 7 over capacitance
+     - 
+     - `Repair margins and estimates before and after routing <repair-margins-and-estimates.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels

@@ -121,9 +121,13 @@ first grid (repair stopped in its reroute), the wide grid at nominal RC
 (-1.122 ns signed; its repair could not buffer), and release 1.1 with margins,
 a second repair at global route and the global router's estimate in the
 repair stage (-0.491 ns signed). Both open items of 1.1 were made by the
-reroute after the repair, which the stage does not repair again. The next fix
-is a second extraction of the rerouted database and a repair of the nets that
-changed, with an incremental route of those nets; it was not run.
+reroute after the repair, which the stage does not repair again. A trial of a
+second round of the same stage on release 1.1's database (not in the flow; run
+record "Repair margins and estimates before and after routing") took setup to
+-0.023 ns but left 20 cell pins over the slew limit and 7 over the capacitance
+limit, on `grid_din` nets shared by the lanes of one grid column. The next fix
+at the cause is a copy of those drivers for each channel before routing, so
+that no net crosses between a column's channels; it was not run.
 
 ## Known weaknesses
 
