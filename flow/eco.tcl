@@ -45,6 +45,17 @@ proc extract_routed {odb} {
   }
 }
 
+# List the signal nets that have detailed wires
+proc routed_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} { lappend names [$net getName] }
+  }
+  return $names
+}
+
 # Report what the repair is held to
 proc report_repair_state {label} {
   puts "eco: $label"
@@ -87,6 +98,16 @@ estimate_parasitics -global_routing
 extract_routed $::env(RESULTS_DIR)/5_2_route.odb
 report_repair_state "before repair"
 set before [cell_masters]
+set wired_start [llength [routed_nets]]
+set net_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set signature {}
+  foreach term [$net getITerms] {
+    lappend signature [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  dict set net_pins [$net getName] [lsort $signature]
+}
 
 # Repair on the routed layout
 # Long nets driven by size-1 gates still within the slew limit (2.0 to 2.5 ns)
@@ -131,58 +152,136 @@ dict for {name master} $before {
 }
 puts "eco: $added cells added, $resized resized, $removed removed"
 
-# Legalise the changed cells
-# Locking the rest left a new cell overlapping its neighbour, so every
-# cell may move, and each cell that moved joins the changed ones.
+# Legalise the changed cells, and only the cells around them
+# Release 1.1's stage let every cell move (2,349 moved for 251 changes on
+# the first columns layout) and then routed every net again; the new routes
+# of unchanged nets differed from the ones that the repair was timed on, by
+# up to 0.3 pF a net, and the stage's -0.480 ns after its reroute against
+# its +0.033 ns estimate came from them. So every cell farther than the
+# window from a changed cell is locked while the changed ones are
+# legalised, and only the cells within the window may make room. Locking
+# every unchanged cell left one overlap on the first columns layout
+# (DPL-0033), so the window widens until the placement is legal.
+proc lock_outside {names window} {
+  set block [ord::get_db_block]
+  set bin 20000
+  set reach [expr {int(ceil(double($window) / $bin))}]
+  set near {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin - $reach}]} {$x <= [$box xMax] / $bin + $reach} {incr x} {
+      for {set y [expr {[$box yMin] / $bin - $reach}]} {$y <= [$box yMax] / $bin + $reach} {incr y} {
+        dict set near $x,$y 1
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set free 0
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        if {[dict exists $near $x,$y]} { set free 1 }
+      }
+    }
+    if {!$free} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
 set places {}
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
-detailed_placement
+set legal 0
+foreach window {20000 60000 200000} {
+  set locked [lock_outside $touched $window]
+  puts "eco: legalising with cells farther than [expr {$window / 1000}] um from a change locked ([llength $locked] locked)"
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  if {!$failed} {
+    set failed [catch {check_placement} message]
+  }
+  if {!$failed} {
+    set legal 1
+    break
+  }
+  puts "eco: not legal at this window: $message"
+}
+if {!$legal} {
+  error "eco: the changed cells could not be legalised"
+}
 set moved 0
+set changed {}
+foreach name $touched { dict set changed $name 1 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $places $name] && [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    if {$name ni $touched} {
+    if {![dict exists $changed $name]} {
+      dict set changed $name 1
       lappend touched $name
       incr moved
     }
   }
 }
 puts "eco: $moved more cells moved by legalisation"
-check_placement
 
-# Route every signal net again
-# A reroute of the changed nets alone kept every other wire fixed and worked
-# on a few tiles at a time: on the first columns grid its first iteration
-# took 32 minutes on two of its eight threads, and eight iterations left
-# 1,073 violations. The router also drops a segment of some wires that it
-# reads back (DRT-1010 on 41 nets, each ending in an extended point), and a
-# short that its own iterations left stays unless a net of it is routed
-# again. So every signal wire is removed and the block is routed again.
-# From the global router's incremental update of the guides, the wide grid's
-# first iteration left 24,065 violations after 21.5 minutes and 72 minutes
-# of CPU time, against the routing stage's 16,455 after 3.6 and 26, and it
-# took three iterations to get to 9,396; the repair had moved 2,349 cells.
-# So the guides are made again as the global route stage makes them, with
-# pin access found again for the moved cells and every net routed with the
-# stage's congestion iterations.
+# Route again only the nets that changed
+# A net is routed again when a pin joined or left it, or when a cell of it
+# was added, resized or moved; every other wire stays as the routing stage
+# made it and the extraction timed it. The global router's incremental
+# update routes the nets that the repair and the legalisation touched and
+# removes their detailed wires itself (a trial on the flow's example design
+# gcd, routed for the purpose: three moved cells, nine of its 430 wires
+# removed at -end_incremental; the same trial showed a plain global_route on
+# a routed database routing no net), so the loop below finds most of them already bare. It
+# removes what is left of any net that changed by this stage's own record,
+# and counts both.
+set wired_before [llength [routed_nets]]
 global_route -end_incremental
-set removed_wires 0
+set wired_after [llength [routed_nets]]
+set rerouted 0
+set dirty_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  set signature {}
+  foreach term [$net getITerms] {
+    lappend signature [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  set name [$net getName]
+  set dirty [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $signature]}]
+  if {!$dirty} {
+    foreach term [$net getITerms] {
+      if {[dict exists $changed [[$term getInst] getName]]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {!$dirty} continue
+  incr dirty_nets
   set wire [$net getWire]
   if {$wire ne "NULL" && $wire ne ""} {
     odb::dbWire_destroy $wire
-    incr removed_wires
+    incr rerouted
   }
 }
-puts "eco: [llength $touched] cells changed or moved, $removed_wires nets to route again"
-# The arguments are the global route stage's (GLOBAL_ROUTE_ARGS in
-# flow/config.mk), which ORFS clears from this stage's environment.
-pin_access
-global_route -congestion_iterations 30 -congestion_report_iter_step 10 -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set wired_left [llength [routed_nets]]
+puts "eco: [llength $touched] cells changed or moved, $dirty_nets nets changed"
+puts "eco: routed nets: $wired_start before repair, $wired_before after it and the legalisation, $wired_after after the incremental global route, $wired_left kept; $rerouted more removed here"
+if {$wired_start == 0} {
+  error "eco: the routed database has no detailed wires"
+}
+if {[llength $touched] > 0 && $wired_start - $wired_left == 0} {
+  error "eco: cells changed but no wire was removed"
+}
+
 # Route in a process of its own
 # In this session the antenna repair after routing stopped the tool on an
 # assertion in the global router (removeWireUsage, from repair_antennas'
@@ -191,14 +290,65 @@ global_route -congestion_iterations 30 -congestion_report_iter_step 10 -verbose 
 # without it. So the database with its guides is written, and
 # flow/eco_route.tcl routes it, repairs the antennas and places the
 # fillers in a process of its own, as the routing and fill stages do.
+# The detailed router may stop on a pin without an access point (DRT-1231)
+# on a net that was not touched, and may drop a segment of a wire that it
+# reads back (DRT-1010). Each net that such a line names loses its wire here
+# too, and the route is run again, at most three times; a line that names
+# no net of the block stops the stage.
+proc named_nets {lines} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line $lines {
+    set found 0
+    foreach token [regexp -all -inline {[^\s(),']+} $line] {
+      set net [$block findNet $token]
+      if {$net eq "NULL"} {
+        set slash [string last / $token]
+        if {$slash > 0} {
+          set term [$block findITerm $token]
+          if {$term ne "NULL"} { set net [$term getNet] }
+        }
+      }
+      if {$net ne "NULL" && $net ne ""} {
+        dict set nets [$net getName] 1
+        set found 1
+      }
+    }
+    if {!$found} {
+      error "eco: no net of the block in router line: $line"
+    }
+  }
+  return [dict keys $nets]
+}
 set guides $::env(RESULTS_DIR)/5_3_eco_guides.odb
 set routed $::env(RESULTS_DIR)/5_3_eco_routed.odb
-write_db $guides
-puts "eco: routing $guides in its own process, log $::env(LOG_DIR)/5_3_eco_route.log"
-exec env ECO_GUIDES_DB=$guides ECO_ROUTED_DB=$routed \
-  $::env(OPENROAD_EXE) -exit -no_splash -no_init -threads $::env(NUM_CORES) flow/eco_route.tcl \
-  > $::env(LOG_DIR)/5_3_eco_route.log 2>@1
-if {[catch {exec grep {^eco_route:} $::env(LOG_DIR)/5_3_eco_route.log} lines]} {
+set route_log $::env(LOG_DIR)/5_3_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  write_db $guides
+  puts "eco: routing $guides in its own process (attempt $attempt), log $route_log"
+  set failed [catch {exec env ECO_GUIDES_DB=$guides ECO_ROUTED_DB=$routed \
+    $::env(OPENROAD_EXE) -exit -no_splash -no_init -threads $::env(NUM_CORES) flow/eco_route.tcl \
+    > $route_log 2>@1} message]
+  file copy -force $route_log [file rootname $route_log]_$attempt.log
+  set lines {}
+  catch {set lines [split [exec grep -E {DRT-(1231|1010)} $route_log] "\n"]}
+  if {[llength $lines] == 0} {
+    if {$failed} {
+      error "eco: the routing process failed: $message"
+    }
+    break
+  }
+  set nets [named_nets $lines]
+  puts "eco: the router reported [llength $lines] lines of DRT-1231 or DRT-1010 on [llength $nets] nets: [lrange $nets 0 19]"
+  if {$attempt >= 3} {
+    error "eco: DRT-1231 or DRT-1010 after $attempt routing attempts"
+  }
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+  }
+}
+if {[catch {exec grep {^eco_route:} $route_log} lines]} {
   error "eco: the routing process wrote no result line"
 }
 puts $lines
@@ -211,8 +361,8 @@ extract_routed $routed
 report_repair_state "after repair"
 
 # The routed database is the stage's result
-# This session's own database has no wires, so it must not be written: the
-# routed one takes its place, and the session ends here instead of placing
+# This session's own database lacks the wires of the changed nets, so it
+# must not be written: the routed one takes its place, and the session ends here instead of placing
 # the fillers again.
 file copy -force $routed $::env(RESULTS_DIR)/5_3_fillcell.odb
 puts "eco: $routed written as 5_3_fillcell.odb"

@@ -1,8 +1,9 @@
 # Routing of the repaired database, in a process of its own
-# flow/eco.tcl writes the repaired database with its signal wires removed and
-# its guides made again, and takes this process's database as the stage's
-# result. This process routes every signal net, repairs the antennas that
-# the new wires break, joins the supply pins and places the fillers, as the
+# flow/eco.tcl writes the repaired database with the wires of the changed
+# nets removed and their guides updated by the incremental global route, and
+# takes this process's database as the stage's result. This process routes
+# the nets without wires around the kept ones, repairs the antennas that the
+# new wires break, joins the supply pins and places the fillers, as the
 # routing and fill stages do.
 
 read_db $::env(ECO_GUIDES_DB)
