@@ -443,6 +443,15 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 0 router; 20 cell pins over the slew limit, 7 over capacitance
      - 
      - `Repair margins and estimates before and after routing <repair-margins-and-estimates.rst>`_
+   * - release 1.2: repair stage legalises and routes again only around the changed cells (1c217cc)
+     - sign-off, whole: SIGNOFF OPEN (slack, electrical)
+     - +0.154 at global route, -0.552 extracted, +0.033 after repair, -0.619 at sign-off
+     - -2.685 extracted, -1.229 at sign-off
+     - +0.004 at sign-off (capture, fast)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 0.838
+     - `Release 1.2 run <release-1.2.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels

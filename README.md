@@ -10,38 +10,36 @@ event. It has full scan, memory BIST on all 14 macros and an IEEE 1149.1 TAP. Th
 block is flat (top module `reconstructor`) on IHP SG13G2 at 106 MHz, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Layout of release 1.1](doc/layout.png)
+![Layout of release 1.2](doc/layout.png)
 
-The picture is the final routed database of release 1.1 (drawn by
+The picture is the final routed database of release 1.2 (drawn by
 `scripts/layout_picture.tcl` as `make doc/layout.png` does, from the release
 run's database): the grid columns at the west and east edges, the stacks at the
 ends of the spine, the logic in the spine, and the wires that cross the macros
 east to west on Metal5 (red).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit db99a82. Its release run (`make signoff
+Release 1.2 is commit 1c217cc. Its release run (`make signoff
 SIGNOFF_RECORD=--record` in a clean clone with an empty build folder, one
-uninterrupted run of that commit; run record "Release 1.1 run") built the layout
-to GDS and judged it whole: **SIGNOFF OPEN**, 26 checks passed, and two are open
-in `signoff/pending`, setup slack at the slow corner (-0.491 ns on three
-endpoints) and slew and capacitance limits (one net). The block is **not signed
-off**. Sign-off's `lock` check had no locked folder beside the clone and was not
-applicable in that run; `signoff lock` in the working checkout gave LOCK PASS on
-the same locked files. Of the project's own layout checks in the same run, the
-tap, drop-map, floorplan, scan-shift, turnaround and four-state checks passed
-and the clock report failed on skew (0.645 ns at the slow corner), so `make
-signoff` ended with an error. The run's figures are in `runs/signoff.csv`. The
-commits after db99a82 change documents and the reasons in `signoff/pending`, not
-its rows or any flow script.
+uninterrupted run of that commit; run record "Release 1.2 run") built the layout
+to GDS and judged it whole: **SIGNOFF OPEN**, 27 checks passed (sign-off's
+`lock` check ran and passed), and two are open in `signoff/pending`: setup slack
+at the slow corner (-0.619 ns on four endpoints) and the electrical limits (one
+pin 1.9 fF over the capacitance limit, and nine scan ports without a port
+buffer). The block is **not signed off**. Of the project's own layout checks in
+the same run, the tap, drop-map, floorplan, scan-shift, turnaround and
+four-state checks passed and the clock report failed on skew (0.662 ns at the
+slow corner), so `make signoff` ended with an error. The run's figures are in
+`runs/signoff.csv`. The commits after 1c217cc change documents and
+`signoff/pending`, not any flow script.
 
-Release 1.1 changes the flow only, against release 1.0 (commit 853cf5d, run
-record "Release run"): design repair keeps slew and load margins before routing,
-global route repairs setup a second time with margin, and the repair after
-routing estimates the nets it changes from a global route under the extraction
-(run record "Repair margins and estimates before and after routing"). Setup at
-sign-off went from -1.122 to -0.491 ns, and the pins over the slew and
-capacitance limits from 123 and 12 to 5 and 2.
+Release 1.2 changes only the repair stage after routing, against release 1.1
+(db99a82, run record "Release 1.1 run"): it keeps every wire that the repair did
+not touch and legalises only around the changed cells. That removed 1.1's slew
+misses, which its reroute of every net had made, but setup at sign-off went
+from -0.491 to -0.619 ns: the changed nets' detailed routes came out slower
+than the global router's estimate that the repair used.
 
 The RTL is frozen at commit d8e9e30 (`WAVEFORM_BINS` at 48); a later RTL change
 needs a reason from a report, a review or a failing test.
@@ -64,82 +62,81 @@ give the runs that set them.
 
 ## Status
 
-Every figure below is of release 1.1 (db99a82) and its release run ("1.1 run"),
-unless the row names another run; "1.0 run" is release 1.0's (853cf5d).
+Every figure below is of release 1.2 (1c217cc) and its release run ("1.2 run"),
+unless the row names another run; "1.1 run" is release 1.1's (db99a82) and
+"1.0 run" release 1.0's (853cf5d).
 "Sign-off" is `signoff run signoff/reconstructor.toml` in that run; "own" is the
 project's check named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | sign-off `bench`, 1.1 run |
-| pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | own `tests/turnaround/run.sh`, 1.1 run |
-| bench | every run passes | 16 of 16 items on the RTL; gate-level 24 of 24 on the synthesized and final netlists | sign-off `bench`, `gatesim`, 1.1 run |
-| mutants | 85% of 30, 70% of 20 in control | pass (96.7%, control 100%); one survivor, a clock gate's test enable stuck at 1 | sign-off `mutants`, 1.1 run |
-| coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.1 run |
-| equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.1 run |
+| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | sign-off `bench`, 1.2 run |
+| pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | own `tests/turnaround/run.sh`, 1.2 run |
+| bench | every run passes | 16 of 16 items on the RTL; gate-level 24 of 24 on the synthesized and final netlists | sign-off `bench`, `gatesim`, 1.2 run |
+| mutants | 85% of 30, 70% of 20 in control | pass (96.7%, control 100%); one survivor, a clock gate's test enable stuck at 1 | sign-off `mutants`, 1.2 run |
+| coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.2 run |
+| equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.2 run |
 | power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: waveform bins change on 768 of 768 realignment beats, lanes on at least 99.49% of beats, grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52 | own `make virus` at 000acf8 |
-| power | plan's estimate 250 mW | 112.97 mW at the typical corner over the virus window (sign-off's split: macros 64.7, clock 25.2, sequential 19.5, combinational 3.6 mW); 1.0's own split: macros 64.7, clock 25.7, registers 19.3, logic 3.7 mW (specification, power section, for the difference) | sign-off `power`, 1.1 run; own `make power-split` on the 1.0 layout (853cf5d) |
-| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.37 mV (0.45%), VSS 5.15 mV (0.43%); 1.0: 5.43 and 5.16; first grid 5.74 and 5.91 mV | sign-off `ir` and own `scripts/ir_map.py`, 1.1 run; maps of the 1.0 run and the first grid (`doc/ir_after.png`, `doc/ir_before.png`) |
-| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 56.7% (839,461 um2 of cells in 1,481,189 um2 free) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.1 run |
-| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5 | pass | own `scripts/check_floorplan.tcl`, 1.1 run |
-| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 722 to 723 flops a chain, 5,777 in all; shift pass on the final database | own `tests/scan/run.sh` and `make integration-tables`, 1.1 run |
-| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow (Metal2 45.1%, Metal3 49.1%, Metal4 23.5%, Metal5 18.6%); setup +0.154 ns, hold +0.031 ns at maximum RC after the second repair | flow log `5_1_grt`, 1.1 run |
-| routing | no overflow, no violation, signals on Metal1 to Metal5 | 0 router violations after the repair stage's reroute; pass | sign-off `routing`, 1.1 run |
-| antennas | none | 0 after two rounds in routing (114 diodes) and two in the repair stage (398); pass | sign-off `antenna`, 1.1 run |
-| DRC, LVS | clean | pass, pass (macros are the kit's black boxes) | sign-off `drc`, `lvs`, 1.1 run |
-| setup | no negative slack in any mode or corner | **-0.4909 ns** (TNS -1.228 ns, 3 endpoints) in func, capture and mbist at the slow corner, worst `u_waveform.input_data[0]` to `u_waveform.bin_hit[2]`; typical +2.539, fast +3.225; shift +7.161 | sign-off `slack`, 1.1 run (open) |
-| hold | no negative slack in any mode or corner | pass; worst +0.0125 ns (capture, fast) | sign-off `slack`, 1.1 run |
-| electrical | Liberty's slew, capacitance and fanout limits | **5 slew and 2 capacitance misses** at the slow corner and 1 capacitance miss at typical and fast, all on one net (`place13593`, 500 fF, limit 300; 3.22 ns at `grid_din[59]` of lanes 4 to 7, limit 2.51) | sign-off `electrical`, 1.1 run (open) |
-| clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass (clock slew 120.7 ps) | sign-off `clocks`, 1.1 run |
-| insertion delay | under 3.0 ns at the slow and fast corners | 2.498 ns slow, 1.074 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.1 run |
-| skew | under 0.6 ns at the slow and fast corners | **0.645 ns slow** (1.0: 0.614), 0.261 ns fast; every macro clocked no later than its output registers at both corners | same |
+| power | plan's estimate 250 mW | 112.99 mW at the typical corner over the virus window (sign-off's split: macros 64.7, clock 25.2, sequential 19.5, combinational 3.6 mW); 1.0's own split: macros 64.7, clock 25.7, registers 19.3, logic 3.7 mW (specification, power section, for the difference) | sign-off `power`, 1.2 run; own `make power-split` on the 1.0 layout (853cf5d) |
+| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.37 mV (0.45%), VSS 5.15 mV (0.43%); 1.1: 5.37 and 5.15; 1.0: 5.43 and 5.16; first grid 5.74 and 5.91 mV | sign-off `ir` and own `scripts/ir_map.py`, 1.2 run; maps of the 1.0 run and the first grid (`doc/ir_after.png`, `doc/ir_before.png`) |
+| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 56.6% (837,752 um2 of cells in 1,481,189 um2 free) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.2 run |
+| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5 | pass | own `scripts/check_floorplan.tcl`, 1.2 run |
+| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 722 to 723 flops a chain, 5,777 in all; shift pass on the final database | own `tests/scan/run.sh`, 1.2 run; `make integration-tables`, 1.1 run |
+| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow (Metal2 45.1%, Metal3 49.1%, Metal4 23.5%, Metal5 18.6%); setup +0.154 ns, hold +0.031 ns at maximum RC after the second repair | flow log `5_1_grt`, 1.1 run (1.2 runs the same scripts to this stage) |
+| routing | no overflow, no violation, signals on Metal1 to Metal5 | 0 router violations after the repair stage's route of its 1,798 changed nets; pass | sign-off `routing`, 1.2 run |
+| antennas | none | 0 after the routing stage's rounds and three in the repair stage (84 diodes); pass | sign-off `antenna`, 1.2 run |
+| DRC, LVS | clean | pass, pass (macros are the kit's black boxes) | sign-off `drc`, `lvs`, 1.2 run |
+| setup | no negative slack in any mode or corner | **-0.6191 ns** (TNS -1.229 ns, 4 endpoints) in func, capture and mbist at the slow corner, worst `u_waveform.input_data[0]` to `u_waveform.bin_hit[0]`; typical +2.626, fast +3.282; shift +7.214 (1.1: -0.491) | sign-off `slack`, 1.2 run (open) |
+| hold | no negative slack in any mode or corner | pass; worst +0.0038 ns (capture, fast) | sign-off `slack`, 1.2 run |
+| electrical | Liberty's slew, capacitance and fanout limits; a buffer at every port | **1 capacitance miss** at the slow corner in every mode (`event_a_low.dout_q[19]$_DFF_P_/Q`, 301.9 fF, limit 300); no slew miss; **9 scan ports without a port buffer** (`port_buffers`) | sign-off `electrical`, 1.2 run (open) |
+| clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass (clock slew 110.2 ps) | sign-off `clocks`, 1.2 run |
+| insertion delay | under 3.0 ns at the slow and fast corners | 2.522 ns slow, 1.091 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.2 run |
+| skew | under 0.6 ns at the slow and fast corners | **0.662 ns slow** (1.1: 0.645, 1.0: 0.614), 0.277 ns fast; every macro clocked no later than its output registers at both corners | same |
 | hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.0 layout (`make handoff`: PASS); not built again on 1.1; not committed | own `make handoff` on the 1.0 layout (853cf5d), with sign-off's netlist, which 084eeed makes the default |
 | BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.0 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000; not run on 1.1 | own `make bist-netlist` at 743a16c on the 1.0 database |
-| four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | own `tests/xprop/run.sh`, 1.1 run |
-| size | about 31,000 cells as placed | **51,571** cells placed (44,943 synthesized); the specification's size table gives each unit's planned and synthesized cells | sign-off `size` (under 1.5 times the plan), 1.1 run |
+| four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | own `tests/xprop/run.sh`, 1.2 run |
+| size | about 31,000 cells as placed | **51,257** cells placed (44,943 synthesized); the specification's size table gives each unit's planned and synthesized cells | sign-off `size` (under 1.5 times the plan), 1.2 run |
 
 ## Open items
 
 `signoff/pending` lists what is not met, a row each with its figure and cause:
 
-* `reconstructor:slack`: setup -0.491 ns at the slow corner on three
-  `u_waveform.bin_hit` endpoints, whose last gates drive 0.117 pF each on the
-  rerouted wires. The repair after routing reached +0.033 ns on its estimate
-  and -0.480 ns on its own extraction after its reroute of every net.
-* `reconstructor:electrical`: one net, `place13593`, drives 500 fF to
-  `grid_din[59]` of lanes 4 to 7 in both east channels (3.22 ns at their D
-  pins). It was 0.155 pF and within every limit before the repair stage; the
-  stage's reroute of every net nearly tripled its wire.
-* `clock_skew` (own): 0.645 ns at the slow corner against 0.6 ns; the earliest
+* `reconstructor:slack`: setup -0.619 ns at the slow corner on four
+  `u_waveform.bin_hit` endpoints, a path of 30 mostly size-1 gates. The repair
+  after routing reached +0.033 ns on the global router's estimate of the nets
+  it changed and -0.619 ns on their detailed routes, and it does not repair
+  again after routing.
+* `reconstructor:electrical`: one pin, `event_a_low.dout_q[19]`, at 301.9 fF
+  against 300 fF at the slow corner; and nine scan ports (`scan_in[4]` to
+  `scan_in[6]`, `scan_out[0]` to `scan_out[5]`) that the scan stitching joins
+  to flops with no port buffer between. The stitching script is unchanged
+  since release 1.1, whose run most likely failed the port item too; its
+  record listed only the slew and capacitance items.
+* `clock_skew` (own): 0.662 ns at the slow corner against 0.6 ns; the earliest
   pins are the macros' clocks, which the specification places ahead of their
   output registers.
-* `placed_cells` (own): 51,571 cells placed against the estimate of 31,000.
+* `placed_cells` (own): 51,257 cells placed against the estimate of 31,000.
 
-Attempts on this floorplan at setup and at the repair after routing: the
-first grid (repair stopped in its reroute), the wide grid at nominal RC
-(-0.366 ns before its reroute, stopped in it), release 1.0 at maximum RC
-(-1.122 ns signed; its repair could not buffer), and release 1.1 with margins,
-a second repair at global route and the global router's estimate in the
-repair stage (-0.491 ns signed). Both open items of 1.1 were made by the
-reroute after the repair, which the stage does not repair again. A trial of a
-second round of the same stage on release 1.1's database (not in the flow; run
-record "Repair margins and estimates before and after routing") took setup to
--0.023 ns but left 20 cell pins over the slew limit and 7 over the capacitance
-limit, on `grid_din` nets shared by the lanes of one grid column. The next fix
-at the cause is a copy of those drivers for each channel before routing, so
-that no net crosses between a column's channels; it was not run.
+Attempts on this floorplan at setup after routing: release 1.0 at maximum RC
+(-1.122 ns; its repair could not buffer), release 1.1 with margins, a second
+repair at global route and the global router's estimate in the repair stage
+(-0.491 ns; every net routed again after the repair), and release 1.2 keeping
+the unchanged wires (-0.619 ns; the changed nets' own routes). The next fixes at
+the cause, not run: a second extraction and repair on the routed result,
+repeated until the routes stop changing, or stronger drivers on the
+waveform's compare chain before routing; and port buffers on the scan ports in
+the stitching script.
 
 ## Known weaknesses
 
-* Release 1.1's run is one uninterrupted run of db99a82, but sign-off's `lock`
-  check was not applicable there (the clone had no locked folder beside it);
-  `signoff lock` passed separately in the working checkout.
 * The power split, the BIST netlist simulation, the activity file and the
-  hand-off views were made on release 1.0's layout and not again on 1.1's.
-* The repair stage routes every signal net again after its repair, so a net can
-  come out longer than the route that the repair read (`place13593`: 0.155 to
-  0.437 pF). The stage's estimate before the reroute was +0.033 ns and its
-  extraction after it -0.480 ns.
+  hand-off views were made on release 1.0's layout, and the integration
+  tables on release 1.1's; none was made again on 1.2's.
+* The repair stage judges its changes on the global router's estimate of each
+  changed net; the detailed routes of those nets among the kept wires came out
+  slower (+0.033 ns estimated, -0.619 ns extracted in release 1.2). Its
+  detailed route of 3.5% of the nets took about 50 minutes, as long as a
+  route of every net.
 * The clock skew grew from 0.614 to 0.645 ns at the slow corner between the
   releases, with the tree's scripts unchanged; the tree stage's own estimate
   does not predict the routed macro clocks (release 1.0: macros 0.27 ns earlier
