@@ -137,7 +137,7 @@ the stitching script.
   slower (+0.033 ns estimated, -0.619 ns extracted in release 1.2). Its
   detailed route of 3.5% of the nets took about 50 minutes, as long as a
   route of every net.
-* The clock skew grew from 0.614 to 0.645 ns at the slow corner between the
+* The clock skew grew from 0.614 (1.0) to 0.645 (1.1) and 0.662 ns (1.2) at the slow corner between the
   releases, with the tree's scripts unchanged; the tree stage's own estimate
   does not predict the routed macro clocks (release 1.0: macros 0.27 ns earlier
   routed than at the tree stage, registers 0.12 ns).
