@@ -1,6 +1,25 @@
 # Repair after routing
+# The stage repairs in rounds. The first runs in the flow's own session on
+# the routed database. Its new routes among the kept wires can read worse
+# than the estimate that it repaired on (release 1.2: +0.033 ns on the
+# estimate, -0.619 ns routed, since the rerouted nets around the 813 cells
+# that legalisation moved grew by up to half their capacitance), so while
+# the routed result misses, a further round repairs it again on its own
+# extraction, in a process of its own (flow/eco_again.tcl), at most three
+# rounds in all.
 
 set block [ord::get_db_block]
+if {[info exists ::env(ECO_ROUND)]} {
+  set round $::env(ECO_ROUND)
+  set input $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+  set tag eco$round
+} else {
+  set round 1
+  set input $::env(RESULTS_DIR)/5_2_route.odb
+  set tag eco
+}
+set rounds 3
+puts "eco: round $round of at most $rounds, on $input"
 
 # Record every instance and its master
 proc cell_masters {} {
@@ -65,6 +84,21 @@ proc report_repair_state {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Whether the timing meets every limit that the repair is held to
+# Setup and hold at every corner, and no slew, capacitance or fanout
+# violation. It prints one line that the first round reads.
+proc repair_verdict {round} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  set fanouts [sta::max_fanout_violation_count]
+  set met [expr {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $fanouts == 0}]
+  puts [format "eco_verdict: round %d %s setup %.3f hold %.3f slew %d capacitance %d fanout %d" \
+    $round [expr {$met ? "met" : "missed"}] [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slews $caps $fanouts]
+  return $met
+}
+
 # Keep the platform's unusable cells out of the repair
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -93,9 +127,9 @@ set_propagated_clock [all_clocks]
 # the macros, at the corner's own wire values (flow/layer_rc.tcl).
 source flow/fastroute.tcl
 global_route -congestion_iterations 30 -congestion_report_iter_step 10 -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_estimate.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_${tag}_estimate.rpt
 estimate_parasitics -global_routing
-extract_routed $::env(RESULTS_DIR)/5_2_route.odb
+extract_routed $input
 report_repair_state "before repair"
 set before [cell_masters]
 set wired_start [llength [routed_nets]]
@@ -116,14 +150,49 @@ foreach net [$block getNets] {
 # design repair keeps slews 40% inside the limit.
 # The hold margin is wider than the tree stage's 0.03 ns, which left no
 # margin at sign-off on a block of this kit.
-# Fillers are placed after this stage, so the rows hold only logic here.
+# The capacitance margin keeps each pin 10% inside its limit: release 1.2's
+# first round left event_a_low.dout_q[19]'s output at 301.9 fF (limit
+# 300) once its net was extracted.
+# The first round's rows hold only logic, since fillers are placed after
+# this stage; a later round starts from a filled database, and
+# flow/eco_again.tcl removes the fillers first.
 # The resizer updates the global route of each net that it changes itself,
 # so the incremental route is opened only around legalisation, as in the
 # global-route stage.
 set hold_margin 0.05
-repair_design -slew_margin 40 -verbose
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# In a later round the global router's route of a routed net comes from its
+# detailed wires, and the resizer stopped on one whose route missed a pin
+# when it tried to buffer it (RSZ-0074 on release 1.2's routed database,
+# net6401: a route to 2 pins, expected 3). Such a net loses its wires, is
+# routed globally like a changed net, and the repair starts again, at most
+# 20 times (the error itself names no net: tee keeps the resizer's
+# output, whose error line does). A later round also only resizes and swaps pins for setup, so
+# that the paths that it mends keep their routes.
+proc repair_again {round command} {
+  set block [ord::get_db_block]
+  for {set try 1} {1} {incr try} {
+    set ::eco_output ""
+    if {![catch {tee -variable ::eco_output [list uplevel #0 $command]} message]} return
+    if {$round == 1 || $try > 20 || ![regexp {RSZ-0074\][^\n]* net '([^']+)'} $::eco_output -> name]} {
+      error $message
+    }
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} { error "eco: RSZ-0074 on $name, which is no net of the block" }
+    puts "eco: RSZ-0074 on $name: its wires are removed and it is routed globally again"
+    global_route -start_incremental
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+    global_route -end_incremental
+  }
+}
+if {$round == 1} {
+  set setup_moves {}
+} else {
+  set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+}
+repair_again $round "repair_design -slew_margin 40 -cap_margin 10 -verbose"
+repair_again $round "repair_timing -setup -setup_margin 0.02 -repair_tns 100 $setup_moves -verbose"
+repair_again $round "repair_timing -hold -hold_margin $hold_margin -verbose"
 report_repair_state "after repair, on the estimate of the changed nets"
 global_route -start_incremental
 set after [cell_masters]
@@ -320,13 +389,13 @@ proc named_nets {lines} {
   }
   return [dict keys $nets]
 }
-set guides $::env(RESULTS_DIR)/5_3_eco_guides.odb
-set routed $::env(RESULTS_DIR)/5_3_eco_routed.odb
-set route_log $::env(LOG_DIR)/5_3_eco_route.log
+set guides $::env(RESULTS_DIR)/5_3_${tag}_guides.odb
+set routed $::env(RESULTS_DIR)/5_3_${tag}_routed.odb
+set route_log $::env(LOG_DIR)/5_3_${tag}_route.log
 for {set attempt 1} {1} {incr attempt} {
   write_db $guides
   puts "eco: routing $guides in its own process (attempt $attempt), log $route_log"
-  set failed [catch {exec env ECO_GUIDES_DB=$guides ECO_ROUTED_DB=$routed \
+  set failed [catch {exec env ECO_TAG=$tag ECO_GUIDES_DB=$guides ECO_ROUTED_DB=$routed \
     $::env(OPENROAD_EXE) -exit -no_splash -no_init -threads $::env(NUM_CORES) flow/eco_route.tcl \
     > $route_log 2>@1} message]
   file copy -force $route_log [file rootname $route_log]_$attempt.log
@@ -358,12 +427,40 @@ puts $lines
 # routing process added, so the parasitics of the diodes' pins are not read;
 # sign-off times the routed database itself.
 extract_routed $routed
-report_repair_state "after repair"
+report_repair_state "after repair, round $round"
+set met [repair_verdict $round]
+if {$round > 1} {
+  exit
+}
 
-# The routed database is the stage's result
+# Repair again while the routed result misses
+# Each later round reads the routed database of the round before, with its
+# fillers and antenna diodes, in a process of its own (this session's
+# database lacks the new wires). Its verdict line decides the next round.
+set last $routed
+for {set next 2} {!$met && $next <= $rounds} {incr next} {
+  set log $::env(LOG_DIR)/5_3_eco${next}.log
+  puts "eco: round $next in its own process, log $log"
+  if {[catch {exec env ECO_ROUND=$next ECO_INPUT=[file tail $last] \
+    $::env(OPENROAD_EXE) -exit -no_splash -no_init -threads $::env(NUM_CORES) flow/eco_again.tcl \
+    > $log 2>@1} message]} {
+    error "eco: round $next failed: $message"
+  }
+  if {[catch {exec grep "^eco_verdict: round $next " $log} line]} {
+    error "eco: round $next wrote no verdict line"
+  }
+  puts $line
+  set met [string match "* met *" $line]
+  set last $::env(RESULTS_DIR)/5_3_eco${next}_routed.odb
+}
+if {!$met} {
+  puts "eco: the routed result still misses after $rounds rounds"
+}
+
+# The last routed database is the stage's result
 # This session's own database lacks the wires of the changed nets, so it
 # must not be written: the routed one takes its place, and the session ends here instead of placing
 # the fillers again.
-file copy -force $routed $::env(RESULTS_DIR)/5_3_fillcell.odb
-puts "eco: $routed written as 5_3_fillcell.odb"
+file copy -force $last $::env(RESULTS_DIR)/5_3_fillcell.odb
+puts "eco: $last written as 5_3_fillcell.odb"
 exit

@@ -6,18 +6,19 @@
 # new wires break, joins the supply pins and places the fillers, as the
 # routing and fill stages do.
 
+set tag $::env(ECO_TAG)
 read_db $::env(ECO_GUIDES_DB)
 source flow/route_layers.tcl
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_${tag}_drc.rpt -verbose 1
 
 # Repair the antennas that the new wires break
 set round 0
 while {$round < 5 && [check_antennas]} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_${tag}_drc.rpt -verbose 1
   incr round
 }
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_${tag}_antennas.log]
 puts "eco_route: $round antenna rounds, $antennas nets with antenna violations left"
 global_connect
 

@@ -42,6 +42,32 @@ proc port_side_net {port_name} {
   return $net
 }
 
+# Buffer a scan port where it meets the chain directly
+# Every port that switches needs a buffer at its pin (sign-off's electrical
+# rules). The placer's port buffering gives none to an input without a load
+# or to an output that a tie cell drives, and before stitching scan_in[4]
+# to scan_in[6] had no load and scan_out[0] to scan_out[5] only a tie cell
+# (release 1.2 failed the rule on those nine ports). Such a port gets the
+# buffer that port buffering would have given it, placed at its pin, and
+# the placement stage's repair and legalisation size and place it with the
+# rest.
+proc add_port_buffer {port_name master from to} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set core [$block getCoreArea]
+  set box [[$block findBTerm $port_name] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  set name [string map {[ _ ] {}} $port_name]_buffer
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  [pin_of $inst A] connect $from
+  [pin_of $inst X] connect $to
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "scan: $name ($master) added at $port_name"
+  return $inst
+}
+
 # Whether a flop may end a chain
 # A flop whose reset pin is tied high keeps an unknown value after reset.
 proc chain_end_ok {inst} {
@@ -113,6 +139,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # Stitch scan_in through every flop
   set previous [port_side_net scan_in\[$chain\]]
+  if {[$previous getBTerms] ne {}} {
+    if {[llength [$previous getITerms]] != 0} {
+      error "scan: scan_in\[$chain\] has loads but no port buffer"
+    }
+    set buffered [odb::dbNet_create $block scan_in_${chain}_buffered]
+    add_port_buffer scan_in\[$chain\] sg13g2_buf_1 $previous $buffered
+    set previous $buffered
+  }
   foreach inst $members {
     [pin_of $inst SCE] connect $scan_enable
     set data_in [pin_of $inst SCD]
@@ -137,9 +171,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
   } else {
-    set old $port_net
-    [$block findBTerm scan_out\[$chain\]] disconnect
-    [$block findBTerm scan_out\[$chain\]] connect $previous
+    # The port keeps its net, whose tie cell gives way to a new buffer
+    if {$driver ne "NULL"} {
+      if {![string match sg13g2_tie* [master_name $driver]]} {
+        error "scan: scan_out\[$chain\] is driven by [[$driver getInst] getName], neither a buffer nor a tie cell"
+      }
+      set tie [$driver getInst]
+      $driver disconnect
+      set loaded 0
+      foreach pin [$tie getITerms] {
+        if {[[$pin getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$pin getNet] ne "NULL"} { set loaded 1 }
+      }
+      if {!$loaded} { odb::dbInst_destroy $tie }
+    }
+    if {[llength [$port_net getITerms]] != 0} {
+      error "scan: scan_out\[$chain\] has other pins on its net"
+    }
+    add_port_buffer scan_out\[$chain\] sg13g2_buf_2 $previous $port_net
+    set old ""
   }
 
   # Remove the tie cell left without a load
