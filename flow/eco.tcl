@@ -125,10 +125,24 @@ set_propagated_clock [all_clocks]
 # extracted wires, and each net that the repair splits, adds or moves is
 # estimated again from the global router's route of it, which goes round
 # the macros, at the corner's own wire values (flow/layer_rc.tcl).
+# A later round estimates its changed nets from the placement instead: on
+# the routed database of a round before, the global router's route of a
+# routed net comes from its guides, and the resizer stopped on one whose
+# route missed a pin when it tried to buffer it (RSZ-0074 on release 1.2's
+# repaired database, nets net6401 and _24989_: a route to 2 pins, expected
+# 3; routing the net again, with or without its wires, gave the same
+# route). A later round only resizes and swaps pins for setup, so the
+# estimate serves the few nets that design and hold repair buffer, and the
+# incremental route is opened before the repair so that it routes every
+# net that the round changes.
 source flow/fastroute.tcl
 global_route -congestion_iterations 30 -congestion_report_iter_step 10 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_${tag}_estimate.rpt
-estimate_parasitics -global_routing
+if {$round == 1} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 extract_routed $input
 report_repair_state "before repair"
 set before [cell_masters]
@@ -156,45 +170,24 @@ foreach net [$block getNets] {
 # The first round's rows hold only logic, since fillers are placed after
 # this stage; a later round starts from a filled database, and
 # flow/eco_again.tcl removes the fillers first.
-# The resizer updates the global route of each net that it changes itself,
-# so the incremental route is opened only around legalisation, as in the
-# global-route stage.
+# In the first round the resizer updates the global route of each net that
+# it changes itself, so the incremental route is opened only around
+# legalisation, as in the global-route stage; a later round opens it before
+# the repair (above).
 set hold_margin 0.05
-# In a later round the global router's route of a routed net comes from its
-# detailed wires, and the resizer stopped on one whose route missed a pin
-# when it tried to buffer it (RSZ-0074 on release 1.2's routed database,
-# net6401: a route to 2 pins, expected 3). Such a net loses its wires, is
-# routed globally like a changed net, and the repair starts again, at most
-# 20 times (the error itself names no net: tee keeps the resizer's
-# output, whose error line does). A later round also only resizes and swaps pins for setup, so
-# that the paths that it mends keep their routes.
-proc repair_again {round command} {
-  set block [ord::get_db_block]
-  for {set try 1} {1} {incr try} {
-    set ::eco_output ""
-    if {![catch {tee -variable ::eco_output [list uplevel #0 $command]} message]} return
-    if {$round == 1 || $try > 20 || ![regexp {RSZ-0074\][^\n]* net '([^']+)'} $::eco_output -> name]} {
-      error $message
-    }
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net eq "NULL"} { error "eco: RSZ-0074 on $name, which is no net of the block" }
-    puts "eco: RSZ-0074 on $name: its wires are removed and it is routed globally again"
-    global_route -start_incremental
-    set wire [$net getWire]
-    if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
-    global_route -end_incremental
-  }
-}
 if {$round == 1} {
   set setup_moves {}
 } else {
   set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+  global_route -start_incremental
 }
-repair_again $round "repair_design -slew_margin 40 -cap_margin 10 -verbose"
-repair_again $round "repair_timing -setup -setup_margin 0.02 -repair_tns 100 $setup_moves -verbose"
-repair_again $round "repair_timing -hold -hold_margin $hold_margin -verbose"
+repair_design -slew_margin 40 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 {*}$setup_moves -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 report_repair_state "after repair, on the estimate of the changed nets"
-global_route -start_incremental
+if {$round == 1} {
+  global_route -start_incremental
+}
 set after [cell_masters]
 
 # List the changes
