@@ -249,11 +249,11 @@ interface*, TAP.
 Known limitations
 -----------------
 
-* The block is not signed off. The layout of release 1.1 misses setup at the
-  slow corner by 0.491 ns on three endpoints and slew and capacitance limits on
-  one net (README, Status, and ``signoff/pending``). The hand-off views were
-  built and read back from release 1.0's layout and were not built again from
-  release 1.1's; both carry their layout's misses.
+* The block is not signed off. The layout of release 1.3 misses setup at the
+  slow corner by 0.051 ns on one endpoint (README, Status, and
+  ``signoff/pending``). The hand-off views were built and read back from
+  release 1.0's layout and the tables in these notes come from release 1.1's;
+  neither was made again from release 1.3's.
 * The flow's own final netlist leaves out the antenna diodes (1,064 in release 1.0), whose pins
   the parasitics name, so the views carry the netlist that sign-off exports
   from the same database (``HANDOFF_NETLIST``), which holds them.

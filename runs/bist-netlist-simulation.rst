@@ -246,3 +246,17 @@ Not covered
   branch nets their suffix does not need this.
 * The SPEF is the one of the last full sign-off run, so a new layout needs
   a new extraction, or ``BIST_SPEF`` pointing at one, before this check.
+
+Release 1.3
+-----------
+
+``make bist-netlist`` ran again after the release 1.3 run, on that run's
+``6_final.v`` with the slow corner's SDF from sign-off's extraction of the
+same database (998 s, two runs side by side). From its log:
+
+.. code-block:: text
+
+   bist: case clean status 0x000004000 as expected
+   bist: case grid_fault status 0x000004020 as expected
+   bist: case small_fault status 0x000006000 as expected
+   BIST PASS: 3 cases on build/flow/results/ihp-sg13g2/reconstructor/columns/6_final.v, sdf timing

@@ -452,6 +452,24 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 0 router, DRC and LVS pass
      - 0.838
      - `Release 1.2 run <release-1.2.rst>`_
+   * - a second repair round on release 1.2's routed database (trial, not in the flow)
+     - repair after routing, route stopped unconverged
+     - -0.619 extracted, +0.024 after repair; route not finished (7 violations after 100 minutes)
+     - -1.229 extracted
+     - +0.052 after repair
+     - 
+     - 7 router, stopped
+     - 
+     - `Repair rounds after routing (trial) <repair-rounds.rst>`_
+   * - release 1.3: repair stage in up to three rounds, port buffers on the scan ports (b919dfb)
+     - sign-off, whole: SIGNOFF FAIL (stale pending row; electrical passes), OPEN from f242f10 (slack)
+     - +0.262 at global route, -1.038 extracted; -0.197, -0.168, -0.051 after each round's route; -0.051 at sign-off
+     - -0.527 and -0.290 on the flow constraints after rounds 1 and 2
+     - +0.021 at sign-off (capture, fast)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 0.837
+     - `Release 1.3 run <release-1.3.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels

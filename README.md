@@ -10,36 +10,40 @@ event. It has full scan, memory BIST on all 14 macros and an IEEE 1149.1 TAP. Th
 block is flat (top module `reconstructor`) on IHP SG13G2 at 106 MHz, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Layout of release 1.2](doc/layout.png)
+![Layout of release 1.3](doc/layout.png)
 
-The picture is the final routed database of release 1.2 (drawn by
+The picture is the final routed database of release 1.3 (drawn by
 `scripts/layout_picture.tcl` as `make doc/layout.png` does, from the release
 run's database): the grid columns at the west and east edges, the stacks at the
 ends of the spine, the logic in the spine, and the wires that cross the macros
 east to west on Metal5 (red).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 1c217cc. Its release run (`make signoff
-SIGNOFF_RECORD=--record` in a clean clone with an empty build folder, one
-uninterrupted run of that commit; run record "Release 1.2 run") built the layout
-to GDS and judged it whole: **SIGNOFF OPEN**, 27 checks passed (sign-off's
-`lock` check ran and passed), and two are open in `signoff/pending`: setup slack
-at the slow corner (-0.619 ns on four endpoints) and the electrical limits (one
-pin 1.9 fF over the capacitance limit, and nine scan ports without a port
-buffer). The block is **not signed off**. Of the project's own layout checks in
-the same run, the tap, drop-map, floorplan, scan-shift, turnaround and
-four-state checks passed and the clock report failed on skew (0.662 ns at the
-slow corner), so `make signoff` ended with an error. The run's figures are in
-`runs/signoff.csv`. The commits after 1c217cc change documents and
-`signoff/pending`, not any flow script.
+Release 1.3 is the layout of commit b919dfb. Its release run (`make signoff
+SIGNOFF_RECORD=--record` in a clone with an empty build folder, 15:14 to 20:24;
+run record "Release 1.3 run") started from 822f32e and was moved forward to
+b919dfb, whose only change is `flow/eco.tcl`, before the repair stage first read
+that file, so every stage is what b919dfb makes. It built the layout to GDS and
+judged it whole: **SIGNOFF FAIL**, 27 checks passed, slack open, and electrical
+failed only on a stale `signoff/pending` row (every electrical item of the
+layout passed). Commit f242f10 removes that row, and a second whole
+`signoff run` of the same layout from f242f10 gave **SIGNOFF OPEN**: 28 passed,
+one open item, setup slack at the slow corner (**-0.051 ns** on one endpoint),
+with the same recorded figures. The block is **not signed off**. Of the
+project's own layout checks in the release run, the tap, drop-map, floorplan,
+scan-shift, turnaround and four-state checks passed and the clock report failed
+on skew (0.613 ns at the slow corner), so `make signoff` ended with an error.
+The figures are in `runs/signoff.csv`. The commits after f242f10 change
+documents and `signoff/pending`, not any flow script.
 
-Release 1.2 changes only the repair stage after routing, against release 1.1
-(db99a82, run record "Release 1.1 run"): it keeps every wire that the repair did
-not touch and legalises only around the changed cells. That removed 1.1's slew
-misses, which its reroute of every net had made, but setup at sign-off went
-from -0.491 to -0.619 ns: the changed nets' detailed routes came out slower
-than the global router's estimate that the repair used.
+Release 1.3 changes, against release 1.2 (1c217cc, run record "Release 1.2
+run"), the repair stage after routing and the scan stitching. The repair stage
+repairs again on the extraction of its own routed result while that result
+misses, at most three rounds (setup -0.197, -0.168 and -0.051 ns after each
+round's route, run records "Repair rounds after routing (trial)" and "Release
+1.3 run"), and keeps capacitance 10% inside the limit; the stitching gives
+every scan port a port buffer. Electrical now passes.
 
 The RTL is frozen at commit d8e9e30 (`WAVEFORM_BINS` at 48); a later RTL change
 needs a reason from a report, a review or a failing test.
@@ -62,85 +66,89 @@ give the runs that set them.
 
 ## Status
 
-Every figure below is of release 1.2 (1c217cc) and its release run ("1.2 run"),
-unless the row names another run; "1.1 run" is release 1.1's (db99a82) and
-"1.0 run" release 1.0's (853cf5d).
-"Sign-off" is `signoff run signoff/reconstructor.toml` in that run; "own" is the
-project's check named.
+Every figure below is of release 1.3 (layout of b919dfb) and its release run
+("1.3 run"), unless the row names another run; "1.2 run" is release 1.2's
+(1c217cc), "1.1 run" release 1.1's (db99a82) and "1.0 run" release 1.0's
+(853cf5d). "Sign-off" is `signoff run signoff/reconstructor.toml` in that run;
+"own" is the project's check named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | sign-off `bench`, 1.2 run |
-| pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | own `tests/turnaround/run.sh`, 1.2 run |
-| bench | every run passes | 16 of 16 items on the RTL; gate-level 24 of 24 on the synthesized and final netlists | sign-off `bench`, `gatesim`, 1.2 run |
-| mutants | 85% of 30, 70% of 20 in control | pass (96.7%, control 100%); one survivor, a clock gate's test enable stuck at 1 | sign-off `mutants`, 1.2 run |
-| coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.2 run |
-| equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.2 run |
+| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | sign-off `bench`, 1.3 run |
+| pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | own `tests/turnaround/run.sh`, 1.3 run |
+| bench | every run passes | 16 of 16 items on the RTL; gate-level on the synthesized and final netlists pass | sign-off `bench`, `gatesim`, 1.3 run |
+| mutants | 85% of 30, 70% of 20 in control | pass (96.7%, control 100%); one survivor, a clock gate's test enable stuck at 1 | sign-off `mutants`, 1.3 run |
+| coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.3 run |
+| equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.3 run |
 | power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: waveform bins change on 768 of 768 realignment beats, lanes on at least 99.49% of beats, grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52 | own `make virus` at 000acf8 |
-| power | plan's estimate 250 mW | 112.99 mW at the typical corner over the virus window (sign-off's split: macros 64.7, clock 25.2, sequential 19.5, combinational 3.6 mW); 1.0's own split: macros 64.7, clock 25.7, registers 19.3, logic 3.7 mW (specification, power section, for the difference) | sign-off `power`, 1.2 run; own `make power-split` on the 1.0 layout (853cf5d) |
-| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.37 mV (0.45%), VSS 5.15 mV (0.43%); 1.1: 5.37 and 5.15; 1.0: 5.43 and 5.16; first grid 5.74 and 5.91 mV | sign-off `ir` and own `scripts/ir_map.py`, 1.2 run; maps of the 1.0 run and the first grid (`doc/ir_after.png`, `doc/ir_before.png`) |
-| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 56.6% (837,752 um2 of cells in 1,481,189 um2 free) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.2 run |
-| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5 | pass | own `scripts/check_floorplan.tcl`, 1.2 run |
-| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 722 to 723 flops a chain, 5,777 in all; shift pass on the final database | own `tests/scan/run.sh`, 1.2 run; `make integration-tables`, 1.1 run |
-| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow (Metal2 45.1%, Metal3 49.1%, Metal4 23.5%, Metal5 18.6%); setup +0.154 ns, hold +0.031 ns at maximum RC after the second repair | flow log `5_1_grt`, 1.1 run (1.2 runs the same scripts to this stage) |
-| routing | no overflow, no violation, signals on Metal1 to Metal5 | 0 router violations after the repair stage's route of its 1,798 changed nets; pass | sign-off `routing`, 1.2 run |
-| antennas | none | 0 after the routing stage's rounds and three in the repair stage (84 diodes); pass | sign-off `antenna`, 1.2 run |
-| DRC, LVS | clean | pass, pass (macros are the kit's black boxes) | sign-off `drc`, `lvs`, 1.2 run |
-| setup | no negative slack in any mode or corner | **-0.6191 ns** (TNS -1.229 ns, 4 endpoints) in func, capture and mbist at the slow corner, worst `u_waveform.input_data[0]` to `u_waveform.bin_hit[0]`; typical +2.626, fast +3.282; shift +7.214 (1.1: -0.491) | sign-off `slack`, 1.2 run (open) |
-| hold | no negative slack in any mode or corner | pass; worst +0.0038 ns (capture, fast) | sign-off `slack`, 1.2 run |
-| electrical | Liberty's slew, capacitance and fanout limits; a buffer at every port | **1 capacitance miss** at the slow corner in every mode (`event_a_low.dout_q[19]$_DFF_P_/Q`, 301.9 fF, limit 300); no slew miss; **9 scan ports without a port buffer** (`port_buffers`) | sign-off `electrical`, 1.2 run (open) |
-| clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass (clock slew 110.2 ps) | sign-off `clocks`, 1.2 run |
-| insertion delay | under 3.0 ns at the slow and fast corners | 2.522 ns slow, 1.091 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.2 run |
-| skew | under 0.6 ns at the slow and fast corners | **0.662 ns slow** (1.1: 0.645, 1.0: 0.614), 0.277 ns fast; every macro clocked no later than its output registers at both corners | same |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.0 layout (`make handoff`: PASS); not built again on 1.1; not committed | own `make handoff` on the 1.0 layout (853cf5d), with sign-off's netlist, which 084eeed makes the default |
-| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.0 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000; not run on 1.1 | own `make bist-netlist` at 743a16c on the 1.0 database |
-| four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | own `tests/xprop/run.sh`, 1.2 run |
-| size | about 31,000 cells as placed | **51,257** cells placed (44,943 synthesized); the specification's size table gives each unit's planned and synthesized cells | sign-off `size` (under 1.5 times the plan), 1.2 run |
+| power | plan's estimate 250 mW | 112.94 mW at the typical corner over the virus window (sign-off's split: macros 64.7, clock 25.1, sequential 19.5, combinational 3.6 mW); 1.0's own split: macros 64.7, clock 25.7, registers 19.3, logic 3.7 mW (specification, power section, for the difference) | sign-off `power`, 1.3 run; own `make power-split` on the 1.0 layout (853cf5d) |
+| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.45 mV (0.45%), VSS 5.17 mV (0.43%); 1.2: 5.37 and 5.15; 1.0: 5.43 and 5.16; first grid 5.74 and 5.91 mV | sign-off `ir` and own `scripts/ir_map.py`, 1.3 run; maps of the 1.0 run and the first grid (`doc/ir_after.png`, `doc/ir_before.png`) |
+| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 56.5% (837,155 um2 of cells in 1,481,189 um2 free) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.3 run |
+| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5 | pass | own `scripts/check_floorplan.tcl`, 1.3 run |
+| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 722 to 723 flops a chain, 5,777 in all, a port buffer at each scan port; shift pass on the final database (2,202 cycles) | own `tests/scan/run.sh`, 1.3 run |
+| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow (Metal2 45.1%, Metal3 49.0%, Metal4 23.6%, Metal5 18.7%); setup +0.262 ns, hold +0.032 ns at maximum RC after the second repair | flow log `5_1_grt`, 1.3 run |
+| routing | no overflow, no violation, signals on Metal1 to Metal5 | 0 router violations after each of the repair stage's three routes; pass | sign-off `routing`, 1.3 run |
+| antennas | none | 0 after the routing stage's rounds and those of each repair round; pass | sign-off `antenna`, 1.3 run |
+| DRC, LVS | clean | pass, pass (macros are the kit's black boxes) | sign-off `drc`, `lvs`, 1.3 run |
+| setup | no negative slack in any mode or corner | **-0.0511 ns** (1 endpoint) in func, capture and mbist at the slow corner, `u_waveform.result_time[1]` to `u_waveform.bin_hit[0]`; typical +2.617, fast +3.280; shift +7.166 (1.2: -0.619, 1.1: -0.491, 1.0: -1.122) | sign-off `slack`, 1.3 run (open) |
+| hold | no negative slack in any mode or corner | pass; worst +0.021 ns (capture, fast) | sign-off `slack`, 1.3 run |
+| electrical | Liberty's slew, capacitance and fanout limits; a buffer at every port | pass, every item (1.2: one capacitance miss and nine scan ports without a buffer) | sign-off `electrical`, second sign-off run of the 1.3 layout from f242f10 (the release run failed the check only on the stale pending row) |
+| clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass (clock slew 111.4 ps) | sign-off `clocks`, 1.3 run |
+| insertion delay | under 3.0 ns at the slow and fast corners | 2.484 ns slow, 1.071 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.3 run |
+| skew | under 0.6 ns at the slow and fast corners | **0.613 ns slow** (1.2: 0.662, 1.1: 0.645, 1.0: 0.614), 0.227 ns fast; every macro clocked no later than its output registers at both corners | same |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.0 layout (`make handoff`: PASS); not built again since; not committed | own `make handoff` on the 1.0 layout (853cf5d), with sign-off's netlist, which 084eeed makes the default |
+| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.3 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 | own `make bist-netlist` on the 1.3 database after the run (run record "Memory BIST on the final netlist") |
+| four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | own `tests/xprop/run.sh`, 1.3 run |
+| size | about 31,000 cells as placed | **51,189** cells placed (44,943 synthesized); the specification's size table gives each unit's planned and synthesized cells | sign-off `size` (under 1.5 times the plan), 1.3 run |
 
 ## Open items
 
 `signoff/pending` lists what is not met, a row each with its figure and cause:
 
-* `reconstructor:slack`: setup -0.619 ns at the slow corner on four
-  `u_waveform.bin_hit` endpoints, a path of 30 mostly size-1 gates. The repair
-  after routing reached +0.033 ns on the global router's estimate of the nets
-  it changed and -0.619 ns on their detailed routes, and it does not repair
-  again after routing.
-* `reconstructor:electrical`: one pin, `event_a_low.dout_q[19]`, at 301.9 fF
-  against 300 fF at the slow corner; and nine scan ports (`scan_in[4]` to
-  `scan_in[6]`, `scan_out[0]` to `scan_out[5]`) that the scan stitching joins
-  to flops with no port buffer between. The stitching script is unchanged
-  since release 1.1, whose run most likely failed the port item too; its
-  record listed only the slew and capacitance items.
-* `clock_skew` (own): 0.662 ns at the slow corner against 0.6 ns; the earliest
+* `reconstructor:slack`: setup -0.051 ns at the slow corner on one
+  `u_waveform.bin_hit` endpoint, the waveform's bin compare of about 30 stages
+  of mostly size-1 gates. Each of the repair stage's three rounds met its
+  estimate (+0.025 to +0.027 ns), and each route of the changed nets among the
+  kept wires gave part of it back (-0.197, -0.168, -0.051 ns).
+* `clock_skew` (own): 0.613 ns at the slow corner against 0.6 ns. The earliest
   pins are the macros' clocks, which the specification places ahead of their
-  output registers.
-* `placed_cells` (own): 51,257 cells placed against the estimate of 31,000.
+  output registers; the latest are one register group in the channel CH2W
+  behind five balancing buffers that the tree stage adds on the placement's
+  estimate.
+* `placed_cells` (own): 51,189 cells placed against the estimate of 31,000.
 
 Attempts on this floorplan at setup after routing: release 1.0 at maximum RC
 (-1.122 ns; its repair could not buffer), release 1.1 with margins, a second
 repair at global route and the global router's estimate in the repair stage
-(-0.491 ns; every net routed again after the repair), and release 1.2 keeping
-the unchanged wires (-0.619 ns; the changed nets' own routes). The next fixes at
-the cause, not run: a second extraction and repair on the routed result,
-repeated until the routes stop changing, or stronger drivers on the
-waveform's compare chain before routing; and port buffers on the scan ports in
-the stitching script.
+(-0.491 ns; every net routed again after the repair), release 1.2 keeping the
+unchanged wires (-0.619 ns; the changed nets' own routes), and release 1.3
+repairing again on each routed result (-0.051 ns after three rounds). Next fixes
+at the cause, not run: a setup margin in the later rounds that covers what a
+round's route gives back (0.1 to 0.2 ns so far), or stronger drivers on the
+waveform's compare chain before routing; for the skew, balancing the tree's
+groups on the global router's estimate, or taking one balancing buffer off the
+CH2W group together with its macros' leaves.
 
 ## Known weaknesses
 
-* The power split, the BIST netlist simulation, the activity file and the
-  hand-off views were made on release 1.0's layout, and the integration
-  tables on release 1.1's; none was made again on 1.2's.
-* The repair stage judges its changes on the global router's estimate of each
-  changed net; the detailed routes of those nets among the kept wires came out
-  slower (+0.033 ns estimated, -0.619 ns extracted in release 1.2). Its
-  detailed route of 3.5% of the nets took about 50 minutes, as long as a
-  route of every net.
-* The clock skew grew from 0.614 (1.0) to 0.645 (1.1) and 0.662 ns (1.2) at the slow corner between the
-  releases, with the tree's scripts unchanged; the tree stage's own estimate
-  does not predict the routed macro clocks (release 1.0: macros 0.27 ns earlier
-  routed than at the tree stage, registers 0.12 ns).
+* The power split by the project's script, the activity file and the hand-off
+  views were made on release 1.0's layout, and the integration tables
+  (`doc/integration*.rst`) on release 1.1's; none was made again on 1.3's.
+* The repair stage's detailed routes of its changed nets took 35 to 60 minutes
+  a round (the whole stage about 215 minutes in the 1.3 run), as long as or
+  longer than a route of every net, since the router works over the whole die.
+* A later repair round estimates the nets that it changes from the placement,
+  whose Steiner trees do not go round the macros; its new buffers were legalised
+  up to 142 um from where the resizer put them. In the trial on the 1.2 layout
+  its route did not converge in 100 minutes (7 violations from the twenty-first
+  iteration; run record "Repair rounds after routing (trial)"); in the 1.3 run
+  every round converged.
+* The timer inside the repair stage counts antenna diodes as fanout, which
+  sign-off does not, so design repair buffers a few nets that sign-off would
+  pass.
+* The clock skew at the slow corner has been 0.61 to 0.66 ns in every release,
+  with the tree's scripts unchanged; the tree stage balances on the placement's
+  estimate, which does not predict the routed arrivals.
 * One mutant of the draw survives: a clock gate's test enable stuck at 1
   (`u_lane_7.u_gate_datapath`). It changes no port and no macro pin in any
   cycle, only clock power, so no test from the ports or the memory models can
@@ -148,10 +156,8 @@ the stitching script.
 * The bench runs with its own models of the two SRAMs (`tb/memory_models.sv`),
   written to behave like the kit's functional model, so that the BIST runs can
   put a stuck-at cell in any memory. The BIST netlist run uses the kit's models.
-* The BIST netlist run leaves out the wire delays into the 1,064 antenna
-  diodes' pins (at most 0.599 ns), since the kit has no model of the diode, and
-  the 75 into block ports. It ran at 743a16c, after the 1.0 release commit, on the 1.0
-  release database.
+* The BIST netlist run leaves out the wire delays into the antenna diodes'
+  pins, since the kit has no model of the diode, and those into block ports.
 * The flow's own `6_final.v` leaves out the antenna diodes; the hand-off views
   and the integration tables use the netlist that sign-off exports.
 * The units' areas are kept only loosely: incremental placement lets about as
