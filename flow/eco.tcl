@@ -174,15 +174,27 @@ foreach net [$block getNets] {
 # it changes itself, so the incremental route is opened only around
 # legalisation, as in the global-route stage; a later round opens it before
 # the repair (above).
+# A later round repairs setup to a margin of 0.2 ns. In release 1.3 each
+# round met its estimate (+0.025, +0.025 and +0.027 ns at a margin of
+# 0.02 ns) and its route gave back 0.22, 0.19 and 0.08 ns of it (-0.197,
+# -0.168 and -0.051 ns routed), so a round that repairs to 0.02 ns misses
+# on its own route. A later round starts within a few tenths of meeting,
+# only resizes and swaps pins, and routes few nets, so the margin covers
+# what its route gave back in that run. The first round keeps 0.02 ns: it
+# repairs about 1 ns with buffering, and a wider margin there would widen
+# the repair that its route disturbs.
 set hold_margin 0.05
 if {$round == 1} {
+  set setup_margin 0.02
   set setup_moves {}
 } else {
+  set setup_margin 0.2
   set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
   global_route -start_incremental
 }
+puts "eco: setup margin $setup_margin ns, hold margin $hold_margin ns"
 repair_design -slew_margin 40 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 {*}$setup_moves -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_moves -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_repair_state "after repair, on the estimate of the changed nets"
 if {$round == 1} {
