@@ -174,18 +174,23 @@ foreach net [$block getNets] {
 # it changes itself, so the incremental route is opened only around
 # legalisation, as in the global-route stage; a later round opens it before
 # the repair (above).
-# A later round repairs setup to a margin of 0.2 ns. In release 1.3 each
-# round met its estimate (+0.025, +0.025 and +0.027 ns at a margin of
-# 0.02 ns) and its route gave back 0.22, 0.19 and 0.08 ns of it (-0.197,
-# -0.168 and -0.051 ns routed), so a round that repairs to 0.02 ns misses
-# on its own route. A later round starts within a few tenths of meeting,
-# only resizes and swaps pins, and routes few nets, so the margin covers
-# what its route gave back in that run. The first round keeps 0.02 ns: it
-# repairs about 1 ns with buffering, and a wider margin there would widen
-# the repair that its route disturbs.
+# Setup margins
+# The estimate of a net that the repair changes reads lower than its new
+# detailed route: on release 1.3's routed database the first round
+# resized u_waveform's _64362_ (nor3_1 to nor3_2) on the path to
+# bin_hit[5], and estimated the three nets at that gate at 0.014, 0.013
+# and 0.014 pF, which routed at 0.022, 0.022 and 0.017 pF; the path read
+# +0.043 ns on the estimate (a session that repeated the round's repair)
+# and -0.197 ns routed. Each round of that run met its estimate (+0.025,
+# +0.025 and +0.027 ns at a margin of 0.02 ns) and its route gave back
+# 0.22, 0.19 and 0.08 ns of it. So the first round, which may buffer,
+# repairs setup to 0.3 ns, above the 0.24 ns that its estimate of that
+# path was short by, and a later round, which only
+# resizes and swaps pins on a routed result within a few tenths of
+# meeting, repairs to 0.2 ns.
 set hold_margin 0.05
 if {$round == 1} {
-  set setup_margin 0.02
+  set setup_margin 0.3
   set setup_moves {}
 } else {
   set setup_margin 0.2
