@@ -11,11 +11,11 @@ clock tree and the power grid in *Event reconstructor specification*.
 
 Every table below that says it is generated is written by ``make
 integration-tables`` from the signed database, the final netlist and the sign-off
-run of the same layout. The pin and chain tables of this revision come from the
-layout of release 1.1 and are equal to release 1.0's; the clock-arrival and tap
-tables come from release 1.1 and its release run (run record "Release 1.1 run"),
-which sign-off left open on setup slack and on slew and capacitance limits (see
-Known limitations).
+run of the same layout. Every generated table of this revision comes from the
+layout of release 1.3 (b919dfb) and its release run (run record "Release 1.3
+run"), written again after that run; the pin and chain tables came out equal to
+release 1.1's. Sign-off left that layout open on setup slack (see Known
+limitations).
 
 Outline and pins
 ----------------
@@ -251,9 +251,9 @@ Known limitations
 
 * The block is not signed off. The layout of release 1.3 misses setup at the
   slow corner by 0.051 ns on one endpoint (README, Status, and
-  ``signoff/pending``). The hand-off views were built and read back from
-  release 1.0's layout and the tables in these notes come from release 1.1's;
-  neither was made again from release 1.3's.
+  ``signoff/pending``). The hand-off views were built and read back, and the
+  tables in these notes written, from release 1.3's layout after its release
+  run (``make handoff``: PASS; run record "Release 1.3 run", hand-off section).
 * The flow's own final netlist leaves out the antenna diodes (1,064 in release 1.0), whose pins
   the parasitics name, so the views carry the netlist that sign-off exports
   from the same database (``HANDOFF_NETLIST``), which holds them.

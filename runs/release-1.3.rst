@@ -177,4 +177,42 @@ TAP on the final netlist with the slow corner's SDF from sign-off's
 extraction (998 s): clean 0x4000, ``grid_5`` fault 0x4020, ``event_b_high``
 fault 0x6000, each as expected (BIST PASS). The power split by the
 project's script, the activity file, the hand-off views and the
-integration tables were not made again on this layout.
+integration tables were not made in that session; they follow.
+
+Hand-off on the release 1.3 layout
+----------------------------------
+
+In a later session, in the same clone and build folder (the release run's
+database, netlist and sign-off results, unchanged), ``make activity``,
+``make power-split``, ``make -j6 handoff`` and ``make integration-tables``
+ran one after another from 21:09 to 22:16, on 7 cores beside other runs.
+Each ended with status 0.
+
+* Activity: the bench's ``workload`` run on the final netlist passed (BENCH
+  PASS; build 999 s), and its steady window, 173,605 to 229,184 ns, was
+  written as a SAIF file of 243,916 nets (19 MB,
+  ``build/handoff/activity.saif``, not committed).
+* Power split by ``scripts/power_split.tcl`` at the typical corner with
+  that activity: macros 64.691 mW (14 instances, 57.1%), clock 25.673 mW
+  (2,161, 22.7%), registers 19.262 mW (5,878, 17.0%), logic 3.717 mW
+  (114,161, 3.3%); total 113.342 mW, 45.3% of the plan's 250 mW, and
+  +0.36% from sign-off's 112.940 mW (tolerance 5%): POWER SPLIT PASS.
+* Hand-off views: GDS, netlist, LEF abstract, Liberty models at the slow
+  and fast corners (one corner a session), SPEF at three corners and the
+  SDC of the four modes, written and each read back: the GDS by KLayout
+  (2,624.64 x 1,640.52 um, 272 cells), the abstract with each model in
+  OpenROAD (225 pins), and the netlist, SPEF and SDC of every mode at the
+  slow and fast corners and of func at typical in OpenSTA (370 drivers
+  without a load have no parasitics in every read). The read-backs' worst
+  setup slack was -0.051 ns in func, capture and mbist at the slow corner,
+  as sign-off's. The other read-backs differ from sign-off's figures by a
+  few picoseconds (fast setup +3.294 against +3.280 ns, typical +2.622
+  against +2.617 ns), and capture's hold at the fast corner read +0.008 ns
+  against sign-off's +0.021 ns; the read-back times the views as a chip
+  would read them, and is not a sign-off figure. ``handoff: PASS``.
+* Integration tables: the pin table (19 groups) and the chain table (eight
+  chains) came out equal to release 1.1's; the clock arrivals at the port
+  registers (slow corner, core clock 1.902 to 2.416 ns at the port
+  registers, mean 2.154 ns; fast 0.868 to 1.038 ns, mean 0.942 ns) and the
+  tap currents (each rail's five taps carry 94.12 of 94.17 mA) changed by
+  a few picoseconds and hundredths of a milliampere, and were committed.

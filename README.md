@@ -81,7 +81,7 @@ Every figure below is of release 1.3 (layout of b919dfb) and its release run
 | coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.3 run |
 | equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.3 run |
 | power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: waveform bins change on 768 of 768 realignment beats, lanes on at least 99.49% of beats, grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52 | own `make virus` at 000acf8 |
-| power | plan's estimate 250 mW | 112.94 mW at the typical corner over the virus window (sign-off's split: macros 64.7, clock 25.1, sequential 19.5, combinational 3.6 mW); 1.0's own split: macros 64.7, clock 25.7, registers 19.3, logic 3.7 mW (specification, power section, for the difference) | sign-off `power`, 1.3 run; own `make power-split` on the 1.0 layout (853cf5d) |
+| power | plan's estimate 250 mW | 112.94 mW at the typical corner over the virus window (sign-off's split: macros 64.7, clock 25.1, sequential 19.5, combinational 3.6 mW); own split 113.34 mW: macros 64.7, clock 25.7, registers 19.3, logic 3.7 mW, +0.36% from sign-off's (specification, power section, for the difference) | sign-off `power`, 1.3 run; own `make power-split` on the 1.3 layout after the run (run record "Release 1.3 run", hand-off section) |
 | static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.45 mV (0.45%), VSS 5.17 mV (0.43%); 1.2: 5.37 and 5.15; 1.0: 5.43 and 5.16; first grid 5.74 and 5.91 mV | sign-off `ir` and own `scripts/ir_map.py`, 1.3 run; maps of the 1.0 run and the first grid (`doc/ir_after.png`, `doc/ir_before.png`) |
 | outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 56.5% (837,155 um2 of cells in 1,481,189 um2 free) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.3 run |
 | floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5 | pass | own `scripts/check_floorplan.tcl`, 1.3 run |
@@ -96,7 +96,7 @@ Every figure below is of release 1.3 (layout of b919dfb) and its release run
 | clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass (clock slew 111.4 ps) | sign-off `clocks`, 1.3 run |
 | insertion delay | under 3.0 ns at the slow and fast corners | 2.484 ns slow, 1.071 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.3 run |
 | skew | under 0.6 ns at the slow and fast corners | **0.613 ns slow** (1.2: 0.662, 1.1: 0.645, 1.0: 0.614), 0.227 ns fast; every macro clocked no later than its output registers at both corners | same |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.0 layout (`make handoff`: PASS); not built again since; not committed | own `make handoff` on the 1.0 layout (853cf5d), with sign-off's netlist, which 084eeed makes the default |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.3 layout (`make handoff`: PASS; activity SAIF of 243,916 nets over the virus window); not committed | own `make handoff` on the 1.3 layout after the run, with sign-off's netlist (run record "Release 1.3 run", hand-off section) |
 | BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.3 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 | own `make bist-netlist` on the 1.3 database after the run (run record "Memory BIST on the final netlist") |
 | four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | own `tests/xprop/run.sh`, 1.3 run |
 | size | about 31,000 cells as placed | **51,189** cells placed (44,943 synthesized); the specification's size table gives each unit's planned and synthesized cells | sign-off `size` (under 1.5 times the plan), 1.3 run |
@@ -131,9 +131,6 @@ CH2W group together with its macros' leaves.
 
 ## Known weaknesses
 
-* The power split by the project's script, the activity file and the hand-off
-  views were made on release 1.0's layout, and the integration tables
-  (`doc/integration*.rst`) on release 1.1's; none was made again on 1.3's.
 * The repair stage's detailed routes of its changed nets took 35 to 60 minutes
   a round (the whole stage about 215 minutes in the 1.3 run), as long as or
   longer than a route of every net, since the router works over the whole die.
