@@ -1022,7 +1022,10 @@ rail's 93 mA. The spine stood at about 4.5 mV almost everywhere, and the worst
 spots, at clusters of clock buffers and at the east channel mouths, about 1 mV
 above their surroundings. TopMetal1 and the rail stacks were the largest shares,
 which the wider straps, the four-cut stacks and the spread clock buffers above
-address. The drop of the widened grid has not yet been measured.
+address. The widened grid with the spread clock buffers dropped 5.43 mV on VDD
+and 5.16 mV on VSS on release 1.0 and 5.45 and 5.17 mV on release 1.3 (sign-off's
+drop check; run records "Drop of the columns power grid" and "Release 1.3 run"): the
+spine's level stayed, and the spots above it went (``doc/ir_after.png``).
 
 Known risks
 -----------
