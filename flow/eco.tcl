@@ -174,26 +174,25 @@ foreach net [$block getNets] {
 # it changes itself, so the incremental route is opened only around
 # legalisation, as in the global-route stage; a later round opens it before
 # the repair (above).
-# Setup margins
+# Setup margin
 # The estimate of a net that the repair changes reads lower than its new
 # detailed route: on release 1.3's routed database the first round
 # resized u_waveform's _64362_ (nor3_1 to nor3_2) on the path to
 # bin_hit[5], and estimated the three nets at that gate at 0.014, 0.013
 # and 0.014 pF, which routed at 0.022, 0.022 and 0.017 pF; the path read
 # +0.043 ns on the estimate (a session that repeated the round's repair)
-# and -0.197 ns routed. Each round of that run met its estimate (+0.025,
-# +0.025 and +0.027 ns at a margin of 0.02 ns) and its route gave back
-# 0.22, 0.19 and 0.08 ns of it. So the first round, which may buffer,
-# repairs setup to 0.3 ns, above the 0.24 ns that its estimate of that
-# path was short by, and a later round, which only
-# resizes and swaps pins on a routed result within a few tenths of
-# meeting, repairs to 0.2 ns.
+# and -0.197 ns routed. Wider margins did not cover it: at 0.3 ns in the
+# first round and 0.2 ns after, each round changed more nets, legalisation
+# moved more of their neighbours, and the routed result was worse at each
+# round tried (-0.245 against -0.197 ns after the first round, -0.216
+# against -0.168 ns for a second round on release 1.3's first), run record
+# "Setup margins in the repair stage". So every round repairs setup to
+# 0.02 ns, as release 1.3's did.
 set hold_margin 0.05
+set setup_margin 0.02
 if {$round == 1} {
-  set setup_margin 0.3
   set setup_moves {}
 } else {
-  set setup_margin 0.2
   set setup_moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
   global_route -start_incremental
 }

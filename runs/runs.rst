@@ -470,6 +470,24 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 0 router, DRC and LVS pass
      - 0.837
      - `Release 1.3 run <release-1.3.rst>`_
+   * - a second repair round at a setup margin of 0.2 ns on release 1.3's first-round result (trial, not in the flow; 8999095)
+     - repair after routing and its route
+     - -0.197 extracted, +0.037 after repair (margin not reached), -0.216 routed
+     - -0.527 extracted, -0.425 routed
+     - +0.049 routed
+     - 
+     - 0 router, 0 antennas
+     - 
+     - `Setup margins in the repair stage <repair-margins.rst>`_
+   * - the repair stage with a first-round setup margin of 0.3 ns and 0.2 ns after (78657da; stages before it as release 1.3)
+     - repair after routing, stopped in round 2's route (48 violations at iteration 21)
+     - -1.038 extracted; +0.190 after round 1's repair, -0.245 routed; +0.201 after round 2's repair, not routed
+     - -0.428 after round 1's route
+     - +0.023 after round 1's route
+     - 
+     - 0 router, 0 antennas after round 1
+     - 
+     - `Setup margins in the repair stage <repair-margins.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels

@@ -35,7 +35,12 @@ project's own layout checks in the release run, the tap, drop-map, floorplan,
 scan-shift, turnaround and four-state checks passed and the clock report failed
 on skew (0.613 ns at the slow corner), so `make signoff` ended with an error.
 The figures are in `runs/signoff.csv`. The commits after f242f10 change
-documents and `signoff/pending`, not any flow script.
+documents, `signoff/pending` and `flow/eco.tcl`: two of them gave the repair
+wider setup margins for the runs of run record "Setup margins in the repair
+stage", and a third set them back, so the repair is b919dfb's again, with one
+more log line. The hand-off views, the activity file, the power split by the
+project's script and the integration tables were made on the 1.3 layout after
+its run (run record "Release 1.3 run", hand-off section).
 
 Release 1.3 changes, against release 1.2 (1c217cc, run record "Release 1.2
 run"), the repair stage after routing and the scan stitching. The repair stage
@@ -109,7 +114,10 @@ Every figure below is of release 1.3 (layout of b919dfb) and its release run
   `u_waveform.bin_hit` endpoint, the waveform's bin compare of about 30 stages
   of mostly size-1 gates. Each of the repair stage's three rounds met its
   estimate (+0.025 to +0.027 ns), and each route of the changed nets among the
-  kept wires gave part of it back (-0.197, -0.168, -0.051 ns).
+  kept wires gave part of it back (-0.197, -0.168, -0.051 ns). Wider setup
+  margins in the repair (0.3 ns in the first round, 0.2 ns after) made the
+  routed result worse at each round tried (run record "Setup margins in the
+  repair stage"), and the flow keeps release 1.3's margin.
 * `clock_skew` (own): 0.613 ns at the slow corner against 0.6 ns. The earliest
   pins are the macros' clocks, which the specification places ahead of their
   output registers; the latest are one register group in the channel CH2W
@@ -122,18 +130,27 @@ Attempts on this floorplan at setup after routing: release 1.0 at maximum RC
 repair at global route and the global router's estimate in the repair stage
 (-0.491 ns; every net routed again after the repair), release 1.2 keeping the
 unchanged wires (-0.619 ns; the changed nets' own routes), and release 1.3
-repairing again on each routed result (-0.051 ns after three rounds). Next fixes
-at the cause, not run: a setup margin in the later rounds that covers what a
-round's route gives back (0.1 to 0.2 ns so far), or stronger drivers on the
-waveform's compare chain before routing; for the skew, balancing the tree's
-groups on the global router's estimate, or taking one balancing buffer off the
-CH2W group together with its macros' leaves.
+repairing again on each routed result (-0.051 ns after three rounds), and
+wider setup margins in the repair (first round -0.245 ns against -0.197 at the
+same round; run record "Setup margins in the repair stage"). The repair's
+estimate of a net that it changes reads about 40% below the net's new detailed
+route, and the more nets a round changes, the more its route gives back. Next
+fixes at that cause, not run: repair the known paths (the collar compare of
+`event_a_low`, the waveform's `bin_hit` registers, whose last gate drives a
+0.1 pF wire) before routing, so that the routed layout needs fewer changes;
+keep the cells around a change from moving; or scale the estimate of a changed
+net to what the router gave the nets of the round before. For the skew, whose
+tree has not been changed since release 1.0: balancing the tree's groups on the
+global router's estimate, or taking one balancing buffer off the CH2W group
+together with its macros' leaves.
 
 ## Known weaknesses
 
 * The repair stage's detailed routes of its changed nets took 35 to 60 minutes
   a round (the whole stage about 215 minutes in the 1.3 run), as long as or
-  longer than a route of every net, since the router works over the whole die.
+  longer than a route of every net, since the router works over the whole die;
+  each antenna round after it routes again (111 minutes for a first round with
+  three antenna rounds in the margin run).
 * A later repair round estimates the nets that it changes from the placement,
   whose Steiner trees do not go round the macros; its new buffers were legalised
   up to 142 um from where the resizer put them. In the trial on the 1.2 layout
