@@ -65,11 +65,13 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/place_global_finish.tcl
+# Long wires get repeaters before the first design repair (flow/place_repair.tcl)
+export PRE_RESIZE_TCL = flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_finish.tcl
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.03
-# Design repair at placement and global route keeps slews 40% and loads 20%
+# Design repair at placement and global route keeps slews 40% and loads 30%
 # inside their limits. Release 1.0 timed its long nets 30 to 40% light
 # before routing: the wire from _69853_ (sg13g2_o21ai_1) in event_a_high's
 # collar compare tree, 585 um long, was 0.117 pF on the placement estimate
@@ -77,9 +79,20 @@ export HOLD_SLACK_MARGIN = 0.03
 # 2.51) and its delay from 0.9 to 2.0 ns. Such nets made the collar paths
 # -2.26 ns on the routed wires (global route -0.44 ns), and 476 nets broke
 # 60% of the slew limit there.
+#
+# Release 1.3's routed nets over 50 fF came out a third heavier than their
+# estimates at the median, and 32 of the 37 worst clocked paths had a
+# size-1 gate driving one, so the load margin is 25% at least (0.75 x 1.33
+# is 1.0) and is set at 30%. The slew margin of 40% covers the 1.42 times
+# slew of nets that routed 1.25 to 1.45 times heavier.
 export SLEW_MARGIN = 40
-export CAP_MARGIN = 20
+export CAP_MARGIN = 30
 export TNS_END_PERCENT = 100
+# Setup is repaired to 0.35 ns before routing. The 37 worst clocked
+# endpoints of release 1.3 lost 0.35 ns from the tree stage to the routed
+# extraction at the 90th percentile, and 0.36 ns at the 99th without the
+# collar compares and the waveform's bin compare.
+export SETUP_SLACK_MARGIN = 0.35
 
 # Clock tree
 # The trunk and taps are the project's own (flow/clock_tree.tcl), and the

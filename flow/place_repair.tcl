@@ -1,0 +1,49 @@
+# Wire-length repair before the clock tree
+
+set block [ord::get_db_block]
+set unit [[$block getTech] getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# Find the port nets that cross a column
+# The hit and result pins stand on the die's west and east edges over the
+# grid columns, where no row lies under the wire. A repeater on such a net
+# would be legalised into a channel about 300 um off the wire's band, so
+# these nets are left out of the length limit and driven from the column's
+# edge instead.
+set port_nets {}
+set output_buffers 0
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach port [$block getBTerms] {
+  if {![string match hit_* [$port getName]] && ![string match res_* [$port getName]]} continue
+  set net [$port getNet]
+  lappend port_nets [$net getName]
+
+  # Size the output's edge buffer for the routed wire
+  # The result nets routed at 75 to 313 fF in release 1.3, up to 3.1 times
+  # their estimate, since Metal5 over a macro sees the macro's own metal.
+  # A buf_1 is limited to 0.3 pF, and a buf_4 drives them within 0.7 ns.
+  if {[$port getIoType] ne "OUTPUT"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    error "place repair: [$port getName] has no driver"
+  }
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    error "place repair: [$port getName] is driven by [[$inst getMaster] getName], not by its port buffer"
+  }
+  $inst swapMaster $buffer_master
+  incr output_buffers
+}
+puts "place repair: [llength $port_nets] port nets across the columns, $output_buffers output buffers sized to sg13g2_buf_4"
+if {[llength $port_nets] != 198} {
+  error "place repair: expected 198 port nets across the columns, found [llength $port_nets]"
+}
+
+# Limit wire length everywhere else
+# Nets over 300 um routed 1.16 to 1.31 times their placement estimate at
+# the median in release 1.3, and size-1 gates on them gave 17.4 of the
+# 18.5 ns that routing added to the 37 worst clocked paths. A repeater
+# every 300 um keeps them short.
+set_dont_touch [get_nets $port_nets]
+repair_design -max_wire_length 300 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+unset_dont_touch [get_nets $port_nets]
