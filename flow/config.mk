@@ -38,6 +38,11 @@ override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 9433
 export REMOVE_ABC_BUFFERS = 1
+# The collar flops are kept apart (flow/synth_collars.tcl). The broadcast
+# makes the registers of all 14 collars equal, and merged they sat at one
+# collar and drove every macro's BIST pins across the die, the worst path
+# of release 1.0 and of the first repair round of release 1.3.
+export SYNTH_CANONICALIZE_TCL = flow/synth_collars.tcl
 
 # Floorplan
 # Die 1.6:1 from 56% utilization of the cell area after the tree and hold

@@ -23,6 +23,7 @@ FLOW_SLOW_LIBS = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILE
 # Hooks of each stage
 # A stage whose hooks changed is redone (scripts/stage_hooks.sh).
 STAGE_HOOKS := \
+  1_1_yosys_canonicalize.rtlil:flow/synth_collars.tcl \
   2_1_floorplan:flow/scan_replace.tcl,flow/tracks.tcl,flow/fastroute.tcl,flow/layer_rc.tcl \
   2_2_floorplan_macro:flow/macros.tcl,flow/geometry.tcl \
   2_3_floorplan_tapcell:flow/tapcell.tcl \

@@ -11,6 +11,8 @@ set unit [[$block getTech] getDbUnitsPerMicron]
 # channel and the strips beside it. The hit port and the configuration
 # decoder stand at the spine's west side, the divider and the result port
 # at its east side, and every other unit anywhere outside the channels.
+# The collars of cal_even and cal_odd stay in the spine, which their
+# macros face.
 # A stack's channel reaches the spine only through the strips, since the
 # macros block the layers that run north, so a cell of the spine placed in
 # it made wires of twice their length.
@@ -25,19 +27,15 @@ set unit_areas {
 }
 
 # Label the named cells
-# Synthesis merged the collars' equal registers, so one collar's stage
-# registers drive the BIST ports of all 14 macros. Only each collar's fail
-# flag follows its macro, and the rest of the collar registers stand in
-# the spine, at the middle of the macros that they drive.
+# Synthesis keeps every collar's registers apart (flow/synth_collars.tcl),
+# so each collar stands with its macro, and only the broadcast from the
+# controller crosses the die.
 set label {}
 set free_cells {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
   if {[regexp {^([A-Za-z0-9_]+)[./]} [$inst getName] -> prefix]} {
     set area [expr {[dict exists $unit_areas $prefix] ? [dict get $unit_areas $prefix] : "SPINE"}]
-    if {[string match u_collar_* $prefix] && ![string match *.fail* [$inst getName]]} {
-      set area SPINE
-    }
     dict set label $inst $area
   } else {
     lappend free_cells $inst
@@ -205,3 +203,89 @@ dict for {inst name} $label {
   incr cleared
 }
 puts "regions: $cleared cells of other areas taken out of the stacks' channels"
+
+# Bring every collar back to its macro
+# Placement pulls a collar's fail flag towards the controller that reads
+# it, and with it the clear and compare registers and the end of the
+# compare tree, so the compare of the macro's word crossed the die. Each
+# collar's registers, and the logic that feeds nothing but them, go back
+# to the macro's channel, its stack's channel or the spine in front of
+# cal_even and cal_odd. Only the broadcast and the flag's wire to the
+# controller stay long.
+set collar_boxes {}
+dict for {prefix name} $unit_areas {
+  if {[string match u_collar_* $prefix]} {
+    dict set collar_boxes $prefix [lindex [dict get $area_boxes $name] 0]
+  }
+}
+set stack_west [lindex [dict get $regions SW] 2]
+set stack_east [lindex [dict get $regions SE] 0]
+dict set collar_boxes u_collar_cal_even [list $stack_west $spine_south $stack_east [expr {$spine_south + 100.0}]]
+dict set collar_boxes u_collar_cal_odd [list $stack_west [expr {$spine_north - 100.0}] $stack_east $spine_north]
+
+proc is_register {inst} {
+  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+
+dict for {collar box} $collar_boxes {
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match "$collar.*" [$inst getName]] && [is_register $inst]} {
+      dict set members $inst 1
+    }
+  }
+  if {![dict size $members]} {
+    error "regions: $collar has no registers"
+  }
+
+  # Add each driver whose loads are all in the collar already
+  set added 1
+  while {$added} {
+    set added 0
+    foreach inst [dict keys $members] {
+      foreach term [$inst getITerms] {
+        if {![$term isInputSignal]} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        if {[dict exists $members $cell] || [$cell isFixed] || [[$cell getMaster] isBlock] || [is_register $cell]} continue
+        set own 1
+        foreach output [$cell getITerms] {
+          if {![$output isOutputSignal]} continue
+          set output_net [$output getNet]
+          if {$output_net eq "NULL"} continue
+          if {[llength [$output_net getBTerms]]} {
+            set own 0
+          }
+          foreach load [$output_net getITerms] {
+            if {$load ne $output && ![dict exists $members [$load getInst]]} {
+              set own 0
+            }
+          }
+        }
+        if {$own} {
+          dict set members $cell 1
+          set added 1
+        }
+      }
+    }
+  }
+
+  # Move the cells outside the box into it
+  lassign $box x1 y1 x2 y2
+  set count 0
+  foreach inst [dict keys $members] {
+    lassign [$inst getLocation] x y
+    set cx [expr {double($x) / $unit}]
+    set cy [expr {double($y) / $unit}]
+    if {$cx >= $x1 && $cx <= $x2 && $cy >= $y1 && $cy <= $y2} continue
+    set depth [expr {5.0 + rand() * 25.0}]
+    set nx [expr {min(max($cx, $x1 + $depth), $x2 - $depth)}]
+    set ny [expr {min(max($cy, $y1 + $depth), $y2 - $depth)}]
+    $inst setLocation [expr {round($nx * $unit)}] [expr {round($ny * $unit)}]
+    incr count
+  }
+  puts "regions: $collar has [dict size $members] cells, $count moved back beside its macro"
+}

@@ -153,3 +153,38 @@ foreach net [$block getNets] {
 foreach name [lsort [dict keys $crossings]] {
   puts [format "report: %6d nets across the %s" [dict get $crossings $name] $name]
 }
+
+# Collar registers beside their macros
+# Each collar's registers should lie in its macro's channel or stack, or
+# in the spine for cal_even and cal_odd, within a short wire of the macro.
+foreach wrapper [lsort [dict keys [floorplan::plan_macros]]] {
+  set macro_box [microns [[floorplan::find_macro $wrapper] getBBox]]
+  lassign $macro_box m_x1 m_y1 m_x2 m_y2
+  set box {}
+  set places {}
+  set farthest 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match "u_collar_${wrapper}.*" [$inst getName]]} continue
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+    lassign [microns [$inst getBBox]] c_x1 c_y1 c_x2 c_y2
+    set x [expr {($c_x1 + $c_x2) / 2.0}]
+    set y [expr {($c_y1 + $c_y2) / 2.0}]
+    if {$box eq ""} {
+      set box [list $x $y $x $y]
+    }
+    lassign $box b_x1 b_y1 b_x2 b_y2
+    set box [list [expr {min($b_x1, $x)}] [expr {min($b_y1, $y)}] [expr {max($b_x2, $x)}] [expr {max($b_y2, $y)}]]
+    dict incr places [place_of $x $y]
+    set distance [expr {max(0.0, $m_x1 - $x, $x - $m_x2) + max(0.0, $m_y1 - $y, $y - $m_y2)}]
+    set farthest [expr {max($farthest, $distance)}]
+    incr count
+  }
+  if {!$count} {
+    puts "report: collar u_collar_$wrapper has no registers"
+    continue
+  }
+  lassign $box b_x1 b_y1 b_x2 b_y2
+  puts [format "report: collar %-22s %3d registers in (%.0f %.0f)-(%.0f %.0f), farthest %4.0f um from the macro, %s" \
+    u_collar_$wrapper $count $b_x1 $b_y1 $b_x2 $b_y2 $farthest [join [lmap {name n} $places {format "%s %d" $name $n}] {, }]]
+}

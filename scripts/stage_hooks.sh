@@ -4,13 +4,18 @@
 # flow runs, a database whose hooks have changed since it was built is
 # removed, so that stage and every later one are redone, and so is one
 # with no record of its hooks. The hooks' content is then noted. After the run, each database built since gets that
-# note as its record.
+# note as its record. Synthesis is named by its checkpoint
+# (1_1_yosys_canonicalize.rtlil), every later stage by its .odb.
 set -eo pipefail
 mode=$1
 results=$2
 shift 2
 for entry in "$@"; do
-  odb=$results/${entry%%:*}.odb
+  odb=$results/${entry%%:*}
+  case $odb in
+    *.rtlil) ;;
+    *) odb=$odb.odb ;;
+  esac
   hooks=${entry#*:}
   case $mode in
     check)
