@@ -132,28 +132,35 @@ module waveform #(
     input_hits_odd <= hits_odd;
   end
 
-  // Find the bin of every present hit
+  // Add the event time to each PMT's flight time a beat ahead
+  // The sum is registered to keep its carry chain off the bin compare. On the
+  // edge that loads result_time, the event time is taken from input_data.
   wire [9:0] flight_even;
   wire [9:0] flight_odd;
+  wire [15:0] event_time;
+  reg [16:0] base_even;
+  reg [16:0] base_odd;
+
+  assign flight_even = selected_data[9:0];
+  assign flight_odd = selected_data[25:16];
+  assign event_time = (input_valid && input_time) ? input_data[15:0] : result_time;
+
+  always @(posedge stream_clk) begin
+    base_even <= {7'd0, flight_even} + {1'd0, event_time};
+    base_odd <= {7'd0, flight_odd} + {1'd0, event_time};
+  end
+
+  // Find the bin of every present hit
   wire [5:0] acceptance_even;
   wire [5:0] acceptance_odd;
   wire [95:0] hit_times;
+  wire [101:0] hit_bases;
   wire [41:0] index_next;
   wire [5:0] in_range_next;
 
-  assign flight_even = input_data[9:0];
   assign acceptance_even = input_data[15:10];
-  assign flight_odd = input_data[25:16];
   assign acceptance_odd = input_data[31:26];
   assign hit_times = {input_hits_odd, input_hits_even};
-
-  // Add the event time to each PMT's flight time once, for its three hits
-  wire [16:0] base_even;
-  wire [16:0] base_odd;
-  wire [101:0] hit_bases;
-
-  assign base_even = {7'd0, flight_even} + {1'd0, result_time};
-  assign base_odd = {7'd0, flight_odd} + {1'd0, result_time};
   assign hit_bases = {base_odd, base_odd, base_odd, base_even, base_even, base_even};
 
   genvar hit;

@@ -23,7 +23,7 @@
   bench.dut.u_waveform.input_valid, bench.dut.u_waveform.input_time, bench.dut.u_waveform.input_data, bench.dut.u_waveform.input_hits_even, \
   bench.dut.u_waveform.input_hits_odd, bench.dut.u_waveform.bin_index, bench.dut.u_waveform.result_time, bench.dut.u_waveform.acceptance_sum, \
   bench.dut.u_waveform.bin_hit, bench.dut.u_waveform.beat_valid, bench.dut.u_waveform.beat_last, bench.dut.u_waveform.beat_count, \
-  bench.dut.u_waveform.total, bench.dut.u_waveform.tail \
+  bench.dut.u_waveform.total, bench.dut.u_waveform.tail, bench.dut.u_waveform.base_even, bench.dut.u_waveform.base_odd \
 }
 
 module virus_probe;
