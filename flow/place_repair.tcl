@@ -2,7 +2,6 @@
 
 set block [ord::get_db_block]
 set unit [[$block getTech] getDbUnitsPerMicron]
-estimate_parasitics -placement
 
 # Find the port nets that cross a column
 # The hit and result pins stand on the die's west and east edges over the
@@ -12,7 +11,6 @@ estimate_parasitics -placement
 # edge instead.
 set port_nets {}
 set output_buffers 0
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 foreach port [$block getBTerms] {
   if {![string match hit_* [$port getName]] && ![string match res_* [$port getName]]} continue
   set net [$port getNet]
@@ -31,7 +29,7 @@ foreach port [$block getBTerms] {
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     error "place repair: [$port getName] is driven by [[$inst getMaster] getName], not by its port buffer"
   }
-  $inst swapMaster $buffer_master
+  replace_cell [$inst getName] sg13g2_buf_4
   incr output_buffers
 }
 puts "place repair: [llength $port_nets] port nets across the columns, $output_buffers output buffers sized to sg13g2_buf_4"
@@ -44,6 +42,7 @@ if {[llength $port_nets] != 198} {
 # the median in release 1.3, and size-1 gates on them gave 17.4 of the
 # 18.5 ns that routing added to the 37 worst clocked paths. A repeater
 # every 300 um keeps them short.
+estimate_parasitics -placement
 set_dont_touch [get_nets $port_nets]
 repair_design -max_wire_length 300 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 unset_dont_touch [get_nets $port_nets]
