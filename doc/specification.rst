@@ -319,10 +319,66 @@ That is within the 512 cycles an event with about 13 cycles (2.5%) to spare. An
 event that stops early takes 72 cycles less for every pass it does not run. The
 workload run of the testbench measures cycles per event, which must not exceed 512.
 
-The realignment pass reads the winning lane's time of flight for both PMTs of each
-beat, corrects all three hits of each PMT, and adds up to six hits a cycle into the
-waveform bins of 4 ns. The waveform, divider and result buffer work behind the
-next event's passes.
+Realignment pass
+~~~~~~~~~~~~~~~~
+
+The realignment pass replays the event once more, and only the winning lane sends
+its stream to ``waveform``. The lane sends its event time ``t0`` first, then one
+word a beat with the time of flight and acceptance of the beat's two PMTs, in step
+with the beat's corrected hits from the event store. All three hits of both PMTs
+are corrected, and up to six hits a cycle are added into the waveform bins of
+4 ns. The waveform, divider and result buffer work behind the next event's passes.
+
+Each beat passes three register stages in ``waveform``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - 1
+     - the lane's word and the beat's hits are registered (``input_data``,
+       ``input_hits_even``, ``input_hits_odd``), and so is the sum of each PMT's
+       time of flight and the event time (``base_even``, ``base_odd``)
+   * - 2
+     - each hit's delay from its PMT's sum is compared with the waveform's span,
+       and its bin index and in-range flag are registered (``bin_index``,
+       ``bin_hit``)
+   * - 3
+     - every bin adds the hits that match it, up to six (``bin_count``)
+
+After the last beat the bins are summed four a cycle into ``total`` and ``tail``
+for ``divider``.
+
+The event-time word is loaded into ``result_time`` at the edge that ends its
+stage 1, which is also the edge that registers the sums of the next beat. Those
+sums therefore take the event time from ``input_data``, and every later beat takes
+it from ``result_time``. A gap in the stream registers sums that no beat uses.
+
+Up to release 1.3 the sums were formed in stage 2. That release's sign-off run
+missed setup at the slow corner by 0.051 ns in ``func``, ``capture`` and ``mbist``
+on one endpoint, ``u_waveform.result_time[1]`` to ``u_waveform.bin_hit[0]``,
+because the add of the time of flight and the event time (17 bits), the
+subtraction from the hit time (18 bits) and the compare with the span (17 bits)
+were three carry chains in one cycle. The RTL was changed after freeze for that
+reason alone. Each sum is now registered from the same operands one cycle before
+it is used, so the pass keeps its cycle count and every output is the same in
+every cycle as before.
+
+The effect was measured on the synthesized netlist only (``make synth`` on commit
+b18860d, against its parent 999408c), with OpenSTA's ``report_checks`` at the slow
+corner under ``constraints/func.sdc``, with an ideal clock and no wires. The worst
+path into ``bin_hit`` went from 46 gates and 5.13 ns to 25 gates and 3.29 ns. The
+sums now follow the lane's word across the block, and their worst path from a
+lane's ``stream_data`` arrives at 3.87 ns, against 0.84 ns into ``input_data``
+before, which leaves about 5 ns for the wire from the channel mouth. From the
+waveform's own ``lane_select``, which drives every bit of the lane select, the
+sums are reached at 4.11 ns. The sums add
+34 flops, and synthesis removes the 10 flops of the odd PMT's time of flight in
+``input_data``, which nothing reads any more. ``scripts/unit_cells.py`` counts 7,643
+cells (750 flops) in ``waveform`` against 7,610 (726), and 45,066 in all against
+44,943. No layout has been built from this RTL, so its routed slack is not known.
 
 Memories
 --------
