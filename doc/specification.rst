@@ -128,10 +128,15 @@ Yosys mapping and 46,703 with the flow's area script (its buffers included), and
 estimate, so the block uses 48 bins, the count nearest to it. The throughput does
 not depend on the bin count.
 
-At 48 bins the synthesized netlist holds 44,943 cells beside the 14 macros. 9,150
-of them are buffers and delay cells, which the flow's floorplan step removes, so
-35,793 cells enter placement, 37% over the planned 26,100. Placement and its
-repair bring the block to 46,663 cells before the clock tree, and the tree and
+At 48 bins the synthesized netlist holds 45,458 cells beside the 14 macros
+(``make synth`` at commit 2d0250f, counted by ``scripts/unit_cells.py``). 9,316 of
+them are buffers and delay cells, which the flow's floorplan step removes, so
+36,142 cells enter placement, 38% over the planned 26,100. The same synthesis
+with the collars' registers merged (commit 999408c) gave 44,943 cells. The collars'
+own registers add 237 flops, and every other row below moved by at most 1.1% without
+its buffers (``waveform`` +65, ``calibration`` -51), because ABC maps the whole flat
+netlist at once. In release 1.3, which had the merged registers, placement and its
+repair brought the block to 46,663 cells before the clock tree, and the tree and
 hold repair to 50,171 in the final netlist. The 16 bins fewer than the first
 synthesis saved about 1,750 synthesized cells, or about 110 a bin against the 74
 planned.
@@ -147,8 +152,8 @@ planned.
      - cause of a large excess
    * - ``hit_port``
      - 700
-     - 530
-     - 600
+     - 525
+     - 597
      -
    * - ``config_decoder``
      - 400
@@ -157,74 +162,74 @@ planned.
      -
    * - ``calibration``
      - 2,500
-     - 5,817
-     - 7,080
+     - 5,766
+     - 6,973
      - four 16 x 8 gain multipliers (the gain in two bytes for each of the beat's
        two PMTs), six clamped hit-time subtractions, two three-hit sorts, and 754
        flops in the four-stage pipeline
    * - ``centroid``
      - 1,200
-     - 4,961
-     - 6,001
+     - 4,984
+     - 6,064
      - six charge by position multipliers (16 x 6 for x and y, 16 x 4 for z, for
        both PMTs of a beat), four accumulators of 23 to 29 bits, and three 30-bit
        subtractors for the restoring division
    * - ``event_store``
      - 600
-     - 873
-     - 1,285
+     - 879
+     - 1,301
      - metadata of both banks (174 flops) and the bank selection of 128 output
        bits
    * - ``pass_control``
      - 700
-     - 494
-     - 650
+     - 492
+     - 651
      -
    * - ``vertex_lane`` (8 copies)
      - 8 x 1,300
-     - 12,157 (1,486 to 1,554 a lane)
-     - 15,649
+     - 12,228 (1,466 to 1,614 a lane)
+     - 15,830
      - in each lane, two 18-bit three-operand residual subtractions with their
        clamps, a 16-bit event-time subtraction, a three-input 16-bit score
        adder, and 233 flops, 64 of them for the grid write data. The buffers are
        mostly on the nets broadcast to all eight lanes.
    * - ``score_compare``
      - 500
-     - 1,104
-     - 1,371
+     - 1,093
+     - 1,365
      - 13 comparators of 16 bits, because each group of four lanes compares all
        its pairs at once to keep the choice to two comparator delays
    * - ``waveform``
      - 5,000 at 64 bins
-     - 5,918
-     - 7,610
+     - 5,983
+     - 7,692
      - in each of the 48 bins, six 7-bit index compares, a six-input hit count, a
        9-bit add and 9 flops, and six 18-bit delay subtractions ahead of the bins
    * - ``divider``
      - 600
-     - 631
-     - 763
+     - 632
+     - 766
      -
    * - ``result_port``
      - 400
-     - 495
-     - 622
+     - 498
+     - 626
      -
    * - ``tap_controller``
      - 500
-     - 507
-     - 667
+     - 505
+     - 671
      -
    * - ``mbist_controller``, ``mbist_collar``
      - 2,600
-     - 1,221
-     - 1,510
-     - below the plan, because flat synthesis merges the equal registers of the 14
-       collars
+     - 1,472
+     - 1,789
+     - below the plan. Each collar keeps its own 19 or 20 registers (see Test), 237
+       more flops than a merged synthesis
    * - wrappers
      -
      - 936
-     - 962
+     - 960
      - the 896 output registers of the 14 macros and ``u_reset_core``
    * - top level
      -
@@ -233,8 +238,8 @@ planned.
      -
    * - total
      - 26,100
-     - 35,793
-     - 44,943
+     - 36,142
+     - 45,458
      -
 
 ``scripts/unit_cells.py`` counts every standard cell of the synthesized netlist
@@ -245,8 +250,8 @@ else with the unit of its named output net, else with the unit to which most of
 its loads belong, repeated until every cell has one. Logic and buffers ahead of a
 register are therefore counted with that register's unit.
 
-The calibration multipliers and the centroid products hold about 7,100 of the
-9,700 cells of excess, and the lanes, the bins, the compare and the unplanned macro
+The calibration multipliers and the centroid products hold about 7,000 of the
+10,000 cells of excess, and the lanes, the bins, the compare and the unplanned macro
 output registers most of the rest. Apart from the bins, none of it depends on the
 bin count, so even 48 bins leave the block above the 31,000 estimate.
 
@@ -646,6 +651,9 @@ most of its neighbours on nets of up to 16 pins.
    * - lanes 2 and 3, lanes 4 and 5, lanes 6 and 7, with their wrappers and
        collars
      - CH2W, CH1E and CH2E in the same way
+   * - wrappers and collars of ``event_a_low`` and ``event_b_low``, and of
+       ``event_a_high`` and ``event_b_high``
+     - STS or STN between its halos, and the two strips beside its stack
    * - ``u_hit_port``, ``u_config``
      - 400 x 600 um at the open spine's west edge, centred at mid-height
    * - ``u_divider``, ``u_result_port``
@@ -656,6 +664,18 @@ most of its neighbours on nets of up to 16 pins.
 The areas are kept only loosely. About as many cells drift out of them again as
 were moved in (run record "Columns floorplan, placement and global route"), but the
 grid channels then hold only their own lanes.
+
+The collars are held closer. The controller in the spine reads every fail flag, so
+placement pulls the flag, its clear and compare registers and the end of the
+compare tree towards it, and the compare of the macro's word would then cross the
+die. After the areas are placed, every collar register, and every gate that feeds
+nothing but collar registers, is moved back into the collar's own box: its grid
+channel between the halos, its stack's channel, or for ``cal_even`` and
+``cal_odd`` a band of the open spine 100 um deep in front of the macro. Detailed
+placement legalises them there. The broadcast from the controller and each flag's
+wire back to it are then the only long BIST wires. In the placement of commit
+2d0250f (``make place NUM_CORES=4``) every collar register lies within 98 um of
+its macro, as ``make flow-reports`` prints.
 
 Pins
 ~~~~
@@ -892,6 +912,16 @@ drain first. ``A_MEN`` and ``A_BIST_MEN`` are 0 in the cycle before and the cycl
 after every change of ``A_BIST_EN``, as the SRAM datasheet requires, at the end of
 a test, on an abort and on reset. The test overwrites the tables, so it clears
 ``tables_valid``.
+
+Every collar registers the broadcast itself, beside its macro. The broadcast makes
+the address, data, enable, expected and compare registers of all 14 collars equal,
+and flat synthesis would merge them into one set at ``u_collar_grid_0`` that drives
+the BIST ports of every macro across the die. That was the worst path of release
+1.0 and of release 1.3's first repair round. ``flow/synth_collars.tcl``, which the
+flow runs before synthesis (``SYNTH_CANONICALIZE_TCL``), marks the collar processes
+as kept, and Yosys never merges a kept flop. A collar of a 1024-word macro keeps 20
+registers and one of a 64-word macro 19 (six address bits and a three-stage range
+check), 274 in all, against 37 in a merged synthesis.
 
 The TAP follows IEEE 1149.1 with BYPASS and IDCODE. EXTEST and SAMPLE/PRELOAD
 select the bypass register, because the block has no pads and the chip's boundary

@@ -488,6 +488,15 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 0 router, 0 antennas after round 1
      - 
      - `Setup margins in the repair stage <repair-margins.rst>`_
+   * - collar registers kept apart in synthesis and placed beside their macros (2d0250f)
+     - placement
+     - +0.166 (capture -0.133)
+     - 0 (capture -0.154)
+     - -0.676
+     - 1.10
+     - 
+     - 0.742
+     - `Collar registers kept apart <collar-registers.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels
