@@ -310,6 +310,59 @@ if {$placed_pins != [llength [$block getBTerms]] - [llength [[$block findNet VDD
   fail "[llength [$block getBTerms]] ports, of which only $placed_pins belong to an interface"
 }
 
+# Port buffers off the columns
+# The hit and result wires cross a grid column on Metal5, where no row lies
+# under them. Every cell on such a port's buffer chain must stand in the
+# spine, since a repeater legalised into a channel would take the wire about
+# 300 um off its band.
+set column_spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp {^grid_[0-9]} [$inst getName]]} continue
+  set box [$inst getBBox]
+  lappend column_spans [list [microns [$box xMin]] [microns [$box xMax]]]
+}
+set port_cells 0
+set off_band 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(hit|res)_} [$bterm getName]]} continue
+  set nets [list [$bterm getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      incr port_cells
+      set x [microns [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]]
+      foreach span $column_spans {
+        lassign $span low high
+        if {$x >= $low && $x <= $high} {
+          if {$off_band < 3} {
+            fail "[$inst getName] on the chain of [$bterm getName] stands at x = $x um, over a grid column"
+          }
+          incr off_band
+          break
+        }
+      }
+      foreach other [$inst getITerms] {
+        if {$other ne $pin && [$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+}
+if {![llength $column_spans] || !$port_cells} {
+  fail "no grid column or no port buffer found ([llength $column_spans] macros, $port_cells buffers)"
+} elseif {$off_band} {
+  fail "$off_band port buffers stand over a grid column"
+} else {
+  pass "$port_cells buffers on the hit and result chains, none over a grid column"
+}
+
 # Scan chains
 # Each chain is traced from scan_in through the scan data pins to scan_out,
 # across any buffers and delay cells that repair has put on the way.
