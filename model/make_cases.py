@@ -10,11 +10,12 @@ import tempfile
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from reconstructor_model import (  # noqa: E402
-    GRID_WORDS, LANE_COUNT, NO_HIT, PMT_COUNT, REGISTER_SEARCH, REGISTER_TABLES,
-    REGISTER_WAVEFORM, TARGET_CALIBRATION, TARGET_CONTROL, TARGET_GRID, Beat, Detector,
-    ReconstructorModel, calibration_beat, calibration_word, clamp, config_beat, control_beat,
-    event_beats, grid_beat, grid_entry, grid_location, grid_word, pmt_record, run_beats,
-    WAVEFORM_BINS, search_value, table_load_beats, unpack_calibration, unpack_record)
+    BIN_WIDTH, EVENT_BEATS, GRID_WORDS, LANE_COUNT, NO_HIT, PMT_COUNT, REGISTER_SEARCH,
+    REGISTER_TABLES, REGISTER_WAVEFORM, TARGET_CALIBRATION, TARGET_CONTROL, TARGET_GRID, Beat,
+    CorrectedPmt, Detector, ReconstructorModel, calibration_beat, calibration_word, clamp,
+    config_beat, control_beat, event_beats, grid_beat, grid_entry, grid_location, grid_word,
+    pmt_record, run_beats, WAVEFORM_BINS, search_value, table_load_beats, unpack_calibration,
+    unpack_record)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASE_DIR = ROOT / "tests" / "cases"
@@ -71,6 +72,23 @@ class UpperLaneWinsTie(ReconstructorModel):
 
 
 WRONG_EVENT_TIMES = (SharedFirstEventTime, WinnerEventTime, LaneZeroEventTime)
+
+
+class PmtEventTime(ReconstructorModel):
+    """Realigns some PMTs with another event time."""
+
+    def __init__(self, numbers, other_time):
+        super().__init__()
+        self.numbers = numbers
+        self.other_time = other_time
+
+    def waveform(self, pmts, point, event_time):
+        silent = CorrectedPmt(0, [NO_HIT] * 3, NO_HIT)
+        chosen = [pmt if number in self.numbers else silent for number, pmt in enumerate(pmts)]
+        rest = [silent if number in self.numbers else pmt for number, pmt in enumerate(pmts)]
+        bins = super().waveform(rest, point, event_time)
+        moved = super().waveform(chosen, point, self.other_time(event_time))
+        return [count + other for count, other in zip(bins, moved)]
 
 
 # Case assembly
@@ -640,6 +658,129 @@ def make_gridwrite(detector):
     return case
 
 
+# Realignment pass edges
+
+EDGE_BEATS = (0, 1, EVENT_BEATS - 1)
+LAST_DELAY = WAVEFORM_BINS * BIN_WIDTH - 1
+
+
+def edge_delays(pmt, tail_start):
+    # Put every hit on a bin edge. An event time one off either way then moves the total or the
+    # tail of each PMT, and the two PMTs of a beat never cancel.
+    if pmt % 2 == 0:
+        return (0, LAST_DELAY, BIN_WIDTH * tail_start - 1)
+    return (-1, LAST_DELAY + 1, BIN_WIDTH * tail_start - 1)
+
+
+def edged(case, records, reconstruction):
+    """Moves the hits of the PMTs in the edge beats onto the edges of the waveform and of its tail."""
+    changed = list(records)
+    tail_start = case.model.control.tail_start
+    for beat in EDGE_BEATS:
+        for pmt in (2 * beat, 2 * beat + 1):
+            charge = records[pmt] & 0xFFFF
+            offset = unpack_calibration(case.model.calibration[pmt]).offset
+            flight = case.model.time_of_flight(reconstruction.point, pmt)
+            corrected = [reconstruction.event_time + flight + delay for delay in edge_delays(pmt, tail_start)]
+            if not all(0 <= hit <= 0xFFFE and 0 <= hit + offset <= 0xFFFE for hit in corrected):
+                return None
+            raw = [hit + offset for hit in corrected]
+            case.rng.shuffle(raw)
+            changed[pmt] = pmt_record(charge, raw)
+    return changed
+
+
+def shifted(records, delta):
+    """Moves every hit of an event by the same amount, which moves its event time alone."""
+    changed = []
+    for record in records:
+        charge, hits = unpack_record(record)
+        moved = [hit if hit == NO_HIT else hit + delta for hit in hits]
+        if not all(hit == NO_HIT or 0 <= hit <= 0xFFFE for hit in moved):
+            return None
+        changed.append(pmt_record(charge, moved))
+    return changed
+
+
+def edge_faults(previous_time):
+    yield "stale event time in beat 0", PmtEventTime((0, 1), lambda time: previous_time)
+    for offset in (-1, 1):
+        for beat in EDGE_BEATS:
+            yield f"event time {offset:+d} in beat {beat}", PmtEventTime((2 * beat, 2 * beat + 1),
+                                                                         lambda time, o=offset: time + o)
+        for pmt in (0, 1):
+            yield f"event time {offset:+d} for PMT {pmt}", PmtEventTime((pmt,), lambda time, o=offset: time + o)
+
+
+def settle(case, records):
+    """Puts the edge beats on the bin edges again until the search keeps its point and event time."""
+    reconstruction = case.preview(records)
+    for _ in range(3):
+        candidate = edged(case, records, reconstruction)
+        if candidate is None:
+            return None
+        settled = case.preview(candidate)
+        if (settled.point, settled.event_time, settled.earliest) == (
+                reconstruction.point, reconstruction.event_time, reconstruction.earliest):
+            return candidate, settled
+        records, reconstruction = candidate, settled
+    return None
+
+
+def edge_event(case, vertex, start=None, attempts=60):
+    for _ in range(attempts):
+        options = {} if start is None else {"start": start}
+        settled = settle(case, case.physical_event(vertex, case.rng.uniform(3.0, 8.0), **options))
+        if settled:
+            return settled
+    raise CaseError(f"{case.name}: no edge event at {vertex} in {attempts} draws")
+
+
+def make_realign(detector):
+    case = Case("realign", detector, seed=19)
+    case.load_tables()
+    previous_time = 0
+
+    def send(records):
+        nonlocal previous_time
+        expected = case.preview(records)
+        require(expected.event_time != previous_time, "realign: event time equals the event before")
+        for name, model in edge_faults(previous_time):
+            model.calibration = case.model.calibration
+            model.grid = case.model.grid
+            wrong = model.reconstruct(records, case.model.control.copy())
+            require(wrong.word != expected.word, f"realign: {name} does not change the result")
+        reconstruction = case.result(records)
+        previous_time = reconstruction.event_time
+        return reconstruction
+
+    # Send each event as drawn, one unit later, as drawn, one unit earlier and 17 units later
+    lanes = set()
+    first = None
+    vertices = [(3.5, 3.5, 1.5), (0.4, 5.2, 2.3), (6.2, 1.8, 0.8), (2.2, 6.6, 2.8), (5.1, 4.3, 0.3),
+                (1.3, 0.8, 1.8), (6.8, 6.1, 2.2), (4.6, 2.5, 1.8)]
+    for vertex in vertices:
+        records, reconstruction = edge_event(case, vertex)
+        lanes.add(reconstruction.lane)
+        first = first or records
+        send(records)
+        for delta in (1, 0, -1, 17):
+            moved = shifted(records, delta)
+            require(moved is not None, "realign: shifted event leaves the hit range")
+            send(moved)
+
+    # Event time clamped to 0, then far into the window
+    records, reconstruction = edge_event(case, (3.2, 4.1, 1.6), start=-60)
+    require(reconstruction.event_time == 0, "realign: event time not clamped to 0")
+    send(records)
+    late = shifted(first, 0x2F00)
+    require(late is not None, "realign: late event leaves the hit range")
+    send(late)
+    send(records)
+    require(len(lanes) >= 6, f"realign: the events win in only {len(lanes)} lanes")
+    return case
+
+
 CASES = {
     "basic": make_basic,
     "backpressure": make_backpressure,
@@ -649,6 +790,7 @@ CASES = {
     "geometry": make_geometry,
     "gridload": make_gridload,
     "gridwrite": make_gridwrite,
+    "realign": make_realign,
 }
 
 

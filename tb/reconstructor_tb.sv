@@ -15,6 +15,10 @@ module reconstructor_tb;
   localparam int BIST_LIMIT = 150000;
   localparam int RELEASE_LIMIT = 16;
   localparam real RUN_LIMIT_NS = 30000000.0;
+  localparam int REALIGN_BEFORE = 90;
+  localparam int REALIGN_AFTER = 3;
+  localparam int RESET_BEFORE = 80;
+  localparam int RESET_DENSE_END = 48;
 
   localparam logic [3:0] IR_EXTEST = 4'b0000;
   localparam logic [3:0] IR_SAMPLE = 4'b0001;
@@ -150,6 +154,7 @@ module reconstructor_tb;
   // Monitor state
   longint       cycle = 0;
   int           beats_taken = 0;
+  longint       last_beat_cycle = 0;
   int           results_taken = 0;
   longint       last_result_cycle = 0;
   int           release_edges = 0;
@@ -200,6 +205,7 @@ module reconstructor_tb;
     // Count hit bus transfers
     if (rst_n && hit_valid && hit_ready === 1'b1) begin
       beats_taken = beats_taken + 1;
+      last_beat_cycle = cycle;
       accept_release_edges = release_edges;
       if (offered_first)
         first_beat_cycles.push_back(cycle);
@@ -1392,6 +1398,155 @@ module reconstructor_tb;
     reload_and_run("end of run");
   endtask
 
+  // Realignment pass runs
+
+  // Rewrite the last grid word of the table load, which changes nothing
+  function automatic logic [135:0] grid_rewrite();
+    logic [135:0] item;
+    item = beat_mem[table_load_end - 2];
+    item[135:130] = '0;
+    return item;
+  endfunction
+
+  // Send one event into an idle block and offer grid rewrites right after it. The
+  // block may hold the first rewrites inside, but a later one waits on the bus until
+  // they are written, after the event has left its passes and its realignment pass.
+  // The distance from the last beat to that rewrite therefore places the realignment pass.
+  task automatic measure_realign(input int index, output int span);
+    longint last_beat;
+    send_event(index);
+    last_beat = last_beat_cycle;
+    for (int i = 0; i < 4; i++)
+      send_item(grid_rewrite(), 1'b0, 1'b0);
+    bus_idle();
+    span = int'(last_beat_cycle - last_beat);
+    if (span < 2 * EVENT_BEATS)
+      fail($sformatf("event %0d: four grid rewrites taken within %0d cycles of its last beat", index, span));
+    wait_results("realignment window");
+    if (index == 0)
+      note($sformatf("event 0: last grid rewrite taken %0d cycles and result %0d cycles after its last beat",
+                     span, last_result_cycle - last_beat));
+  endtask
+
+  task automatic measure_all_realign(output int spans [$]);
+    int span;
+    int shortest;
+    int longest;
+    spans.delete();
+    shortest = 1000000;
+    longest = 0;
+    if (beat_mem[table_load_end - 2][129] !== 1'b1 || beat_mem[table_load_end - 2][83:80] != 4'd2)
+      fail($sformatf("case %s does not end its table load with a grid word", case_name));
+    for (int i = 0; i < result_count; i++) begin
+      measure_realign(i, span);
+      spans.push_back(span);
+      if (span < shortest)
+        shortest = span;
+      if (span > longest)
+        longest = span;
+    end
+    note($sformatf("last grid rewrite taken %0d to %0d cycles after the last beat of the %0d events",
+                   shortest, longest, result_count));
+  endtask
+
+  task automatic wait_until_cycle(input longint target);
+    while (cycle < target)
+      clock_step();
+  endtask
+
+  // Offer an event with hit-bus stalls of up to three cycles before some beats
+  task automatic send_stalled_event(input int index);
+    int start;
+    book_event(index);
+    start = event_first_beats[index];
+    for (int i = 0; i < EVENT_BEATS; i++) begin
+      if (random_below(3) == 0) begin
+        bus_idle();
+        wait_cycles(1 + random_below(3));
+      end
+      send_item(beat_mem[start + i], i == 0, 1'b0);
+    end
+    bus_idle();
+  endtask
+
+  // Apply hit-bus stalls, configuration beats and held results in every cycle
+  // around each event's realignment pass
+  task automatic run_realign_traffic();
+    int spans [$];
+    int step;
+    int index;
+    int next;
+    longint last_beat;
+    logic [135:0] item;
+    load_case("realign");
+    check_basic_layout();
+    power_on();
+    load_tables();
+    measure_all_realign(spans);
+    step = 0;
+    for (int offset = -REALIGN_BEFORE; offset <= REALIGN_AFTER; offset++) begin
+      index = step % result_count;
+      next = (index + 1) % result_count;
+      ready_mode = READY_HOLD;
+      send_event(index);
+      last_beat = last_beat_cycle;
+      wait_until_cycle(last_beat + (spans[index] + offset > 1 ? spans[index] + offset : 1));
+      case (step % 4)
+        0: ;
+        1: send_item(config_item(4'd0, 16'd1, 64'd8), 1'b0, 1'b0);
+        2: begin
+          item = beat_mem[index % 128];
+          item[135:130] = '0;
+          send_item(item, 1'b0, 1'b0);
+        end
+        default: send_item(grid_rewrite(), 1'b0, 1'b0);
+      endcase
+      ready_mode = step % 2 == 0 ? READY_ALTERNATE : READY_RANDOM;
+      send_stalled_event(next);
+      ready_mode = READY_ALWAYS;
+      wait_results($sformatf("traffic %0d cycles from the grid rewrite", offset));
+      step++;
+      if (step % 16 == 0)
+        note($sformatf("%0d of %0d offsets done, %0d results taken", step,
+                       REALIGN_BEFORE + REALIGN_AFTER + 1, results_taken));
+    end
+    check_status("end of traffic sweep");
+  endtask
+
+  // Assert rst_n around the realignment pass, in every cycle near its start and in
+  // every fourth cycle after, then load the tables and check the next event exactly
+  task automatic run_realign_reset();
+    int spans [$];
+    int step;
+    int index;
+    int clean;
+    longint last_beat;
+    load_case("realign");
+    check_basic_layout();
+    power_on();
+    load_tables();
+    measure_all_realign(spans);
+    step = 0;
+    for (int offset = -RESET_BEFORE; offset <= REALIGN_AFTER; offset += offset < -RESET_DENSE_END ? 1 : 4) begin
+      index = (5 * step) % result_count;
+      clean = (index + 1) % result_count;
+      send_event(index);
+      last_beat = last_beat_cycle;
+      wait_until_cycle(last_beat + spans[index] + offset);
+      note($sformatf("rst_n during event %0d, %0d cycles from its last grid rewrite", index, offset));
+      assert_core_reset();
+      #(4.0 * TCK_PERIOD_NS);
+      release_core_reset_with_beat();
+      load_tables();
+      send_event(clean);
+      wait_results($sformatf("event after rst_n %0d cycles from the grid rewrite", offset));
+      step++;
+      if (step % 8 == 0)
+        check_status($sformatf("after %0d resets", step));
+    end
+    check_status("end of reset sweep");
+  endtask
+
   // Main
 
   initial begin : main
@@ -1434,6 +1589,9 @@ module reconstructor_tb;
       end
       "tap_bist": run_tap_bist();
       "resets": run_resets();
+      "realign_edges": run_case("realign", READY_ALWAYS);
+      "realign_traffic": run_realign_traffic();
+      "realign_reset": run_realign_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -21,6 +21,9 @@ runs=(
   "+test=resets +seed=1"
   "+test=resets +seed=2"
   "+test=resets +seed=3"
+  "+test=realign_edges"
+  "+test=realign_traffic"
+  "+test=realign_reset"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
