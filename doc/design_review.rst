@@ -201,3 +201,77 @@ cases through it by arithmetic. No requirement was eased.
        spots are cleared by added straps and spread clock buffers.
      - sign-off drop before and after the hot-spot fixes, with each tap's
        current
+
+Review of the closure changes
+-----------------------------
+
+Release 1.3 missed setup by 0.051 ns at the slow corner and the skew limit by
+0.013 ns, so four changes were planned at the causes: the collar registers kept
+apart in synthesis, the waveform's bin compare moved a stage earlier, wire-length
+limits and margins before routing, and clock-gate clones with macro leaves set at
+the tree stage. The changes were reviewed like the plan, by working cases through
+them. The collar and waveform changes showed no fault. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - A 500 um wire limit cannot be met on the port nets that cross a column.
+       ``hit_data[0]`` runs about 805 um on Metal5 over ``grid_1`` and
+       ``grid_2``, no row lies under its middle, and the nearest rows are in
+       CH1W or CH2W about 296 um off the band, so a legalised repeater makes
+       the net about 2.3 mm long. The same holds for all 132 hit and 66 result
+       nets.
+     - serious
+     - The 198 port nets are left out of the length limit. Each is driven from
+       the column's edge, the outputs by a ``sg13g2_buf_4`` sized for the
+       routed wire (up to 0.31 pF in release 1.3).
+     - port budgets in every mode at the slow corner in sign-off, and the
+       floorplan check's count of port buffers over a grid column (zero)
+   * - CR-2
+     - With one gate clone per tap, the stream gate's 48 registers near the
+       south stack hang on a clone that drives at least six leaf buffers.
+       ``sg13g2_slgcp_1`` takes 0.36 to 0.42 ns at 39 to 55 fF and a ``buf_4``
+       leaf 0.25 to 0.3 ns at the slow corner, so those registers end about
+       0.65 ns after their ungated neighbours.
+     - serious
+     - One clone per leaf cluster (at most 8 registers within about 100 um),
+       fed from the net that feeds the tap's leaf buffers, so that the clone
+       takes a leaf buffer's place. Group balancing stays until the routed
+       report shows it is not needed.
+     - the clock report per group on the tree stage's database and on the
+       routed one, with the number of balancing buffers
+   * - CR-3
+     - To reach 0.5 ns, the earliest macro leaves (``event_b_low`` ``A_CLK`` at
+       1.872 ns) rise by 0.04 to 0.11 ns at the slow corner and 0.02 to
+       0.05 ns at the fast one. The macros' hold times at the fast corner are
+       0.31 to 0.35 ns and release 1.3's worst hold was +0.021 ns, so raising a
+       macro leaf after routing takes some of its input pins to about
+       -0.03 ns.
+     - serious
+     - Macro leaves are set at the tree stage, before hold repair. A balancing
+       step on the routed extraction may run only first in the repair stage,
+       before its hold repair, each move within the hold margin of the pins
+       that it delays.
+     - hold at the fast corner in every mode in sign-off, and the repair
+       stage's log
+   * - CR-4
+     - A net that routes a third heavier than its estimate exceeds the limit
+       under a 20% load margin (0.8 x 1.33 = 1.06).
+     - minor
+     - The load margin is 30% and the slew margin 40%, from the spread measured
+       on release 1.3's routed nets.
+     - slew and capacitance in sign-off's electrical check
+   * - CR-5
+     - The port registers alone spread from 1.902 to 2.416 ns at the slow
+       corner in release 1.3, and the port check had 39 ps to spare, so
+       fixing the two ends of the tree cannot reach 0.5 ns.
+     - minor
+     - The port registers are pulled together at the tree stage.
+     - sign-off's port skew and the clock report
