@@ -25,27 +25,25 @@ proc clock_parent {net} {
 }
 
 # Group of a register's clock
-# A register belongs to the first clock gate above it, or else to the first
-# buffer below its tap. Returns {name input}, with the input that delays the
-# whole group, or an empty list outside the taps.
+# A register belongs to the tap buffer above it, or to a buffer added
+# beside a tap buffer for clones. Returns {name input}, with the input that
+# delays the whole group, or an empty list outside the taps.
 proc clock_group {net} {
   set below ""
+  set input ""
   while {1} {
-    if {[lsearch -exact $::clock_tap_nets [$net getName]] >= 0} {
+    if {[lsearch -exact $::clock_tap_drivers [$net getName]] >= 0} {
       if {$below eq ""} {
         return {}
       }
-      return [list [$below getName] [$below findITerm A]]
+      return [list [$below getName] $input]
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || $driver eq ""} {
       return {}
     }
     set inst [$driver getInst]
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-      return [list [$inst getName] [$inst findITerm CLK]]
-    }
-    set input [$inst findITerm A]
+    set input [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
     if {$input eq "NULL" || $input eq ""} {
       return {}
     }
@@ -54,27 +52,50 @@ proc clock_group {net} {
   }
 }
 
-# Whether a clock gate lies below an instance of the tree
-proc gate_below {inst} {
-  set output [$inst findITerm X]
-  if {$output eq "NULL" || $output eq ""} {
-    return 0
-  }
-  set net [$output getNet]
+# Register clock pins below a clock net, through clock gates or not
+proc clock_sinks {net {through_gates 1}} {
+  set sinks {}
   if {$net eq "NULL"} {
-    return 0
+    return $sinks
   }
-  foreach load [$net getITerms] {
-    set load_inst [$load getInst]
-    if {$load_inst eq $inst} continue
-    if {[[$load_inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-      return 1
-    }
-    if {[[$load getMTerm] getName] eq "A" && [gate_below $load_inst]} {
-      return 1
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm X] getNet] $through_gates]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      if {$through_gates} {
+        lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+      }
+    } elseif {[[$pin getMTerm] getName] eq "CLK"} {
+      lappend sinks $pin
     }
   }
-  return 0
+  return $sinks
+}
+
+# Timer's pin of a register clock pin
+proc sta_clock_pin {pin} {
+  if {![info exists ::sta_clock_pins]} {
+    set ::sta_clock_pins {}
+    foreach sta_pin [sta::all_registers -clock_pins] {
+      dict set ::sta_clock_pins [sta::sta_to_db_pin $sta_pin] $sta_pin
+    }
+  }
+  return [dict get $::sta_clock_pins $pin]
+}
+
+# Middle of the clock arrivals at some register clock pins, in ns
+proc middle_arrival {pins} {
+  set low 1e9
+  set high -1e9
+  foreach pin $pins {
+    set arrival [get_property [sta_clock_pin $pin] arrival_max_rise]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [expr {($low + $high) / 2.0}]
 }
 
 # Nets of the clock trees
@@ -102,55 +123,6 @@ proc clock_tree_nets {} {
   return [dict values $seen]
 }
 
-# Split clock nets over the fanout limit
-# The tree builder's upper levels can drive up to 16 loads, and the
-# kit's fanout limit of 8 holds on clocks too. The loads of such a net are
-# cut by position into groups of at most 8, each behind a new buffer of
-# the driver's size at the group's centre.
-set split 0
-foreach net [clock_tree_nets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || $driver eq ""} continue
-  set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-  if {[llength $loads] <= 8} continue
-  set driver_master [[$driver getInst] getMaster]
-  if {![string match sg13g2_buf_* [$driver_master getName]]} {
-    set driver_master [[ord::get_db] findMaster sg13g2_buf_16]
-  }
-  set loads [lsort -command {apply {{a b} {
-    lassign [[$a getInst] getLocation] ax ay
-    lassign [[$b getInst] getLocation] bx by
-    expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
-  }}} $loads]
-  set groups [expr {int(ceil([llength $loads] / 8.0))}]
-  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach pin $group {
-      lassign [[$pin getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set name clock_split_[incr split]
-    set inst [odb::dbInst_create $block $driver_master $name]
-    $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_clk]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output
-    [$inst findITerm VDD] connect [$block findNet VDD]
-    [$inst findITerm VSS] connect [$block findNet VSS]
-    foreach pin $group {
-      $pin connect $output
-    }
-  }
-  puts "clock tree: [$net getName] drove [llength $loads] loads, now $groups buffers"
-}
-puts "clock tree: $split buffers split the wide clock nets"
-
 # Clock arrival range of each group, in ns
 proc group_ranges {} {
   estimate_parasitics -placement
@@ -174,32 +146,337 @@ proc group_ranges {} {
   return $ranges
 }
 
-# Put a buffer ahead of a clock input
-proc delay_clock_input {input} {
+# Put one buffer ahead of some loads of a clock net
+proc delay_clock_loads {loads master_name} {
   set block [ord::get_db_block]
   set name clock_delay_[incr ::clock_delay_count]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  lassign [[$input getInst] getLocation] x y
-  $inst setLocation $x $y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
-  [$inst findITerm A] connect [$input getNet]
+  [$inst findITerm A] connect [[lindex $loads 0] getNet]
   [$inst findITerm X] connect $net
   [$inst findITerm VDD] connect [$block findNet VDD]
   [$inst findITerm VSS] connect [$block findNet VSS]
-  $input connect $net
+  foreach load $loads {
+    $load connect $net
+  }
+  return $inst
 }
 
-# Balance the groups
-# The tree builder balances each tap net and each gated net alone, so the
-# registers behind a shallow gate or a small region are clocked early.
-# Buffers ahead of the early groups bring the middle of every group's
-# arrival range within 0.08 ns of the latest, as far as no group ends later
-# than the latest register before balancing. A buffer that also feeds a
-# clock gate is left alone, since delaying it would delay that gate too.
+# Cut clock loads by position into groups of at most 8
+proc position_groups {loads} {
+  if {![llength $loads]} {
+    return {}
+  }
+  set loads [lsort -command {apply {{a b} {
+    lassign [[$a getInst] getLocation] ax ay
+    lassign [[$b getInst] getLocation] bx by
+    expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
+  }}} $loads]
+  set count [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil(double([llength $loads]) / $count))}]
+  set groups {}
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    lappend groups [lrange $loads $first [expr {$first + $size - 1}]]
+  }
+  return $groups
+}
+
+# Clock arrival at the driver of a net, in ns
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return 0.0
+  }
+  return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+}
+
+# Net beside a full clock net, at about the same arrival
+# A buffer like the net's driver is added on the driver's input net, or
+# beside that net in turn when it is full too. A net added so before is
+# used again while it has room.
+set ::clock_siblings {}
+proc sibling_net {net} {
+  if {[dict exists $::clock_siblings $net]} {
+    foreach sibling [dict get $::clock_siblings $net] {
+      if {[llength [$sibling getITerms]] <= 8} {
+        return $sibling
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  set parent [[$driver findITerm A] getNet]
+  if {[llength [$parent getITerms]] > 8} {
+    set parent [sibling_net $parent]
+  }
+  set name clock_feed_[incr ::clock_feed_count]
+  set inst [odb::dbInst_create $block [$driver getMaster] $name]
+  $inst setLocation {*}[$driver getLocation]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $parent
+  [$inst findITerm X] connect $output
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  dict lappend ::clock_siblings $net $output
+  if {[lsearch -exact $::clock_tap_drivers [$net getName]] >= 0} {
+    lappend ::clock_tap_drivers [$output getName]
+  }
+  return $output
+}
+
+# Nets that drive the taps
+set ::clock_tap_drivers {}
+foreach tap_net $::clock_tap_nets {
+  set driver [[[$block findNet $tap_net] getFirstOutput] getInst]
+  lappend ::clock_tap_drivers [[[$driver findITerm A] getNet] getName]
+}
+set ::clock_tap_drivers [lsort -unique $::clock_tap_drivers]
+
+# Split clock nets over the fanout limit
+# The tree builder's upper levels can drive up to 16 loads, and the
+# kit's fanout limit of 8 holds on clocks too. The loads of such a net are
+# cut by position into groups of at most 8, each behind a new buffer of
+# the driver's size at the group's centre.
+set split 0
+foreach net [clock_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} continue
+  set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  if {[llength $loads] <= 8} continue
+  set driver_master [[$driver getInst] getMaster]
+  if {![string match sg13g2_buf_* [$driver_master getName]]} {
+    set driver_master [[ord::get_db] findMaster sg13g2_buf_16]
+  }
+  set groups [position_groups $loads]
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name clock_split_[incr split]
+    set inst [odb::dbInst_create $block $driver_master $name]
+    $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    foreach pin $group {
+      $pin connect $output
+    }
+  }
+  puts "clock tree: [$net getName] drove [llength $loads] loads, now [llength $groups] buffers"
+}
+puts "clock tree: $split buffers split the wide clock nets"
+
+# Clone each clock gate at the leaves
+# The registers of a gate are cut into clusters of at most 8 within about
+# 100 um under each tap, and each cluster gets a clone of the gate at its
+# centre. The clones share the gate's enable and test enable, and the
+# first cluster takes the gate itself.
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set reach [expr {round(100.0 * $unit)}]
+set clones {}
+dict for {gate_name sinks} $::clock_gate_sinks {
+  set gate [$block findInst $gate_name]
+  set enable [[$gate findITerm GATE] getNet]
+  set test_enable [[$gate findITerm SCE] getNet]
+  set gated_name [[[$gate findITerm GCLK] getNet] getName]
+
+  # Cut the registers into clusters
+  set by_tap {}
+  foreach entry $sinks {
+    lassign $entry register_name tap
+    dict lappend by_tap $tap [$block findInst $register_name]
+  }
+  set clusters {}
+  dict for {tap registers} $by_tap {
+    set registers [lsort -command {apply {{a b} {
+      lassign [$a getLocation] ax ay
+      lassign [$b getLocation] bx by
+      expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
+    }}} $registers]
+    while {[llength $registers]} {
+      set registers [lassign $registers seed]
+      lassign [$seed getLocation] seed_x seed_y
+      set near {}
+      foreach register $registers {
+        lassign [$register getLocation] x y
+        set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+        if {$distance <= $reach} {
+          lappend near [list $distance $register]
+        }
+      }
+      set members [list $seed]
+      foreach entry [lrange [lsort -integer -index 0 $near] 0 6] {
+        lappend members [lindex $entry 1]
+      }
+      set registers [lmap register $registers {expr {[lsearch -exact $members $register] >= 0 ? [continue] : $register}}]
+      lappend clusters [list $tap $members]
+    }
+  }
+
+  # Add a clone for each cluster
+  set count 0
+  foreach cluster $clusters {
+    lassign $cluster tap members
+    if {$count == 0} {
+      set clone $gate
+      set gated [[$gate findITerm GCLK] getNet]
+    } else {
+      set clone [odb::dbInst_create $block $gate_master ${gate_name}_clone_$count]
+      [$clone findITerm GATE] connect $enable
+      [$clone findITerm SCE] connect $test_enable
+      [$clone findITerm VDD] connect [$block findNet VDD]
+      [$clone findITerm VSS] connect [$block findNet VSS]
+      set gated [odb::dbNet_create $block ${gated_name}_clone_$count]
+      [$clone findITerm GCLK] connect $gated
+    }
+    $gated setSigType CLOCK
+    incr count
+    set sum_x 0
+    set sum_y 0
+    foreach register $members {
+      [$register findITerm CLK] connect $gated
+      lassign [$register getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $clone setPlacementStatus PLACED
+    lappend clones [list $clone $tap]
+  }
+  puts "clock tree: $gate_name on $count clusters"
+}
+puts "clock tree: [dict size $::clock_gate_sinks] clock gates, [expr {[llength $clones] - [dict size $::clock_gate_sinks]}] clones"
+
+# Hang each clone where its registers arrive with their tap's
+# The tree builder's trees are not level and a clone is about 0.2 ns slower
+# than its leaf buffers, so the net that feeds a clone is chosen by arrival:
+# of the nets in its tap's tree, the one that brings the clone's registers
+# nearest the middle of the tap's ungated registers, at first with 0.3 ns
+# through the clone and then with its own delay as measured, while a clone
+# is more than 0.06 ns off. A full net gets a new buffer beside its driver,
+# and the clone hangs on that.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tap_nets {}
+foreach tap_net $::clock_tap_nets {
+  set tap [string range $tap_net 8 end-4]
+  set nets [list [$block findNet $tap_net]]
+  set tree {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend tree $net
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  dict set tap_nets $tap $tree
+}
+
+# Middle arrival of each tap's ungated registers
+proc tap_middles {} {
+  set middles {}
+  foreach tap_net $::clock_tap_nets {
+    set registers [clock_sinks [[ord::get_db_block] findNet $tap_net] 0]
+    if {[llength $registers]} {
+      dict set middles [string range $tap_net 8 end-4] [middle_arrival $registers]
+    }
+  }
+  return $middles
+}
+
 set ::clock_delay_count 0
+for {set round 0} {$round < 5} {incr round} {
+  set middles [tap_middles]
+  set moved 0
+  set worst 0.0
+  set arrivals {}
+  foreach entry $clones {
+    lassign $entry clone tap
+    set input [$clone findITerm CLK]
+    set target [expr {[dict exists $middles $tap] ? [dict get $middles $tap] : [tcl::mathfunc::max {*}[dict values $middles]]}]
+    if {$round == 0} {
+      set delay 0.3
+    } else {
+      set middle [middle_arrival [clock_sinks [[$clone findITerm GCLK] getNet]]]
+      set delay [expr {$middle - [net_arrival [$input getNet]]}]
+      set worst [expr {max($worst, abs($middle - $target))}]
+      if {abs($middle - $target) <= 0.06} continue
+    }
+    set best {}
+    foreach net [dict get $tap_nets $tap] {
+      if {![dict exists $arrivals $net]} {
+        dict set arrivals $net [net_arrival $net]
+      }
+      set error [expr {abs([dict get $arrivals $net] + $delay - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne [$input getNet] && [llength [$best getITerms]] > 8} {
+      set best [sibling_net $best]
+    }
+    if {$best ne [$input getNet]} {
+      $input connect $best
+      incr moved
+    }
+  }
+  if {$round > 0} {
+    puts [format "clock tree: round %d, clones up to %.3f ns off their taps, %d moved" $round $worst $moved]
+  }
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+
+# Delay the early clones
+# A clone still more than 0.08 ns ahead of its tap gets one buffer
+# (sg13g2_buf_4, about 0.13 ns) for each 0.13 ns that it is ahead.
+set middles [tap_middles]
+foreach entry $clones {
+  lassign $entry clone tap
+  if {![dict exists $middles $tap]} continue
+  set early [expr {[dict get $middles $tap] - [middle_arrival [clock_sinks [[$clone findITerm GCLK] getNet]]]}]
+  if {$early <= 0.08} continue
+  for {set count 0} {$count < max(1, round($early / 0.13))} {incr count} {
+    delay_clock_loads [list [$clone findITerm CLK]] sg13g2_buf_4
+  }
+}
+set clone_delays $::clock_delay_count
+puts "clock tree: $clone_delays buffers ahead of early clones"
+
+# Balance the groups
+# The tree builder balances each tap net alone, so the registers of a
+# shallow or small tap are clocked early, and clones that hang beside a
+# tap are balanced as a group of their own. Buffers ahead of the early groups
+# bring the middle of every group's arrival range within 0.08 ns of the
+# latest, as far as no group ends later than the latest register before
+# balancing.
 set step 0.13
 for {set round 0} {$round < 16} {incr round} {
   set ranges [group_ranges]
@@ -224,16 +501,16 @@ for {set round 0} {$round < 16} {incr round} {
   dict for {name range} $ranges {
     lassign $range low high input
     if {$latest - ($low + $high) / 2.0 <= 0.08 || $high + $step > $ceiling} continue
-    if {![info exists shared($name)]} {
-      set shared($name) [expr {[[[$input getInst] getMaster] getName] ne "sg13g2_slgcp_1" && [gate_below [$input getInst]]}]
-    }
-    if {$shared($name)} continue
-    delay_clock_input $input
+    delay_clock_loads [list $input] sg13g2_buf_4
     incr added
   }
   if {!$added} break
 }
-puts "clock tree: $::clock_delay_count balancing buffers"
+dict for {name range} [group_ranges] {
+  lassign $range low high
+  puts [format "clock tree: group %s clocked %.3f to %.3f ns" $name $low $high]
+}
+puts "clock tree: [expr {$::clock_delay_count - $clone_delays}] balancing buffers"
 
 # Spread the clock buffers
 # A balancing buffer starts on the cell that it delays and the tree builder
@@ -299,22 +576,31 @@ foreach entry $drivers {
 puts "clock tree: $spread clock buffers spread from their neighbours"
 
 # Hang each macro on the register tree
-# A_CLK and A_BIST_CLK share one leaf, driven from three levels above the
-# output registers' leaf, or from two nets ahead of the buffer before their
-# clock gate. The macro is then clocked about one buffer earlier than the
-# registers that take its data, and never behind a clock gate. Two levels
-# up left 10 of the 14 macros up to 0.12 ns late in the clock report at the
-# tree stage.
+# A_CLK and A_BIST_CLK share one leaf, never behind a clock gate. It is
+# first driven from the net that feeds the output registers' leaf, or from
+# the input of their clone. It then moves up the tree, or buffers go ahead
+# of it, until it leads its earliest output register by what it needs and
+# by less than one buffer more. The read path (7.36 ns access) keeps about
+# 1.0 ns at the slow corner with the macro level with its registers, so
+# the lead is set by the rule that a macro is never later than its output
+# registers, with 0.1 ns for the spread between this estimate, the routed
+# wires and the fast corner. A lead that would leave the read path less
+# than 0.1 ns of slack is raised to keep it.
+set macro_lead 0.1
+set read_margin 0.1
 set macro_pins {}
 foreach entry $::macro_clock_pins {
   lassign $entry name pin
   dict lappend macro_pins $name $pin
 }
+set macro_leaves {}
 dict for {name pins} $macro_pins {
   set macro [$block findInst $name]
 
-  # Output registers' clock nets
+  # Output registers and their clock nets
   set leaf_nets {}
+  set clocks {}
+  set data {}
   foreach pin [$macro getITerms] {
     if {![string match A_DOUT* [[$pin getMTerm] getName]]} continue
     set net [$pin getNet]
@@ -323,6 +609,13 @@ dict for {name pins} $macro_pins {
       set clock [[$load getInst] findITerm CLK]
       if {[[$load getMTerm] getName] eq "D" && $clock ne "NULL" && $clock ne ""} {
         dict incr leaf_nets [[$clock getNet] getName]
+        set sta_clock [sta_clock_pin $clock]
+        lappend clocks $sta_clock
+        foreach register_pin [get_pins -of_objects [get_cells -of_objects $sta_clock]] {
+          if {[get_property $register_pin lib_pin_name] eq "D"} {
+            lappend data $register_pin
+          }
+        }
       }
     }
   }
@@ -331,7 +624,7 @@ dict for {name pins} $macro_pins {
   }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_nets] 0]
 
-  # Walk up to the first net that no clock gate lies under
+  # Walk up to the port, noting the last clock gate
   set chain [list [$block findNet $leaf]]
   set gated_top -1
   while {1} {
@@ -343,13 +636,12 @@ dict for {name pins} $macro_pins {
     }
     lappend chain $net
   }
-  set level [expr {max(3, $gated_top + 3)}]
+  set level [expr {max(1, $gated_top + 1)}]
 
   # Stay within the fanout limit of 8
   while {$level < [llength $chain] - 1 && [llength [[lindex $chain $level] getITerms]] > 8} {
     incr level
   }
-  set source [lindex $chain $level]
 
   # Add the macro's leaf at its clock pins
   set location [[$macro findITerm A_CLK] getBBox]
@@ -361,14 +653,66 @@ dict for {name pins} $macro_pins {
   set inst [odb::dbInst_create $block $buffer_master ${leaf_name}_buffer]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $source
+  [$inst findITerm A] connect [lindex $chain $level]
   [$inst findITerm X] connect $net
   [$inst findITerm VDD] connect [$block findNet VDD]
   [$inst findITerm VSS] connect [$block findNet VSS]
   foreach pin $pins {
     [$macro findITerm $pin] connect $net
   }
-  puts "clock tree: $name on [$source getName], [llength $chain] nets below the port"
+  dict set macro_leaves $name [dict create buffer $inst chain $chain level $level \
+    clocks $clocks data $data delays {} done 0]
+}
+
+# Set each macro's lead
+for {set round 0} {$round < 10} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  dict for {name leaf} $macro_leaves {
+    if {[dict get $leaf done]} continue
+    set input [[dict get $leaf buffer] findITerm A]
+    set macro_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    set first [tcl::mathfunc::min {*}[lmap pin [dict get $leaf clocks] {get_property $pin arrival_max_rise}]]
+    set slack [tcl::mathfunc::min {*}[lmap pin [dict get $leaf data] {get_property $pin slack_max}]]
+    set lead [expr {$first - $macro_arrival}]
+    set need [expr {max($macro_lead, $lead + $read_margin - $slack)}]
+    set delays [dict get $leaf delays]
+    set level [dict get $leaf level]
+    set chain [dict get $leaf chain]
+    if {$lead < $need && [llength $delays]} {
+      set delay [lindex $delays end]
+      set delayed [[$delay findITerm X] getNet]
+      $input connect [[$delay findITerm A] getNet]
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delayed
+      dict set leaf delays [lrange $delays 0 end-1]
+      dict set leaf done 1
+    } elseif {$lead < $need && $level < [llength $chain] - 1} {
+      set hang_arrival [net_arrival [lindex $chain $level]]
+      while {$level < [llength $chain] - 1} {
+        incr level
+        if {[llength [[lindex $chain $level] getITerms]] > 8} continue
+        if {$hang_arrival - [net_arrival [lindex $chain $level]] >= $need - $lead} break
+      }
+      $input connect [lindex $chain $level]
+      dict set leaf level $level
+    } elseif {$lead - $need > $step} {
+      dict lappend leaf delays [delay_clock_loads [list $input] sg13g2_buf_4]
+    } else {
+      dict set leaf done 1
+    }
+    dict set macro_leaves $name $leaf
+    incr changed
+  }
+  if {!$changed} break
+}
+estimate_parasitics -placement
+dict for {name leaf} $macro_leaves {
+  set macro_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+  set first [tcl::mathfunc::min {*}[lmap pin [dict get $leaf clocks] {get_property $pin arrival_max_rise}]]
+  set slack [tcl::mathfunc::min {*}[lmap pin [dict get $leaf data] {get_property $pin slack_max}]]
+  puts [format "clock tree: %s on %s behind %d buffers, %.3f ns ahead of its output registers, read slack %.3f ns" \
+    $name [[[[dict get $leaf buffer] findITerm A] getNet] getName] [llength [dict get $leaf delays]] [expr {$first - $macro_arrival}] $slack]
 }
 
 # Legalise the new buffers

@@ -90,7 +90,7 @@ set taps {}
 proc add_tap {name region x y driver} {
   upvar taps taps
   set net [add_clock_buffer clk_tap_$name $x $y $driver]
-  dict set taps $name [list $net $region $x $y $driver]
+  dict set taps $name [list $net $region $x $y]
 }
 foreach channel {CH1W CH2W CH1E CH2E} {
   lassign [dict get $regions $channel] x1 y1 x2 y2
@@ -122,56 +122,20 @@ foreach strip {SW SE NW NE} {
 set ::clock_tap_nets [lmap {name tap} $taps {[lindex $tap 0] getName}]
 puts "clock tree: [dict size $taps] taps"
 
-# Move each clock gate among its registers
-# The gate goes beside the register nearest the median of all its
-# registers, so that its own tree starts among them and a legal spot is
-# close by.
-set gates 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  set sinks {}
-  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$term getInst] ne $inst} {
-      lappend sinks [[$term getInst] getLocation]
-    }
-  }
-  if {![llength $sinks]} continue
-  set middle [expr {[llength $sinks] / 2}]
-  set median_x [lindex [lsort -integer [lmap sink $sinks {lindex $sink 0}]] $middle]
-  set median_y [lindex [lsort -integer [lmap sink $sinks {lindex $sink 1}]] $middle]
-  set nearest {}
-  foreach sink $sinks {
-    lassign $sink x y
-    set distance [expr {abs($x - $median_x) + abs($y - $median_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $sink
-      set nearest_distance $distance
-    }
-  }
-  $inst setLocation {*}$nearest
-  incr gates
-}
-puts "clock tree: $gates clock gates moved among their registers"
-
-# Move every sink to a tap
-# A sink goes to the nearest tap of the region that holds it, so that no
-# leaf spans a channel, and a sink outside every region to the nearest tap.
-set moved {}
-foreach pin [$clock_net getITerms] {
-  set inst [$pin getInst]
-  if {[$inst getName] eq "clk_root"} continue
-  lassign [$inst getLocation] px py
-  set x [expr {double($px) / $unit}]
-  set y [expr {double($py) / $unit}]
+# Nearest tap of a point, in um
+# A point goes to the nearest tap of the region that holds it, so that no
+# leaf spans a channel, and a point outside every region to the nearest
+# tap.
+proc nearest_tap {x y} {
   set home {}
-  dict for {name box} $regions {
+  dict for {name box} $::clock_regions {
     lassign $box x1 y1 x2 y2
     if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
       set home $name
     }
   }
   set best {}
-  dict for {name tap} $taps {
+  dict for {name tap} $::clock_taps {
     lassign $tap net region tap_x tap_y
     if {$home ne "" && $region ne $home} continue
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
@@ -180,6 +144,36 @@ foreach pin [$clock_net getITerms] {
       set best_distance $distance
     }
   }
+  return $best
+}
+set ::clock_regions $regions
+set ::clock_taps $taps
+
+# Take the clock gates off the clock
+# Each gate is cloned at the leaves once the tree is built
+# (flow/clock_finish.tcl), so the tree builder sees neither the gates nor
+# their registers. Each gated register's tap is noted for the clones.
+set ::clock_gate_sinks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set sinks {}
+  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$term getInst] eq $inst} continue
+    lassign [[$term getInst] getLocation] x y
+    lappend sinks [list [[$term getInst] getName] [nearest_tap [expr {double($x) / $unit}] [expr {double($y) / $unit}]]]
+  }
+  dict set ::clock_gate_sinks [$inst getName] $sinks
+  [$inst findITerm CLK] disconnect
+}
+puts "clock tree: [dict size $::clock_gate_sinks] clock gates taken off clk, [llength [concat {*}[dict values $::clock_gate_sinks]]] gated registers"
+
+# Move every sink to a tap
+set moved {}
+foreach pin [$clock_net getITerms] {
+  set inst [$pin getInst]
+  if {[$inst getName] eq "clk_root"} continue
+  lassign [$inst getLocation] x y
+  set best [nearest_tap [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
   $pin connect [lindex [dict get $taps $best] 0]
   dict incr moved $best
 }
@@ -190,75 +184,11 @@ if {[llength [$clock_net getITerms]] != 1} {
   error "clock tree: clk still drives [expr {[llength [$clock_net getITerms]] - 1}] sinks besides the root"
 }
 
-# Feed the clock gates from one level above the taps
-# A gate on a tap stands below the tap's own tree, so its registers would
-# be clocked a whole tree later than the rest and the balancing would
-# delay every other register to match. Each gate takes its clock instead
-# from a feed buffer that the tap's mouth or quadrant buffer drives, at
-# the tap's level, and the tree builder builds only the gate's own tree.
-#
-# A gate whose registers spread over more than 1,000 um (half the
-# perimeter of their box) has a tree long enough to end later than every
-# other, so its feed hangs on the spine's centre buffer, two levels higher.
-set feeds {}
-dict for {name tap} $taps {
-  lassign $tap net region tap_x tap_y driver
-  foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [[$pin getMTerm] getName] ne "CLK"} continue
-    set xs {}
-    set ys {}
-    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
-      lassign [[$term getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $unit}]
-    if {$spread > 1000.0} {
-      puts [format "clock tree: %s spreads over %.0f um, fed from the centre" [$inst getName] $spread]
-      dict lappend feeds [$centre_net getName] $pin
-    } else {
-      dict lappend feeds [$driver getName] $pin
-    }
-  }
-}
-set feed_count 0
-dict for {driver_name pins} $feeds {
-  set driver [$block findNet $driver_name]
-  for {set first 0} {$first < [llength $pins]} {incr first 8} {
-    set group [lrange $pins $first [expr {$first + 7}]]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $group {
-      lassign [[$pin getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {$sum_x / [llength $group] / $unit}]
-    set y [expr {$sum_y / [llength $group] / $unit}]
-    set feed_net [add_clock_buffer clk_feed_[incr feed_count] $x $y $driver]
-    foreach pin $group {
-      $pin connect $feed_net
-    }
-  }
-  set loads [expr {[llength [$driver getITerms]] - 1}]
-  if {$loads > 8} {
-    error "clock tree: $driver_name drives $loads clock buffers"
-  }
-}
-puts "clock tree: [llength [concat {*}[dict values $feeds]]] clock gates on $feed_count feed buffers"
-
 # Nets the tree builder buffers
-# Every tap net, every gated clock and tck. A net left out here gets no
-# tree, and the trunk and the H are not buffered again. Leaves hold at most
-# 8 sinks within 100 um.
-set tree_nets $::clock_tap_nets
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-}
-lappend tree_nets tck
+# Every tap net and tck. A net left out here gets no tree, and the trunk
+# and the H are not buffered again. Leaves hold at most 8 sinks within
+# 100 um.
+set tree_nets [concat $::clock_tap_nets tck]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 100 -distance_between_buffers 200 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
