@@ -861,26 +861,45 @@ tree builder runs.
        one at the centre of each strip, each driven by the quadrant that holds it
 
 The trunk runs north through SW to the centre, and the H reaches the mouths of all
-four grid channels from there at equal distance. Each clock gate is moved beside
-the register nearest the median of its registers, so that its own tree starts
-among them. Every sink of ``clk`` then goes to the nearest tap of the region that
-holds it, so no leaf spans a channel. The macros' clock pins are taken off ``clk``
-before the tree is built and added again afterwards.
+four grid channels from there at equal distance. Every register sink of ``clk``
+goes to the nearest tap of the region that holds it, so no leaf spans a channel.
+The clock gates and the macros' clock pins are taken off ``clk`` before the tree
+is built and are added again afterwards.
 
-The tree builder then buffers every tap net, every gated clock and ``tck``, with
-leaves of at most 8 sinks within 100 um. The trunk and the H are not buffered
-again. Because the tree builder balances each of those nets alone,
-``flow/clock_finish.tcl`` puts buffers ahead of the early clock gates and tap
-subtrees until the middle of every group's arrival range is within 0.08 ns of the
-latest, without moving any group's last register beyond the latest arrival
+The tree builder then buffers every tap net and ``tck``, with leaves of at most
+8 sinks within 100 um. The trunk and the H are not buffered again. After it,
+``flow/clock_finish.tcl`` splits any clock net with more than 8 loads and clones
+each clock gate. The registers of a gate are cut into clusters of at most 8
+within about 100 um under each tap, and each cluster gets its own copy of the
+gate at its centre, named after the gate with ``_clone_`` and a number
+(``u_waveform.u_gate_bins.u_cell_clone_12``, driving
+``u_waveform.bin_clk_clone_12``). The first cluster keeps the gate itself. Every
+clone's ``GATE`` and ``SCE`` pins are on the gate's own enable and test enable
+nets, so gating is unchanged. A clone drives its registers about 0.2 ns later
+than a leaf buffer of the tree builder's size (``sg13g2_buf_16``) does, and the
+tree builder's trees are not level, so each clone hangs on the net of its tap's
+tree from which its registers arrive nearest the middle of that tap's ungated
+registers. A full net gets a new buffer beside its driver for the clones, and a
+clone that is still more than 0.08 ns early gets buffers ahead of it.
+
+Because the tree builder balances each tap net alone, buffers then go ahead of
+the early taps until the middle of every tap's arrival range is within 0.08 ns
+of the latest, without moving any tap's last register beyond the latest arrival
 before balancing. A clock buffer that the tree builder or the balancing leaves
 within 10 um of another is then moved up to 20 um towards the centre of its
 loads, because buffers that switch together in one spot draw their current from
-one rail segment. It then gives each macro's two clock pins a leaf buffer of their own
-beside them, driven two levels above the leaf of the macro's output registers, or
-from above their clock gate. The macro is then clocked about one buffer earlier
-than the registers that take its data. The SDC is read again with the tree's
-latencies, and timing is repaired.
+one rail segment.
+
+Each macro's two clock pins then get a leaf buffer of their own beside them,
+never behind a clock gate. It is driven first from the net that feeds the leaf of
+the macro's output registers, then from higher up the tree or behind added
+buffers until the macro leads its earliest output register by at least 0.1 ns
+and by less than one more buffer. The read path keeps about 1.0 ns at the slow
+corner with the macro level with its registers, so the lead only covers the
+spread between the placement estimate, the routed wires and the fast corner.
+This is done before hold repair, so the macro inputs are repaired against the
+final macro clocks. The SDC is read again with the tree's latencies, and timing
+is repaired.
 
 Resets
 ------

@@ -497,6 +497,15 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 
      - 0.742
      - `Collar registers kept apart <collar-registers.rst>`_
+   * - clock gates cloned at the taps, macro leads set at the tree stage (3976a3d; stages before it as release 1.3)
+     - global route
+     - -0.011 after the second repair (``u_waveform.bin_hit[2]``); -0.29 at the tree stage
+     - -0.011
+     - +0.031
+     - 0
+     - 
+     - 
+     - `Clock gates cloned at the taps <clock-gate-clones.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels

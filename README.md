@@ -139,10 +139,14 @@ fixes at that cause, not run: repair the known paths (the collar compare of
 `event_a_low`, the waveform's `bin_hit` registers, whose last gate drives a
 0.1 pF wire) before routing, so that the routed layout needs fewer changes;
 keep the cells around a change from moving; or scale the estimate of a changed
-net to what the router gave the nets of the round before. For the skew, whose
-tree has not been changed since release 1.0: balancing the tree's groups on the
-global router's estimate, or taking one balancing buffer off the CH2W group
-together with its macros' leaves.
+net to what the router gave the nets of the round before. For the skew, the
+tree stage now clones each clock gate at its taps and sets the macros' leads
+before hold repair (run record "Clock gates cloned at the taps"). On the
+placement's estimate that took the skew from 0.529 to 0.515 ns at the slow
+corner and the insertion delay from 2.572 to 2.349 ns, and it has not been
+routed or signed off. It also costs `u_waveform.bin_hit[2]` the late clock it
+had, so setup at global route reads -0.011 ns until the bin compare is
+retimed.
 
 ## Known weaknesses
 
