@@ -241,10 +241,11 @@ them. The collar and waveform changes showed no fault. No requirement was eased.
        leaf 0.25 to 0.3 ns at the slow corner, so those registers end about
        0.65 ns after their ungated neighbours.
      - serious
-     - One clone per leaf cluster (at most 8 registers within about 100 um),
-       fed from the net that feeds the tap's leaf buffers, so that the clone
-       takes a leaf buffer's place. Group balancing stays until the routed
-       report shows it is not needed.
+     - One clone per cluster of at most 8 registers within about 100 um under
+       a tap, hung on the net of the tap's tree where its registers arrive
+       with the tap's ungated registers, so that the clone takes a leaf
+       buffer's place. Group balancing stays until the routed report shows
+       it is not needed.
      - the clock report per group on the tree stage's database and on the
        routed one, with the number of balancing buffers
    * - CR-3
@@ -273,5 +274,8 @@ them. The collar and waveform changes showed no fault. No requirement was eased.
        corner in release 1.3, and the port check had 39 ps to spare, so
        fixing the two ends of the tree cannot reach 0.5 ns.
      - minor
-     - The port registers are pulled together at the tree stage.
+     - The port registers are to be pulled together at the tree stage. This
+       is not in the flow yet. The gate clones alone brought the hit and
+       result registers to 2.050 to 2.246 ns at the tree stage on release
+       1.3's placement, against 2.351 to 2.443 ns before.
      - sign-off's port skew and the clock report
