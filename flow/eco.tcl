@@ -197,9 +197,45 @@ if {$round == 1} {
   global_route -start_incremental
 }
 puts "eco: setup margin $setup_margin ns, hold margin $hold_margin ns"
-repair_design -slew_margin 40 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_moves -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Repair, passing over nets without a whole global route
+# The global router's route of a routed net comes from its guides, and one
+# that misses a pin stops the resizer when it tries to buffer that net
+# (RSZ-0074; release 1.2's later rounds, and the first round of the
+# wire-length run on net _18024_: a route to 1 pin, expected 2). Such a
+# net is held as it is (set_dont_touch) and the command runs again, so the
+# repair goes on over every other net. The nets are freed again after the
+# repair and listed in the log.
+set ::eco_held_nets {}
+proc repair_around_broken_routes {args} {
+  for {set attempt 1} {$attempt <= 20} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {{*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$message ne "RSZ-0074" ||
+        ![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $log -> net_name]} {
+      error $message
+    }
+    set net [get_nets -quiet $net_name]
+    if {$net eq "" || [lsearch -exact $::eco_held_nets $net_name] >= 0} {
+      error $message
+    }
+    puts "eco: $net_name has no whole global route, held as it is, [lindex $args 0] again"
+    set_dont_touch $net
+    lappend ::eco_held_nets $net_name
+  }
+  error "eco: more than 20 nets without a whole global route"
+}
+repair_around_broken_routes repair_design -slew_margin 40 -cap_margin 10 -verbose
+repair_around_broken_routes repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_moves -verbose
+repair_around_broken_routes repair_timing -hold -hold_margin $hold_margin -verbose
+if {[llength $::eco_held_nets]} {
+  unset_dont_touch [get_nets $::eco_held_nets]
+}
+puts "eco: [llength $::eco_held_nets] nets held for want of a whole global route: $::eco_held_nets"
 report_repair_state "after repair, on the estimate of the changed nets"
 if {$round == 1} {
   global_route -start_incremental
