@@ -1,4 +1,5 @@
 # Global placement finish
 
 source flow/regions.tcl
+source flow/waveform_compare.tcl
 source flow/scan_stitch.tcl
