@@ -677,6 +677,21 @@ wire back to it are then the only long BIST wires. In the placement of commit
 2d0250f (``make place NUM_CORES=4``) every collar register lies within 98 um of
 its macro, as ``make flow-reports`` prints.
 
+The waveform's bin compare is held together too. Its base and hit-time registers,
+its ``bin_hit`` and ``bin_index`` registers and every gate between them (797
+cells, about 16,600 um2) are moved after global placement into one square at
+their median, sized for half density (182 um). Without it placement pulled the
+base registers towards the lanes that feed them and split the compare over two
+clusters 250 um apart, and its path routed 1.4 ns worse than global route had
+estimated (run record "Closure run with the wire-length repair").
+
+Before the first design repair, ``flow/place_repair.tcl`` puts a repeater on every
+net longer than 300 um, because longer nets routed 1.16 to 1.31 times their
+placement estimate at the median in release 1.3. The 132 hit and 66 result nets
+are left out, since they cross a grid column on Metal5 where no row lies under
+them. Each is driven from the column's edge instead, and the result ports' edge
+buffers are ``sg13g2_buf_4``, because those nets routed at up to 0.31 pF.
+
 Pins
 ~~~~
 

@@ -51,3 +51,69 @@ box after global placement (``flow/waveform_compare.tcl``).
 The repair before routing added 5,117 buffers (release 1.3: 1,588), and the
 design stood at 53,265 cells after global route. The run was not taken
 further, so it has no sign-off verdict.
+
+Second run, with the gate clones
+--------------------------------
+
+A second whole run started from a clean clone of 1b6e7c2, which adds the clock
+gates cloned at their taps and macro leads from 0.05 ns
+(``flow/clock_tree.tcl``, ``flow/clock_finish.tcl``; run record "Clock gates
+cloned at the taps") to the run above. The clone was moved forward to
+e8c20a5, whose only change to the flow is the repair stage's handling of
+RSZ-0074, before the repair stage read ``flow/eco.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ns)
+     - hold (ns)
+   * - tree, after its repair
+     - +0.20
+     - +0.03
+   * - global route, after the stage's repair
+     - -0.372 (TNS -0.869)
+     - +0.033
+   * - global route, after the second repair
+     - +0.328
+     - +0.033
+   * - routed extraction, before the repair stage
+     - -0.751 (TNS -2.523)
+     - -0.042
+
+The tree had 425 clones of the 25 gates and 95 balancing buffers. Only the
+five ``u_waveform.bin_hit`` endpoints missed on the routed extraction (-0.751
+to -0.052 ns); the next endpoint was +0.161 ns. The first repair round
+reached +0.038 ns on its estimate with 97 cells added and 56 resized, but
+legalisation moved 1,029 more, so 2,076 nets were changed, not tens. The run
+was stopped in that round's route, since the compare box had shown on the
+same floorplan that the misses could be removed before routing. It has no
+sign-off verdict.
+
+Compare box, to global route
+----------------------------
+
+``flow/waveform_compare.tcl`` was tried on the first run's results up to pin
+placement (its synthesis and floorplan, which every later commit repeats
+exactly), with the second run's flow otherwise, by ``make grt`` at 8
+threads. It moved 797 cells into a box of 182 um at (1,429, 948) um, 795 of
+them from outside it. Global route after the second repair read +0.337 ns
+(hold +0.031 ns, no overflow); the least slack was on reset releases into the
+grid collars, which gain after routing, and the worst clocked endpoint was
+``u_lane_0.residual_odd[5]`` at +0.394 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints at global route
+     - first run
+     - with the box
+   * - ``u_waveform.bin_hit``
+     - +0.202
+     - +1.101
+   * - ``u_waveform.base_even``, ``base_odd``
+     - +0.314
+     - +1.005
+   * - ``u_waveform.bin_count``, from ``bin_hit`` and ``bin_index``
+     - +0.413
+     - +1.064
