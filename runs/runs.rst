@@ -506,6 +506,33 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 
      - 
      - `Clock gates cloned at the taps <clock-gate-clones.rst>`_
+   * - closure run: collar registers apart, bin compare retimed, repair before routing (300 um repeaters, 0.35 ns setup margin), release 1.3's tree (c2c4e55)
+     - repair after routing, stopped on RSZ-0074 in its first design repair
+     - -0.17 at the tree stage, +0.202 at global route, -1.197 extracted (``bin_hit[3]``)
+     - -2.641 extracted
+     - -0.009 extracted
+     - 0
+     - 0 router, 0 antennas
+     - 
+     - `Closure run with the wire-length repair <closure-wire-length.rst>`_
+   * - the same with the gate clones and macro leads from 0.05 ns (1b6e7c2, moved to e8c20a5 before the repair stage)
+     - repair after routing, stopped in round 1's route
+     - +0.20 at the tree stage, +0.328 at global route, -0.751 extracted (``bin_hit[5]``), +0.038 on round 1's estimate
+     - -2.523 extracted
+     - -0.042 extracted
+     - 0
+     - 0 router
+     - 
+     - `Closure run with the wire-length repair <closure-wire-length.rst>`_
+   * - the compare box on the first closure run's floorplan (trial, to global route)
+     - global route
+     - +0.06 at the tree stage, +0.337 at global route (``bin_hit`` +1.101)
+     - 0
+     - +0.031
+     - 0
+     - 
+     - 
+     - `Closure run with the wire-length repair <closure-wire-length.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels
