@@ -19,6 +19,7 @@ CLOCK_LIBS_FAST = $(shell $(FLOW_MAKE) print-FAST_LIB_FILES | sed -n 's/^FAST_LI
 # IR_RUN is the --out folder of a sign-off run that included the drop check.
 IR_RUN ?= build/signoff/reconstructor
 IR_MAP ?= $(CHECKS_OUT)/ir_map.png
+IR_MAP_OWN ?= $(CHECKS_OUT)/ir_map_own_scale.png
 PYTHON ?= python3
 
 .PHONY: clock-report check-taps ir-map
@@ -39,5 +40,8 @@ check-taps:
 	  | tee $(CHECKS_OUT)/check_taps.log | grep '^check_taps:'
 
 # Map the worst drop of each rail
+# A second map spans the worst drop itself, since the limit's scale shows no
+# hot spot at a third of it.
 ir-map:
 	$(PYTHON) scripts/ir_map.py $(IR_RUN) --png $(IR_MAP)
+	$(PYTHON) scripts/ir_map.py $(IR_RUN) --png $(IR_MAP_OWN) --own-scale

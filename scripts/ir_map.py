@@ -87,6 +87,7 @@ def main():
     parser.add_argument("--limit", type=float, default=1.6, help="drop limit in percent of the supply")
     parser.add_argument("--bin", type=float, default=20.0, help="edge of a map square in um")
     parser.add_argument("--pixels", type=int, default=3, help="pixels along the edge of a map square")
+    parser.add_argument("--own-scale", action="store_true", help="scale the colours to the worst drop instead of the limit")
     arguments = parser.parse_args()
 
     # Read the check's own figures
@@ -157,6 +158,10 @@ def main():
 
     # Paint each square with its worst drop
     top_of_scale = arguments.limit / 100 * arguments.supply
+    if arguments.own_scale:
+        top_of_scale = max(row[3] for rows in rails.values() for row in rows)
+        if top_of_scale <= 0:
+            fail("no drop above zero to scale the map to")
     for index, (net, rows) in enumerate(rails.items()):
         left = margin + index * (panel_width + gap)
         top = margin + label
