@@ -292,6 +292,7 @@ puts "clock tree: $split buffers split the wide clock nets"
 # centre. The clones share the gate's enable and test enable, and the
 # first cluster takes the gate itself.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set reach [expr {round(100.0 * $unit)}]
 set clones {}
 dict for {gate_name sinks} $::clock_gate_sinks {
@@ -350,17 +351,32 @@ dict for {gate_name sinks} $::clock_gate_sinks {
       [$clone findITerm GCLK] connect $gated
     }
     $gated setSigType CLOCK
+
+    # Drive the cluster from a leaf buffer behind the clone
+    # sg13g2_slgcp_1 driving eight registers gave them a clock slew of up
+    # to 268 ps at the typical corner (sign-off's limit is 150 ps, 2,522 of
+    # 6,139 clock pins over in the first run of the clones), so the clone
+    # drives one buf_8 beside it, as the tree builder's leaves do.
+    set leaf [odb::dbInst_create $block $leaf_master ${gated_name}_leaf_$count]
+    set leaf_net [odb::dbNet_create $block ${gated_name}_leaf_$count]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $gated
+    [$leaf findITerm X] connect $leaf_net
+    [$leaf findITerm VDD] connect [$block findNet VDD]
+    [$leaf findITerm VSS] connect [$block findNet VSS]
     incr count
     set sum_x 0
     set sum_y 0
     foreach register $members {
-      [$register findITerm CLK] connect $gated
+      [$register findITerm CLK] connect $leaf_net
       lassign [$register getLocation] x y
       incr sum_x $x
       incr sum_y $y
     }
     $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $clone setPlacementStatus PLACED
+    $leaf setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $leaf setPlacementStatus PLACED
     lappend clones [list $clone $tap]
   }
   puts "clock tree: $gate_name on $count clusters"

@@ -87,12 +87,34 @@ proc report_repair_state {label} {
 # Whether the timing meets every limit that the repair is held to
 # Setup and hold at every corner, and no slew, capacitance or fanout
 # violation. It prints one line that the first round reads.
+# The timer counts an antenna diode as a load, and sign-off does not, so
+# fanout is counted here without the diodes, against the kit's default
+# limit of 8. Counted by the timer, one clock net with eight loads and a
+# diode (clk_quadrant_NW) made every round of the first run with the
+# compare box miss, and two rounds ran for it alone.
+proc fanout_violations {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc repair_verdict {round} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
-  set fanouts [sta::max_fanout_violation_count]
+  set fanouts [fanout_violations]
   set met [expr {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $fanouts == 0}]
   puts [format "eco_verdict: round %d %s setup %.3f hold %.3f slew %d capacitance %d fanout %d" \
     $round [expr {$met ? "met" : "missed"}] [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slews $caps $fanouts]
