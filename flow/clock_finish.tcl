@@ -599,12 +599,12 @@ puts "clock tree: $spread clock buffers spread from their neighbours"
 # by less than one buffer more. The read path (7.36 ns access) keeps about
 # 1.0 ns at the slow corner with the macro level with its registers, so
 # the lead is set by the rule that a macro is never later than its output
-# registers, with 0.05 ns for the spread between this estimate, the routed
-# wires and the fast corner, where every lead is about half as long. A
-# lead that would leave the read path less than 0.1 ns of slack is raised
-# to keep it. A wider lead sets the earliest clock pins of the block and
-# so widens the skew.
-set macro_lead 0.05
+# registers, with 0.1 ns for the spread between this estimate, the routed
+# wires and the fast corner. A lead that would leave the read path less
+# than 0.1 ns of slack is raised to keep it. A lead of 0.05 ns left
+# event_a_low, cal_odd and grid_1 up to 0.018 ns behind their registers at
+# the fast corner on the tree stage's estimate.
+set macro_lead 0.1
 set read_margin 0.1
 set macro_pins {}
 foreach entry $::macro_clock_pins {
