@@ -262,6 +262,54 @@ report_repair_state "after repair, on the estimate of the changed nets"
 if {$round == 1} {
   global_route -start_incremental
 }
+
+# Bring late macro clocks ahead of their output registers
+# The tree stage sets each macro's leaf ahead of its output registers on
+# the placement's estimate, and routing moved some of them by up to
+# 0.13 ns: in the first routed run of the gate clones event_a_high's A_CLK
+# came 0.064 ns after its registers at the slow corner. A macro that leads
+# its registers by less than 0.03 ns on the routed extraction has its leaf
+# hung one level up the tree, about 0.15 ns earlier. This makes only a
+# macro clock earlier, which adds hold slack at the macro's inputs and
+# setup slack on its read path, so it may follow the hold repair; the
+# routed verdict below judges the setup of the macro's inputs.
+set raised 0
+if {$round == 1} {
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set name [$macro getName]
+    set first 1e9
+    foreach pin [$macro getITerms] {
+      if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+      foreach load [[$pin getNet] getITerms] {
+        set clock [[$load getInst] findITerm CLK]
+        if {[[$load getMTerm] getName] ne "D" || $clock eq "NULL" || $clock eq ""} continue
+        set arrival [get_property [get_pins [[$load getInst] getName]/CLK] arrival_max_rise]
+        set first [expr {min($first, $arrival)}]
+      }
+    }
+    if {$first >= 1e9} continue
+    set lead [expr {$first - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+    if {$lead >= 0.03} continue
+    set leaf [[[$macro findITerm A_CLK] getNet] getFirstOutput]
+    set input [[$leaf getInst] findITerm A]
+    set parent [[$input getNet] getFirstOutput]
+    if {$parent eq "NULL" || $parent eq "" || ![string match sg13g2_buf_* [[[$parent getInst] getMaster] getName]]} {
+      puts [format "eco: %s leads its output registers by %.3f ns, and its leaf cannot move up" $name $lead]
+      continue
+    }
+    set upper [[[$parent getInst] findITerm A] getNet]
+    set loads [llength [lmap term [$upper getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+    if {$loads >= 8} {
+      puts [format "eco: %s leads its output registers by %.3f ns, and %s is full" $name $lead [$upper getName]]
+      continue
+    }
+    $input connect $upper
+    incr raised
+    puts [format "eco: %s led its output registers by %.3f ns, its leaf now hangs on %s" $name $lead [$upper getName]]
+  }
+}
+puts "eco: $raised macro leaves hung one level up"
 set after [cell_masters]
 
 # List the changes
