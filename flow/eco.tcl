@@ -229,6 +229,19 @@ puts "eco: setup margin $setup_margin ns, hold margin $hold_margin ns"
 # repair goes on over every other net. The nets are freed again after the
 # repair and listed in the log.
 set ::eco_held_nets {}
+
+# Hold the port nets that cross a column
+# Their wire runs over a grid column, where no row lies under it, and the
+# first round of the compare-box run put hold buffers on six hit nets that
+# legalisation then placed in CH1W and CH2W, up to 420 um off the band. A
+# hold buffer on such a path goes after the port's edge buffer instead.
+set port_nets {}
+foreach port [$block getBTerms] {
+  if {[string match hit_* [$port getName]] || [string match res_* [$port getName]]} {
+    lappend port_nets [[$port getNet] getName]
+  }
+}
+set_dont_touch [get_nets $port_nets]
 proc repair_around_broken_routes {args} {
   for {set attempt 1} {$attempt <= 20} {incr attempt} {
     utl::teeStringBegin
@@ -257,6 +270,7 @@ repair_around_broken_routes repair_timing -hold -hold_margin $hold_margin -verbo
 if {[llength $::eco_held_nets]} {
   unset_dont_touch [get_nets $::eco_held_nets]
 }
+unset_dont_touch [get_nets $port_nets]
 puts "eco: [llength $::eco_held_nets] nets held for want of a whole global route: $::eco_held_nets"
 report_repair_state "after repair, on the estimate of the changed nets"
 if {$round == 1} {
