@@ -533,6 +533,15 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 
      - 
      - `Closure run with the wire-length repair <closure-wire-length.rst>`_
+   * - closure run with the compare box (884bb82)
+     - sign-off, whole: SIGNOFF FAIL (clock slew at the gate clones; stale pending row for slack)
+     - +0.06 at the tree stage, +0.337 at global route, +0.332 extracted, +0.304 at sign-off
+     - 0
+     - -0.019 extracted, +0.0499 at sign-off (fast)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 0.883
+     - `Closure run with the compare box <closure-compare-box.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels
