@@ -890,8 +890,11 @@ gate at its centre, named after the gate with ``_clone_`` and a number
 (``u_waveform.u_gate_bins.u_cell_clone_12``, driving
 ``u_waveform.bin_clk_clone_12``). The first cluster keeps the gate itself. Every
 clone's ``GATE`` and ``SCE`` pins are on the gate's own enable and test enable
-nets, so gating is unchanged. A clone drives its registers about 0.2 ns later
-than a leaf buffer of the tree builder's size (``sg13g2_buf_16``) does, and the
+nets, so gating is unchanged. Each clone drives one ``sg13g2_buf_8`` leaf at the
+cluster's centre, which drives the registers, because an ``sg13g2_slgcp_1``
+driving eight registers itself gave them clock slews of up to 268 ps at the
+typical corner against the 150 ps limit. A clone with its leaf is slower than a
+leaf buffer of the tree builder's size (``sg13g2_buf_16``), and the
 tree builder's trees are not level, so each clone hangs on the net of its tap's
 tree from which its registers arrive nearest the middle of that tap's ungated
 registers. A full net gets a new buffer beside its driver for the clones, and a
@@ -915,6 +918,14 @@ spread between the placement estimate, the routed wires and the fast corner.
 This is done before hold repair, so the macro inputs are repaired against the
 final macro clocks. The SDC is read again with the tree's latencies, and timing
 is repaired.
+
+Routing can move a macro's clock against its registers' by more than the lead
+(0.13 ns on ``event_a_high`` in the compare-box run). The first round of the
+repair after routing therefore checks every lead on the routed extraction, and
+a macro that leads by less than 0.03 ns has its leaf hung one level up the tree,
+about 0.15 ns earlier. This only makes a macro clock earlier, which adds hold
+slack at the macro's inputs, and the round's routed verdict judges the setup of
+those inputs.
 
 Resets
 ------
