@@ -18,40 +18,46 @@ run's database): the grid columns at the west and east edges, the stacks at the
 ends of the spine, the logic in the spine, and the wires that cross the macros
 east to west on Metal5 (red).
 
-## Release 1.3
+## Closure runs after release 1.3
 
-Release 1.3 is the layout of commit b919dfb. Its release run (`make signoff
-SIGNOFF_RECORD=--record` in a clone with an empty build folder, 15:14 to 20:24;
-run record "Release 1.3 run") started from 822f32e and was moved forward to
-b919dfb, whose only change is `flow/eco.tcl`, before the repair stage first read
-that file, so every stage is what b919dfb makes. It built the layout to GDS and
-judged it whole: **SIGNOFF FAIL**, 27 checks passed, slack open, and electrical
-failed only on a stale `signoff/pending` row (every electrical item of the
-layout passed). Commit f242f10 removes that row, and a second whole
-`signoff run` of the same layout from f242f10 gave **SIGNOFF OPEN**: 28 passed,
-one open item, setup slack at the slow corner (**-0.051 ns** on one endpoint),
-with the same recorded figures. The block is **not signed off**. Of the
-project's own layout checks in the release run, the tap, drop-map, floorplan,
-scan-shift, turnaround and four-state checks passed and the clock report failed
-on skew (0.613 ns at the slow corner), so `make signoff` ended with an error.
-The figures are in `runs/signoff.csv`. The commits after f242f10 change
-documents, `signoff/pending` and `flow/eco.tcl`: two of them gave the repair
-wider setup margins for the runs of run record "Setup margins in the repair
-stage", and a third set them back, so the repair is b919dfb's again, with one
-more log line. The hand-off views, the activity file, the power split by the
-project's script and the integration tables were made on the 1.3 layout after
-its run (run record "Release 1.3 run", hand-off section).
+Release 1.3 (layout of b919dfb) missed setup by 0.051 ns and the skew limit by
+0.013 ns. Four changes at the causes followed, each with its run record:
 
-Release 1.3 changes, against release 1.2 (1c217cc, run record "Release 1.2
-run"), the repair stage after routing and the scan stitching. The repair stage
-repairs again on the extraction of its own routed result while that result
-misses, at most three rounds (setup -0.197, -0.168 and -0.051 ns after each
-round's route, run records "Repair rounds after routing (trial)" and "Release
-1.3 run"), and keeps capacitance 10% inside the limit; the stitching gives
-every scan port a port buffer. Electrical now passes.
+* synthesis keeps every BIST collar's registers apart (`flow/synth_collars.tcl`),
+  and placement keeps each collar beside its macro (run record "Collar
+  registers kept apart");
+* the waveform forms the sum of flight time and event time a stage ahead of the
+  bin compare (RTL change at 821a07f, for release 1.3's sign-off report; the
+  specification's "Realignment pass" section), and placement keeps the compare
+  in one box (`flow/waveform_compare.tcl`);
+* design repair before routing puts a repeater on every net over 300 um outside
+  the 198 port nets, sizes the result ports' edge buffers for the routed wire,
+  and repairs setup to 0.35 ns at the tree stage and at global route
+  (`flow/place_repair.tcl`; run record "Flow and sign-off on the routed wide
+  grid", section on the spread between global route and the routed extraction);
+* the tree stage clones each clock gate per cluster of registers, with a leaf
+  buffer behind each clone, and sets the macros' leads before hold repair; the
+  repair stage checks each lead on the routed extraction (run records "Clock
+  gates cloned at the taps" and "Closure run with the compare box").
 
-The RTL is frozen at commit d8e9e30 (`WAVEFORM_BINS` at 48); a later RTL change
-needs a reason from a report, a review or a failing test.
+The RTL is frozen again at commit 821a07f (`WAVEFORM_BINS` at 48); a later RTL
+change needs a reason from a report, a review or a failing test.
+
+The whole run of commit 884bb82 (`make signoff SIGNOFF_RECORD=--record` in a clean
+clone with an empty build folder; run record "Closure run with the compare box")
+met setup and hold in every mode and corner at sign-off (+0.304 ns at the slow
+corner, hold +0.0499 ns at the fast one), with electrical, DRC, LVS, antenna,
+drop and the rest passing. Its verdict was **SIGNOFF FAIL**, on the clock slew at
+the gate clones (268 ps against 150 ps at the typical corner) and on the stale
+pending row for slack. Its own clock report met the skew and insertion limits
+(0.497 ns slow, 0.190 ns fast) but found two macros clocked after their output
+registers, and its floorplan check found six hold buffers over the west column.
+Commits 841f594 to 0307e99 fix those three causes, and a whole run of 0307e99 is
+the next release candidate. The block is **not signed off**.
+
+Release 1.3 (layout of b919dfb, run record "Release 1.3 run") remains the last
+layout whose hand-off views, activity, power split and integration tables were
+made.
 
 ## Floorplan
 
@@ -71,90 +77,60 @@ give the runs that set them.
 
 ## Status
 
-Every figure below is of release 1.3 (layout of b919dfb) and its release run
-("1.3 run"), unless the row names another run; "1.2 run" is release 1.2's
-(1c217cc), "1.1 run" release 1.1's (db99a82) and "1.0 run" release 1.0's
-(853cf5d). "Sign-off" is `signoff run signoff/reconstructor.toml` in that run;
-"own" is the project's check named.
+Every figure below is of the compare-box run (commit 884bb82, "884bb82 run"),
+unless the row names another run; "1.3 run" is release 1.3's (b919dfb).
+"Sign-off" is `signoff run signoff/reconstructor.toml` in that run; "own" is the
+project's check named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | sign-off `bench`, 1.3 run |
-| pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | own `tests/turnaround/run.sh`, 1.3 run |
-| bench | every run passes | 16 of 16 items on the RTL; gate-level on the synthesized and final netlists pass | sign-off `bench`, `gatesim`, 1.3 run |
-| mutants | 85% of 30, 70% of 20 in control | pass (96.7%, control 100%); one survivor, a clock gate's test enable stuck at 1 | sign-off `mutants`, 1.3 run |
-| coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.3 run |
-| equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.3 run |
-| power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: waveform bins change on 768 of 768 realignment beats, lanes on at least 99.49% of beats, grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52 | own `make virus` at 000acf8 |
-| power | plan's estimate 250 mW | 112.94 mW at the typical corner over the virus window (sign-off's split: macros 64.7, clock 25.1, sequential 19.5, combinational 3.6 mW); own split 113.34 mW: macros 64.7, clock 25.7, registers 19.3, logic 3.7 mW, +0.36% from sign-off's (specification, power section, for the difference) | sign-off `power`, 1.3 run; own `make power-split` on the 1.3 layout after the run (run record "Release 1.3 run", hand-off section) |
-| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.45 mV (0.45%), VSS 5.17 mV (0.43%); 1.2: 5.37 and 5.15; 1.0: 5.43 and 5.16; first grid 5.74 and 5.91 mV | sign-off `ir` and own `scripts/ir_map.py`, 1.3 run; maps of the 1.0 run and the first grid (`doc/ir_after.png`, `doc/ir_before.png`) |
-| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 56.5% (837,155 um2 of cells in 1,481,189 um2 free) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.3 run |
-| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5 | pass | own `scripts/check_floorplan.tcl`, 1.3 run |
-| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 722 to 723 flops a chain, 5,777 in all, a port buffer at each scan port; shift pass on the final database (2,202 cycles) | own `tests/scan/run.sh`, 1.3 run |
-| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow (Metal2 45.1%, Metal3 49.0%, Metal4 23.6%, Metal5 18.7%); setup +0.262 ns, hold +0.032 ns at maximum RC after the second repair | flow log `5_1_grt`, 1.3 run |
-| routing | no overflow, no violation, signals on Metal1 to Metal5 | 0 router violations after each of the repair stage's three routes; pass | sign-off `routing`, 1.3 run |
-| antennas | none | 0 after the routing stage's rounds and those of each repair round; pass | sign-off `antenna`, 1.3 run |
-| DRC, LVS | clean | pass, pass (macros are the kit's black boxes) | sign-off `drc`, `lvs`, 1.3 run |
-| setup | no negative slack in any mode or corner | **-0.0511 ns** (1 endpoint) in func, capture and mbist at the slow corner, `u_waveform.result_time[1]` to `u_waveform.bin_hit[0]`; typical +2.617, fast +3.280; shift +7.166 (1.2: -0.619, 1.1: -0.491, 1.0: -1.122) | sign-off `slack`, 1.3 run (open) |
-| hold | no negative slack in any mode or corner | pass; worst +0.021 ns (capture, fast) | sign-off `slack`, 1.3 run |
-| electrical | Liberty's slew, capacitance and fanout limits; a buffer at every port | pass, every item (1.2: one capacitance miss and nine scan ports without a buffer) | sign-off `electrical`, second sign-off run of the 1.3 layout from f242f10 (the release run failed the check only on the stale pending row) |
-| clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass (clock slew 111.4 ps) | sign-off `clocks`, 1.3 run |
-| insertion delay | under 3.0 ns at the slow and fast corners | 2.484 ns slow, 1.071 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.3 run |
-| skew | under 0.6 ns at the slow and fast corners | **0.613 ns slow** (1.2: 0.662, 1.1: 0.645, 1.0: 0.614), 0.227 ns fast; every macro clocked no later than its output registers at both corners | same |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.3 layout (`make handoff`: PASS; activity SAIF of 243,916 nets over the virus window); not committed | own `make handoff` on the 1.3 layout after the run, with sign-off's netlist (run record "Release 1.3 run", hand-off section) |
-| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.3 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 | own `make bist-netlist` on the 1.3 database after the run (run record "Memory BIST on the final netlist") |
-| four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | own `tests/xprop/run.sh`, 1.3 run |
-| size | about 31,000 cells as placed | **51,189** cells placed (44,943 synthesized); the specification's size table gives each unit's planned and synthesized cells | sign-off `size` (under 1.5 times the plan), 1.3 run |
+| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | sign-off `bench`, `goals`, 884bb82 run |
+| pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | own `tests/turnaround/run.sh`, 884bb82 run |
+| bench | every run passes | 16 of 16 items on the RTL and the netlists; the three realignment runs (`realign_edges`, `realign_traffic`, `realign_reset`) pass in `make bench` and count for coverage and mutants | sign-off `bench`, `gatesim`, 884bb82 run; `make bench` at 9a3c33e |
+| mutants | 85% of 30, 70% of 20 in control | pass (96.7%, control 100%); one survivor, a clock gate's test enable stuck at 1 | sign-off `mutants`, 884bb82 run |
+| coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 884bb82 run |
+| equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, 884bb82 run |
+| power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52, waveform bins take 5.79 of 6 hits per realignment beat | own `make virus` at 884bb82 |
+| power | plan's estimate 250 mW | 113.11 mW at the typical corner over the virus window (macros 64.7, clock 23.7, sequential 20.1, combinational 4.6 mW) | sign-off `power`, 884bb82 run |
+| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.41 mV (0.45%), VSS 5.24 mV (0.44%); 1.3: 5.45 and 5.17; first grid 5.74 and 5.91 mV | sign-off `ir` and own `scripts/ir_map.py`, 884bb82 run; maps of the 1.0 run and the first grid (`doc/ir_after.png`, `doc/ir_before.png`) |
+| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 59.6% (882,559 um2 of cells in 1,481,189 um2 free) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 884bb82 run |
+| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5, no port buffer over a column | fail: six hold buffers of the repair stage on hit nets stand over the west column (fixed at 0307e99); every other item passes | own `scripts/check_floorplan.tcl`, 884bb82 run |
+| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 754 to 755 flops a chain, 6,038 in all; shift pass on the final database (2,298 cycles) | own `tests/scan/run.sh`, 884bb82 run |
+| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow; setup +0.337 ns, hold +0.031 ns after the second repair; routed extraction +0.332 ns before the repair stage | flow logs `5_1_grt`, `5_3_fillcell`, 884bb82 run |
+| routing | no overflow, no violation, signals on Metal1 to Metal5 | pass | sign-off `routing`, 884bb82 run |
+| antennas | none | pass | sign-off `antenna`, 884bb82 run |
+| DRC, LVS | clean | pass, pass (macros are the kit's black boxes) | sign-off `drc`, `lvs`, 884bb82 run |
+| setup | no negative slack in any mode or corner | pass: +0.304 ns at the slow corner in func, capture and mbist, typical +2.343, fast +3.118, shift +7.225 (1.3: -0.051) | sign-off `slack`, 884bb82 run |
+| hold | no negative slack in any mode or corner | pass; worst +0.0499 ns (fast) | sign-off `slack`, 884bb82 run |
+| electrical | Liberty's slew, capacitance and fanout limits; a buffer at every port | pass, every item | sign-off `electrical`, 884bb82 run |
+| clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | **fail**: clock slew 267.88 ps at the gate clones, 2,522 of 6,139 pins over (fixed at 841f594); port skew 0.222 ns slow against 0.5 | sign-off `clocks`, 884bb82 run |
+| insertion delay | under 3.0 ns at the slow and fast corners | 2.255 ns slow, 0.975 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 884bb82 run |
+| skew | under 0.6 ns at the slow and fast corners, every macro no later than its output registers | 0.497 ns slow, 0.190 ns fast (1.3: 0.613 and 0.227); **fail**: `event_a_high` and `event_b_low` 0.064 and 0.020 ns after their output registers at the slow corner | same |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.3 layout only (`make handoff`: PASS); not committed | own `make handoff`, 1.3 layout |
+| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.3 layout with the slow corner's SDF; on the synthesized netlist of 2d0250f (collars apart) at zero delay | own `make bist-netlist`, 1.3 layout; 2d0250f |
+| four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | own `tests/xprop/run.sh`, 884bb82 run |
+| size | about 31,000 cells as placed | **54,031** cells placed (44,986 synthesized) | sign-off `size` (under 1.5 times the plan), 884bb82 run |
 
 ## Open items
 
 `signoff/pending` lists what is not met, a row each with its figure and cause:
 
-* `reconstructor:slack`: setup -0.051 ns at the slow corner on one
-  `u_waveform.bin_hit` endpoint, the waveform's bin compare of about 30 stages
-  of mostly size-1 gates. Each of the repair stage's three rounds met its
-  estimate (+0.025 to +0.027 ns), and each route of the changed nets among the
-  kept wires gave part of it back (-0.197, -0.168, -0.051 ns). Wider setup
-  margins in the repair (0.3 ns in the first round, 0.2 ns after) made the
-  routed result worse at each round tried (run record "Setup margins in the
-  repair stage"), and the flow keeps release 1.3's margin.
-* `clock_skew` (own): 0.613 ns at the slow corner against 0.6 ns. The earliest
-  pins are the macros' clocks, which the specification places ahead of their
-  output registers; the latest are one register group in the channel CH2W
-  behind five balancing buffers that the tree stage adds on the placement's
-  estimate.
-* `placed_cells` (own): 51,189 cells placed against the estimate of 31,000.
+* `clock_skew` (own): the compare-box run met the skew and insertion limits,
+  but two macros were clocked after their output registers; routing moved
+  their leads by up to 0.13 ns from the tree stage's estimate.
+* `placed_cells` (own): 54,031 cells placed against the estimate of 31,000.
 
-Attempts on this floorplan at setup after routing: release 1.0 at maximum RC
-(-1.122 ns; its repair could not buffer), release 1.1 with margins, a second
-repair at global route and the global router's estimate in the repair stage
-(-0.491 ns; every net routed again after the repair), release 1.2 keeping the
-unchanged wires (-0.619 ns; the changed nets' own routes), and release 1.3
-repairing again on each routed result (-0.051 ns after three rounds), and
-wider setup margins in the repair (first round -0.245 ns against -0.197 at the
-same round; run record "Setup margins in the repair stage"). The repair's
-estimate of a net that it changes reads about 40% below the net's new detailed
-route, and the more nets a round changes, the more its route gives back. Next
-fixes at that cause, not run: repair the known paths (the collar compare of
-`event_a_low`, the waveform's `bin_hit` registers, whose last gate drives a
-0.1 pF wire) before routing, so that the routed layout needs fewer changes;
-keep the cells around a change from moving; or scale the estimate of a changed
-net to what the router gave the nets of the round before. For the skew, the
-tree stage now clones each clock gate at its taps and sets the macros' leads
-before hold repair (run record "Clock gates cloned at the taps"). On the
-placement's estimate that took the skew from 0.529 to 0.515 ns at the slow
-corner and the insertion delay from 2.572 to 2.349 ns, and it has not been
-routed or signed off. It also costs `u_waveform.bin_hit[2]` the late clock it
-had, so setup at global route reads -0.011 ns until the bin compare is
-retimed.
+The compare-box run also failed sign-off's clock slew and the floorplan check's
+port-buffer item. Both causes are fixed in the flow (841f594, 0307e99), and
+neither has a pending row, since the next whole run judges them.
 
 ## Known weaknesses
 
-* The repair stage's detailed routes of its changed nets took 35 to 60 minutes
-  a round (the whole stage about 215 minutes in the 1.3 run), as long as or
-  longer than a route of every net, since the router works over the whole die;
-  each antenna round after it routes again (111 minutes for a first round with
-  three antenna rounds in the margin run).
+* The repair stage after routing reruns the router over the whole die for each
+  round, and each antenna round after it routes again. In the compare-box run
+  its three rounds took 51 minutes (3 h 12 min in release 1.3); two of them ran
+  only because the stage counted an antenna diode as a load, which 841f594
+  stops.
 * A later repair round estimates the nets that it changes from the placement,
   whose Steiner trees do not go round the macros; its new buffers were legalised
   up to 142 um from where the resizer put them. In the trial on the 1.2 layout
@@ -164,9 +140,20 @@ retimed.
 * The timer inside the repair stage counts antenna diodes as fanout, which
   sign-off does not, so design repair buffers a few nets that sign-off would
   pass.
-* The clock skew at the slow corner has been 0.61 to 0.66 ns in every release,
-  with the tree's scripts unchanged; the tree stage balances on the placement's
-  estimate, which does not predict the routed arrivals.
+* The tree stage balances on the placement's estimate, and routing moved two
+  macro leads by up to 0.13 ns in the compare-box run; the repair stage's check
+  of the leads (99ad00c) has not yet been through a whole sign-off.
+* The gate clones' leaf buffers (841f594) were measured at the tree stage only
+  (worst clock slew 0.068 ns at the slow corner on the estimate).
+* Synthesis still merges equal registers across the lanes (`u_lane_*.point`,
+  `realign_pass`, `input_realign`); no long wire from them has been seen among
+  the worst paths, but it has not been checked.
+* `u_waveform.input_data[25:16]` is written but no longer read since the bin
+  compare was retimed; synthesis removes it.
+* The hit bus takes two grid writes at once while an earlier event is still in
+  its passes and applies them later, where the interface says such a beat waits
+  with `hit_ready` at 0. The results stay correct (bench run `realign_traffic`),
+  but the interface text does not describe it.
 * One mutant of the draw survives: a clock gate's test enable stuck at 1
   (`u_lane_7.u_gate_datapath`). It changes no port and no macro pin in any
   cycle, only clock power, so no test from the ports or the memory models can
@@ -216,7 +203,7 @@ landing. It runs:
 instead of comparing them) and then the project's own
 layout checks: the clock report (`scripts/clock_report.tcl`, insertion, skew and
 macro clocks at each corner), the tap check (`scripts/check_taps.tcl`), the drop
-map (`scripts/ir_map.py`), the floorplan check and the scan shift on the final
+maps (`scripts/ir_map.py`, on the limit's scale and on that of the worst drop), the floorplan check and the scan shift on the final
 database, the turnaround probe and the four-state check on the RTL and on the
 final netlist. Outside CI, `make virus`, `make activity`, `make power-split`,
 `make bist-netlist` and `make handoff` measure the power virus, write its activity,
