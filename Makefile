@@ -74,7 +74,7 @@ layout-checks:
 	SCAN_DB=$(FINAL_ODB) tests/scan/run.sh || status=1; \
 	tests/turnaround/run.sh || status=1; \
 	tests/xprop/run.sh || status=1; \
-	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(SIGNOFF_OUT)/layout/final.v || status=1; \
 	exit $$status
 
 clean:

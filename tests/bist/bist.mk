@@ -1,6 +1,10 @@
 # Memory BIST simulation target
 
-BIST_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+# The netlist is sign-off's export of the final database. The flow's own
+# 6_final.v is written before scripts/rename_nets.tcl parts net names from
+# instance names, and in the run of 0307e99 it held 424 clock leaf nets
+# named like their buffers, which Icarus refuses.
+BIST_NETLIST ?= build/signoff/reconstructor/layout/final.v
 BIST_ODB ?= $(FLOW_RESULTS)/6_final.odb
 BIST_SPEF ?= build/signoff/reconstructor/parasitics/slow_1p08V_125C.spef
 BIST_TIMING ?= sdf

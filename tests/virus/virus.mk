@@ -4,7 +4,8 @@
 # The defaults are the layout that the sign-off configuration names and the
 # output of its last whole run.
 POWER_DB ?= $(FLOW_RESULTS)/6_final.odb
-ACTIVITY_NETLIST ?= $(POWER_DB:.odb=.v)
+# Sign-off's export of the final database, as for the BIST run
+ACTIVITY_NETLIST ?= build/signoff/reconstructor/layout/final.v
 SIGNOFF_RUN ?= build/signoff/reconstructor
 POWER_CORNER ?= typ_1p20V_25C
 POWER_SPEF ?= $(SIGNOFF_RUN)/parasitics/$(POWER_CORNER).spef

@@ -163,8 +163,12 @@ neither has a pending row, since the next whole run judges them.
   put a stuck-at cell in any memory. The BIST netlist run uses the kit's models.
 * The BIST netlist run leaves out the wire delays into the antenna diodes'
   pins, since the kit has no model of the diode, and those into block ports.
-* The flow's own `6_final.v` leaves out the antenna diodes; the hand-off views
-  and the integration tables use the netlist that sign-off exports.
+* The flow's own `6_final.v` leaves out the antenna diodes, and it is written
+  before `scripts/rename_nets.tcl` parts net names from instance names (in the
+  run of 0307e99 it held 424 clock leaf nets named like their buffers). The
+  hand-off views, the integration tables, the activity, the BIST run and the
+  four-state check of the final netlist therefore use the netlist that sign-off
+  exports.
 * The units' areas are kept only loosely: incremental placement lets about as
   many cells drift out of their areas as were moved into them. Only the stack
   channels are cleared again after placement.
