@@ -1154,9 +1154,13 @@ spots, at clusters of clock buffers and at the east channel mouths, about 1 mV
 above their surroundings. TopMetal1 and the rail stacks were the largest shares,
 which the wider straps, the four-cut stacks and the spread clock buffers above
 address. The widened grid with the spread clock buffers dropped 5.43 mV on VDD
-and 5.16 mV on VSS on release 1.0 and 5.45 and 5.17 mV on release 1.3 (sign-off's
-drop check; run records "Drop of the columns power grid" and "Release 1.3 run"): the
-spine's level stayed, and the spots above it went (``doc/ir_after.png``).
+and 5.16 mV on VSS on release 1.0, 5.45 and 5.17 mV on release 1.3 and 5.47 and
+5.31 mV on release 1.4 at 113.73 mW (sign-off's drop check; run records "Drop of
+the columns power grid", "Release 1.3 run" and "Release 1.4 run"): the spine's
+level stayed, and the spots above it went. ``doc/ir_after.png`` maps release 1.4's
+drop on the limit's scale, and ``doc/ir_after_own_scale.png`` on the scale of its
+own worst drop, where the worst spots, at the south stack's clock buffers near
+(1,370, 122) um, stand about 1 mV above the spine.
 
 Known risks
 -----------

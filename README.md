@@ -10,18 +10,34 @@ event. It has full scan, memory BIST on all 14 macros and an IEEE 1149.1 TAP. Th
 block is flat (top module `reconstructor`) on IHP SG13G2 at 106 MHz, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Layout of release 1.3](doc/layout.png)
+![Layout of release 1.4](doc/layout.png)
 
-The picture is the final routed database of release 1.3 (drawn by
+The picture is the final routed database of release 1.4 (drawn by
 `scripts/layout_picture.tcl` as `make doc/layout.png` does, from the release
 run's database): the grid columns at the west and east edges, the stacks at the
 ends of the spine, the logic in the spine, and the wires that cross the macros
 east to west on Metal5 (red).
 
-## Closure runs after release 1.3
+## Release 1.4
 
-Release 1.3 (layout of b919dfb) missed setup by 0.051 ns and the skew limit by
-0.013 ns. Four changes at the causes followed, each with its run record:
+Release 1.4 is the layout of commit 0307e99. Its release run (`make signoff
+SIGNOFF_RECORD=--record` in a clone with an empty build folder, 11:05 to 13:39;
+run record "Release 1.4 run") started from 841f594 and was moved forward to
+dd5b546, 99ad00c and 0307e99, each time before the stage that reads the changed
+file began, so every stage is what 0307e99 makes. Sign-off judged the layout
+whole: **SIGNOFF PASS**, 29 checks passed. Setup is +0.190 ns at the slow corner
+and hold +0.039 ns at the fast one. Of the project's own layout checks, the tap,
+drop-map, scan-shift, turnaround and four-state checks passed, and two failed:
+the clock report on skew at the slow corner (0.640 ns against 0.6) and the
+floorplan check on utilization (60.0% against 56% with 4 points of tolerance).
+Both stand in `signoff/pending`, so the block is signed off by sign-off but two
+of its own targets are open. The figures are in `runs/signoff.csv`. The
+commits after 0307e99 change documents, `signoff/pending` and the netlist that
+the BIST, activity and four-state netlist runs read (sign-off's export, see
+Known weaknesses); the hand-off views, activity, power split, BIST run and
+integration tables were made on the release 1.4 layout after its run.
+
+Release 1.4 changes, against release 1.3 (b919dfb):
 
 * synthesis keeps every BIST collar's registers apart (`flow/synth_collars.tcl`),
   and placement keeps each collar beside its macro (run record "Collar
@@ -37,27 +53,17 @@ Release 1.3 (layout of b919dfb) missed setup by 0.051 ns and the skew limit by
   grid", section on the spread between global route and the routed extraction);
 * the tree stage clones each clock gate per cluster of registers, with a leaf
   buffer behind each clone, and sets the macros' leads before hold repair; the
-  repair stage checks each lead on the routed extraction (run records "Clock
-  gates cloned at the taps" and "Closure run with the compare box").
+  repair stage checks each lead on the routed extraction, holds the port nets
+  and judges fanout as sign-off does (run records "Clock gates cloned at the
+  taps", "Closure run with the compare box" and "Release 1.4 run").
+
+The routed database reached the repair stage at +0.223 ns (release 1.3:
+-1.038 ns), and one repair round of 24 minutes changed 1,440 nets. The runs
+that led here are in run records "Closure run with the wire-length repair" and
+"Closure run with the compare box".
 
 The RTL is frozen again at commit 821a07f (`WAVEFORM_BINS` at 48); a later RTL
 change needs a reason from a report, a review or a failing test.
-
-The whole run of commit 884bb82 (`make signoff SIGNOFF_RECORD=--record` in a clean
-clone with an empty build folder; run record "Closure run with the compare box")
-met setup and hold in every mode and corner at sign-off (+0.304 ns at the slow
-corner, hold +0.0499 ns at the fast one), with electrical, DRC, LVS, antenna,
-drop and the rest passing. Its verdict was **SIGNOFF FAIL**, on the clock slew at
-the gate clones (268 ps against 150 ps at the typical corner) and on the stale
-pending row for slack. Its own clock report met the skew and insertion limits
-(0.497 ns slow, 0.190 ns fast) but found two macros clocked after their output
-registers, and its floorplan check found six hold buffers over the west column.
-Commits 841f594 to 0307e99 fix those three causes, and a whole run of 0307e99 is
-the next release candidate. The block is **not signed off**.
-
-Release 1.3 (layout of b919dfb, run record "Release 1.3 run") remains the last
-layout whose hand-off views, activity, power split and integration tables were
-made.
 
 ## Floorplan
 
@@ -77,52 +83,55 @@ give the runs that set them.
 
 ## Status
 
-Every figure below is of the compare-box run (commit 884bb82, "884bb82 run"),
-unless the row names another run; "1.3 run" is release 1.3's (b919dfb).
-"Sign-off" is `signoff run signoff/reconstructor.toml` in that run; "own" is the
-project's check named.
+Every figure below is of release 1.4 (layout of 0307e99) and its release run
+("1.4 run"), unless the row names another run; "884bb82 run" is the compare-box
+run and "1.3 run" release 1.3's (b919dfb). "Sign-off" is `signoff run
+signoff/reconstructor.toml` in that run; "own" is the project's check named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | sign-off `bench`, `goals`, 884bb82 run |
-| pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | own `tests/turnaround/run.sh`, 884bb82 run |
-| bench | every run passes | 16 of 16 items on the RTL and the netlists; the three realignment runs (`realign_edges`, `realign_traffic`, `realign_reset`) pass in `make bench` and count for coverage and mutants | sign-off `bench`, `gatesim`, 884bb82 run; `make bench` at 9a3c33e |
-| mutants | 85% of 30, 70% of 20 in control | pass (96.7%, control 100%); one survivor, a clock gate's test enable stuck at 1 | sign-off `mutants`, 884bb82 run |
-| coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 884bb82 run |
-| equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, 884bb82 run |
-| power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52, waveform bins take 5.79 of 6 hits per realignment beat | own `make virus` at 884bb82 |
-| power | plan's estimate 250 mW | 113.11 mW at the typical corner over the virus window (macros 64.7, clock 23.7, sequential 20.1, combinational 4.6 mW) | sign-off `power`, 884bb82 run |
-| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.41 mV (0.45%), VSS 5.24 mV (0.44%); 1.3: 5.45 and 5.17; first grid 5.74 and 5.91 mV | sign-off `ir` and own `scripts/ir_map.py`, 884bb82 run; maps of the 1.0 run and the first grid (`doc/ir_after.png`, `doc/ir_before.png`) |
-| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 59.6% (882,559 um2 of cells in 1,481,189 um2 free) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 884bb82 run |
-| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5, no port buffer over a column | fail: six hold buffers of the repair stage on hit nets stand over the west column (fixed at 0307e99); every other item passes | own `scripts/check_floorplan.tcl`, 884bb82 run |
-| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 754 to 755 flops a chain, 6,038 in all; shift pass on the final database (2,298 cycles) | own `tests/scan/run.sh`, 884bb82 run |
-| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow; setup +0.337 ns, hold +0.031 ns after the second repair; routed extraction +0.332 ns before the repair stage | flow logs `5_1_grt`, `5_3_fillcell`, 884bb82 run |
-| routing | no overflow, no violation, signals on Metal1 to Metal5 | pass | sign-off `routing`, 884bb82 run |
-| antennas | none | pass | sign-off `antenna`, 884bb82 run |
-| DRC, LVS | clean | pass, pass (macros are the kit's black boxes) | sign-off `drc`, `lvs`, 884bb82 run |
-| setup | no negative slack in any mode or corner | pass: +0.304 ns at the slow corner in func, capture and mbist, typical +2.343, fast +3.118, shift +7.225 (1.3: -0.051) | sign-off `slack`, 884bb82 run |
-| hold | no negative slack in any mode or corner | pass; worst +0.0499 ns (fast) | sign-off `slack`, 884bb82 run |
-| electrical | Liberty's slew, capacitance and fanout limits; a buffer at every port | pass, every item | sign-off `electrical`, 884bb82 run |
-| clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | **fail**: clock slew 267.88 ps at the gate clones, 2,522 of 6,139 pins over (fixed at 841f594); port skew 0.222 ns slow against 0.5 | sign-off `clocks`, 884bb82 run |
-| insertion delay | under 3.0 ns at the slow and fast corners | 2.255 ns slow, 0.975 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 884bb82 run |
-| skew | under 0.6 ns at the slow and fast corners, every macro no later than its output registers | 0.497 ns slow, 0.190 ns fast (1.3: 0.613 and 0.227); **fail**: `event_a_high` and `event_b_low` 0.064 and 0.020 ns after their output registers at the slow corner | same |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.3 layout only (`make handoff`: PASS); not committed | own `make handoff`, 1.3 layout |
-| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.3 layout with the slow corner's SDF; on the synthesized netlist of 2d0250f (collars apart) at zero delay | own `make bist-netlist`, 1.3 layout; 2d0250f |
-| four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | own `tests/xprop/run.sh`, 884bb82 run |
-| size | about 31,000 cells as placed | **54,031** cells placed (44,986 synthesized) | sign-off `size` (under 1.5 times the plan), 884bb82 run |
+| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | sign-off `bench`, `goals`, 1.4 run |
+| pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | own `tests/turnaround/run.sh`, 1.4 run |
+| bench | every run passes | 16 of 16 items on the RTL and the netlists; the three realignment runs (`realign_edges`, `realign_traffic`, `realign_reset`) pass in `make bench` and count for coverage and mutants | sign-off `bench`, `gatesim`, 1.4 run; `make bench` at 9a3c33e |
+| mutants | 85% of 30, 70% of 20 in control | pass (96.7%, control 100%); one survivor, a clock gate's test enable stuck at 1 | sign-off `mutants`, 1.4 run |
+| coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.4 run |
+| equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.4 run |
+| power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52, waveform bins take 5.79 of 6 hits per realignment beat | own `make virus` at 884bb82 (RTL as 0307e99) |
+| power | plan's estimate 250 mW | 113.73 mW at the typical corner over the virus window (macros 64.7, clock 24.2, sequential 20.2, combinational 4.5 mW) | sign-off `power`, 1.4 run |
+| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.47 mV (0.46%), VSS 5.31 mV (0.44%); 1.3: 5.45 and 5.17; first grid 5.74 and 5.91 mV | sign-off `ir` and own `scripts/ir_map.py`, 1.4 run; maps `doc/ir_after.png` (limit's scale) and `doc/ir_after_own_scale.png`, first grid `doc/ir_before.png` |
+| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); **60.0%** (888,865 um2 of cells in 1,481,189 um2 free) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.4 run |
+| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5, no port buffer over a column | every item but utilization passes; 244 buffers on the hit and result chains, none over a column | own `scripts/check_floorplan.tcl`, 1.4 run |
+| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 754 to 755 flops a chain, 6,038 in all; shift pass on the final database | own `tests/scan/run.sh`, 1.4 run |
+| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow (Metal2 50.1%, Metal3 53.5%, Metal4 24.4%, Metal5 16.9%); setup +0.338 ns, hold +0.035 ns after the second repair; routed extraction +0.223 ns, hold -0.023 ns before the repair stage | flow logs `5_1_grt`, `5_3_fillcell`, 1.4 run |
+| routing | no overflow, no violation, signals on Metal1 to Metal5 | pass | sign-off `routing`, 1.4 run |
+| antennas | none | pass | sign-off `antenna`, 1.4 run |
+| DRC, LVS | clean | pass, pass (macros are the kit's black boxes) | sign-off `drc`, `lvs`, 1.4 run |
+| setup | no negative slack in any mode or corner | pass: +0.190 ns at the slow corner in func, capture and mbist (`u_waveform.input_hits_odd[33]` to `bin_hit[5]`), typical +2.410, fast +3.163; shift +7.240; TNS 0 (1.3: -0.051) | sign-off `slack`, 1.4 run |
+| hold | no negative slack in any mode or corner | pass; worst +0.039 ns (fast), +0.072 typical, +0.125 slow | sign-off `slack`, 1.4 run |
+| electrical | Liberty's slew, capacitance and fanout limits; a buffer at every port | pass, every item | sign-off `electrical`, 1.4 run |
+| clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass: clock slew 45.1 ps, port skew 0.223 ns (884bb82 run: 267.9 ps at the gate clones) | sign-off `clocks`, 1.4 run |
+| insertion delay | under 3.0 ns at the slow and fast corners | 2.258 ns slow, 0.987 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.4 run |
+| skew | under 0.6 ns at the slow and fast corners, every macro no later than its output registers | **0.640 ns slow** (earliest `event_a_low` `A_CLK`), 0.252 ns fast; every macro ahead of its registers (884bb82 run: 0.497 and 0.190 ns with two macros late; 1.3: 0.613 and 0.227) | same |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | see run record "Release 1.4 run", hand-off section | own `make handoff` on the 1.4 layout after the run |
+| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.4 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 (762 s) | own `make bist-netlist` on the 1.4 database after the run |
+| four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | own `tests/xprop/run.sh`, 1.4 run |
+| size | about 31,000 cells as placed | **54,246** cells placed (44,986 synthesized) | sign-off `size` (under 1.5 times the plan), 1.4 run |
 
 ## Open items
 
 `signoff/pending` lists what is not met, a row each with its figure and cause:
 
-* `clock_skew` (own): the compare-box run met the skew and insertion limits,
-  but two macros were clocked after their output registers; routing moved
-  their leads by up to 0.13 ns from the tree stage's estimate.
-* `placed_cells` (own): 54,031 cells placed against the estimate of 31,000.
-
-The compare-box run also failed sign-off's clock slew and the floorplan check's
-port-buffer item. Both causes are fixed in the flow (841f594, 0307e99), and
-neither has a pending row, since the next whole run judges them.
+* `clock_skew` (own): 0.640 ns at the slow corner. The macros' leads are set in
+  whole buffer levels from 0.1 ns, because routing moves them by up to 0.13 ns,
+  and the earliest macro then sets the skew. Three attempts: release 1.0's tree
+  (best 0.613 ns), the gate clones with leads from 0.05 ns (0.497 ns, but two
+  macros after their registers), and release 1.4's (0.640 ns). A lead set by a
+  delay cell rather than a whole level, or the macro leads checked and trimmed
+  both ways on the routed extraction, has not been tried.
+* `floorplan_utilization` (own): 60.0% of the free area against 56%; the
+  repeaters of the length limit and the clones' leaf buffers added about 4,000
+  cells.
+* `placed_cells` (own): 54,246 cells placed against the estimate of 31,000.
 
 ## Known weaknesses
 
