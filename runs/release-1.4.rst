@@ -65,3 +65,74 @@ like their buffers, so its reader dropped their inner nodes (STA-1652, over
 1,000 warnings) and the repair stage timed those nets without their wires;
 ``scripts/rename_nets.tcl`` parts the names in the final database, and
 sign-off's own extraction reads it whole.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, placement, bench, antenna,
+         crossings, coverage, grid, parasitics, electrical, corners, slack,
+         power, gatesim, macros, routing, exceptions, constrained, clocks, sdc,
+         rtl, ir, mutants, lvs, drc, goals
+   SIGNOFF PASS reconstructor: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst slack of each mode and corner (setup, hold, in ns); TNS is 0 in every
+one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow
+     - typical
+     - fast
+   * - func, capture, mbist
+     - +0.190, +0.125
+     - +2.410, +0.072
+     - +3.163, +0.039
+   * - shift
+     - +7.240, +0.125
+     - +8.086, +0.072
+     - +8.580, +0.039
+
+The worst setup path is ``u_waveform.input_hits_odd[33]`` to
+``u_waveform.bin_hit[5]``, the worst hold ``u_lane_6.grid_din[63]`` to
+``grid_6.u_macro/A_DIN[63]``. Clock slew 45.1 ps at the typical corner, port
+skew 0.223 ns at the slow one. Power 113.73 mW at the typical corner over the
+workload's steady window (macros 64.73, clock 24.24, sequential 20.24,
+combinational 4.52 mW). Drop VDD 5.47 mV and VSS 5.31 mV. 54,246 cells placed,
+888,865 um2, wire 3,838 mm. Coverage 99.4% of lines and 96.2% of branches,
+mutants 96.7% (control 100%) with release 1.3's one survivor.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   clock_report: FAIL skew 0.640 ns, earliest 1.618 ns at event_a_low.u_macro/A_CLK (limit under 0.6 ns)
+   clock_report: ok   insertion delay 2.258 ns at u_waveform.input_hits_even[12]$_DFF_P_/CLK (limit under 3.0 ns)
+   clock_report: ok   skew 0.252 ns, earliest 0.734 ns at event_a_low.u_macro/A_CLK (limit under 0.6 ns)
+   clock_report: ok   insertion delay 0.987 ns at event_a_high.dout_q[58]$_DFF_P_/CLK (limit under 3.0 ns)
+   check_floorplan: FAIL utilization 60.0% (888865 um2 of cells in 1481189 um2 free), target 56%
+   check_floorplan: ok   244 buffers on the hit and result chains, none over a grid column
+
+Every macro was clocked ahead of its output registers at both corners. The
+earliest pin is ``event_a_low``'s clock, whose lead the tree stage set at
+0.178 ns, one buffer level above the 0.1 ns minimum; the latest registers
+stand at 2.258 ns. The tap check, the drop maps, the scan shift (eight chains
+of 754 to 755 flops), the turnaround probe (6 cycles) and the four-state
+checks on the RTL and on sign-off's netlist passed. The four-state check of
+the final netlist first pointed at the flow's ``6_final.v``, which holds the
+clock leaf nets under their buffers' names; the clone was moved to 80abfef
+before the own checks began.
+
+After the run, on the same database
+-----------------------------------
+
+``make bist-netlist`` on sign-off's netlist with the slow corner's SDF from
+sign-off's extraction passed all three cases in 762 s: clean 0x4000, a stuck
+bit in ``grid_5`` 0x4020 and one in ``event_b_high`` 0x6000. The first try on
+the flow's ``6_final.v`` stopped in Icarus on ``u_centroid__sum_clk_leaf_13``,
+declared as a net and as a cell, and so did the first activity build in
+Verilator.

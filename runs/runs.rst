@@ -542,6 +542,15 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 0 router, DRC and LVS pass
      - 0.883
      - `Closure run with the compare box <closure-compare-box.rst>`_
+   * - release 1.4: gate clones with leaf buffers, macro leads from 0.1 ns and checked after routing, port nets held in the repair stage (0307e99)
+     - sign-off, whole: SIGNOFF PASS; own clock report (skew 0.640 ns) and floorplan check (utilization 60.0%) fail
+     - +0.08 at the tree stage, +0.338 at global route, +0.223 extracted, +0.201 after one repair round, +0.190 at sign-off
+     - 0
+     - -0.023 extracted, +0.039 at sign-off (fast)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 0.889
+     - `Release 1.4 run <release-1.4.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels
