@@ -137,7 +137,10 @@ own registers add 237 flops, and every other row below moved by at most 1.1% wit
 its buffers (``waveform`` +65, ``calibration`` -51), because ABC maps the whole flat
 netlist at once. In release 1.3, which had the merged registers, placement and its
 repair brought the block to 46,663 cells before the clock tree, and the tree and
-hold repair to 50,171 in the final netlist. The 16 bins fewer than the first
+hold repair to 50,171 in the final netlist. Release 1.4 placed 54,246 cells
+(sign-off's count, 44,986 synthesized), since the repair before routing adds a
+repeater every 300 um (5,126 buffers in 2,202 nets at placement) and the tree a
+leaf buffer behind each of 424 gate clones. The 16 bins fewer than the first
 synthesis saved about 1,750 synthesized cells, or about 110 a bin against the 74
 planned.
 
