@@ -151,9 +151,13 @@ signoff/reconstructor.toml` in that run; "own" is the project's check named.
   pass.
 * The tree stage balances on the placement's estimate, and routing moved two
   macro leads by up to 0.13 ns in the compare-box run; the repair stage's check
-  of the leads (99ad00c) has not yet been through a whole sign-off.
-* The gate clones' leaf buffers (841f594) were measured at the tree stage only
-  (worst clock slew 0.068 ns at the slow corner on the estimate).
+  of the leads (99ad00c) moved `event_a_high` in the release 1.4 run.
+* The gate clones' leaf buffers share their names with their nets until
+  `scripts/rename_nets.tcl` parts them in the final database, so the flow's
+  own extraction reader dropped those 424 nets' inner nodes in the repair
+  stage (STA-1652) and timed them without their wires there. Sign-off reads
+  the renamed database. Naming the buffers apart in `flow/clock_finish.tcl`
+  changes the layout, so it waits for the next whole run.
 * Synthesis still merges equal registers across the lanes (`u_lane_*.point`,
   `realign_pass`, `input_realign`); no long wire from them has been seen among
   the worst paths, but it has not been checked.
