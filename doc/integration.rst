@@ -12,10 +12,9 @@ clock tree and the power grid in *Event reconstructor specification*.
 Every table below that says it is generated is written by ``make
 integration-tables`` from the signed database, the final netlist and the sign-off
 run of the same layout. Every generated table of this revision comes from the
-layout of release 1.3 (b919dfb) and its release run (run record "Release 1.3
-run"), written again after that run; the pin and chain tables came out equal to
-release 1.1's. Sign-off left that layout open on setup slack (see Known
-limitations).
+layout of release 1.4 (0307e99) and its release run (run record "Release 1.4
+run"), written after that run, which sign-off passed. Two of the project's own
+targets remain open (see Known limitations).
 
 Outline and pins
 ----------------
@@ -249,11 +248,12 @@ interface*, TAP.
 Known limitations
 -----------------
 
-* The block is not signed off. The layout of release 1.3 misses setup at the
-  slow corner by 0.051 ns on one endpoint (README, Status, and
-  ``signoff/pending``). The hand-off views were built and read back, and the
-  tables in these notes written, from release 1.3's layout after its release
-  run (``make handoff``: PASS; run record "Release 1.3 run", hand-off section).
+* Release 1.4 passes sign-off, but its clock skew at the slow corner is
+  0.640 ns against the specification's 0.6 ns, and its cells take 60.0% of the
+  free area against 56% (README, Status, and ``signoff/pending``). The hand-off
+  views were built and read back, and the tables in these notes written, from
+  release 1.4's layout after its release run (run record "Release 1.4 run",
+  hand-off section).
 * The flow's own final netlist leaves out the antenna diodes (1,064 in release 1.0), whose pins
   the parasitics name, so the views carry the netlist that sign-off exports
   from the same database (``HANDOFF_NETLIST``), which holds them.

@@ -136,3 +136,28 @@ bit in ``grid_5`` 0x4020 and one in ``event_b_high`` 0x6000. The first try on
 the flow's ``6_final.v`` stopped in Icarus on ``u_centroid__sum_clk_leaf_13``,
 declared as a net and as a cell, and so did the first activity build in
 Verilator.
+
+Then, in the same clone and build folder, with sign-off's netlist export
+(``ACTIVITY_NETLIST`` set to it before 80abfef made it the default), 13:15 to
+14:10:
+
+* ``make activity``: the workload on the final netlist, 926 s to build and
+  about 50 minutes to run, traced from 173,605 to 229,184 ns into a SAIF of
+  20 MB (not committed).
+* ``make power-split`` (typical corner, virus window): macros 64.691, clock
+  24.810, registers 20.038, logic 4.659 mW, 114.198 mW in all, 45.7% of the
+  plan's 250 mW and +0.41% from sign-off's 113.730 mW (tolerance 5%).
+* ``make -j3 handoff-read`` and then ``make -j6 handoff``: GDS, LEF abstracts
+  at the slow and fast corners (2,624.64 x 1,640.52 um, 225 pins), Liberty
+  views, netlist, SPEF at three corners and SDC of four modes, each read back.
+  The read-back timing equals sign-off's: +0.190 ns setup and +0.125 ns hold
+  at the slow corner, +3.160 and +0.039 ns at the fast one. ``handoff: PASS``.
+* ``make integration-tables``: the pin table (19 groups), the chain table
+  (eight chains of 754 to 755 flops), the clock arrivals at the port registers
+  and the taps. Each rail's five taps carry 94.78 of 95.00 mA; the centre taps
+  36.24 mA (VDD) and 36.57 mA (VSS), the outer ones 13.76 to 15.31 mA.
+* ``make doc/layout.png`` drew the final database with its wires, and
+  ``make ir-map`` in the run drew ``doc/ir_after.png`` and
+  ``doc/ir_after_own_scale.png``.
+
+Each ended with status 0.

@@ -97,8 +97,8 @@ signoff/reconstructor.toml` in that run; "own" is the project's check named.
 | coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.4 run |
 | equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.4 run |
 | power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52, waveform bins take 5.79 of 6 hits per realignment beat | own `make virus` at 884bb82 (RTL as 0307e99) |
-| power | plan's estimate 250 mW | 113.73 mW at the typical corner over the virus window (macros 64.7, clock 24.2, sequential 20.2, combinational 4.5 mW) | sign-off `power`, 1.4 run |
-| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.47 mV (0.46%), VSS 5.31 mV (0.44%); 1.3: 5.45 and 5.17; first grid 5.74 and 5.91 mV | sign-off `ir` and own `scripts/ir_map.py`, 1.4 run; maps `doc/ir_after.png` (limit's scale) and `doc/ir_after_own_scale.png`, first grid `doc/ir_before.png` |
+| power | plan's estimate 250 mW | 113.73 mW at the typical corner over the virus window (sign-off's split: macros 64.7, clock 24.2, sequential 20.2, combinational 4.5 mW); own split 114.20 mW: macros 64.7, clock 24.8, registers 20.0, logic 4.7 mW, +0.41% from sign-off's | sign-off `power`, 1.4 run; own `make power-split` on the 1.4 layout after the run |
+| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.47 mV (0.46%), VSS 5.31 mV (0.44%); each rail's five taps carry 94.78 of 95.00 mA, the centre taps 36.2 and 36.6 mA; 1.3: 5.45 and 5.17; first grid 5.74 and 5.91 mV | sign-off `ir` and own `scripts/ir_map.py`, 1.4 run; maps `doc/ir_after.png` (limit's scale) and `doc/ir_after_own_scale.png`, first grid `doc/ir_before.png` |
 | outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); **60.0%** (888,865 um2 of cells in 1,481,189 um2 free) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.4 run |
 | floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5, no port buffer over a column | every item but utilization passes; 244 buffers on the hit and result chains, none over a column | own `scripts/check_floorplan.tcl`, 1.4 run |
 | scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 754 to 755 flops a chain, 6,038 in all; shift pass on the final database | own `tests/scan/run.sh`, 1.4 run |
@@ -112,7 +112,7 @@ signoff/reconstructor.toml` in that run; "own" is the project's check named.
 | clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass: clock slew 45.1 ps, port skew 0.223 ns (884bb82 run: 267.9 ps at the gate clones) | sign-off `clocks`, 1.4 run |
 | insertion delay | under 3.0 ns at the slow and fast corners | 2.258 ns slow, 0.987 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.4 run |
 | skew | under 0.6 ns at the slow and fast corners, every macro no later than its output registers | **0.640 ns slow** (earliest `event_a_low` `A_CLK`), 0.252 ns fast; every macro ahead of its registers (884bb82 run: 0.497 and 0.190 ns with two macros late; 1.3: 0.613 and 0.227) | same |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | see run record "Release 1.4 run", hand-off section | own `make handoff` on the 1.4 layout after the run |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.4 layout (`make handoff`: PASS; read-back timing equals sign-off's; activity SAIF over the virus window); not committed | own `make handoff` on the 1.4 layout after the run (run record "Release 1.4 run") |
 | BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.4 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 (762 s) | own `make bist-netlist` on the 1.4 database after the run |
 | four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | own `tests/xprop/run.sh`, 1.4 run |
 | size | about 31,000 cells as placed | **54,246** cells placed (44,986 synthesized) | sign-off `size` (under 1.5 times the plan), 1.4 run |
