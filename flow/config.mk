@@ -28,6 +28,9 @@ export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
 export RC_SCALE_SLOW = 1.12
 export RC_SCALE_FAST = 0.88
+# Clock wire resistance and capacitance per um, from the layers on which
+# the trunk, H and taps routed (flow/layer_rc.tcl)
+export CLOCK_WIRE_RC = 1.21e-3 1.53e-4
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis

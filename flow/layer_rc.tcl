@@ -59,3 +59,21 @@ if {$layer_rc::status} {
   error "layer_rc: $layer_rc::message"
 }
 puts "layer_rc: wire capacitance scaled by [dict values $layer_rc::scales] at corners [dict keys $layer_rc::scales]"
+
+# Time clock wires on the layers that they route on
+# The platform's clock value (2.49 ohm/um) is Metal2's. Release 1.4's
+# trunk, H and tap wires routed 15% on Metal2, 31% on Metal3, 30% on Metal4
+# and 24% on Metal5, which gives 1.21 ohm/um and 0.153 fF/um from the same
+# layer values. With the platform's value the tree stage timed the far
+# taps up to 0.37 ns late against sign-off's extraction, and the spine
+# taps 0.07 ns late, so the balancing ran on the wrong offsets.
+if {![info exists ::env(CLOCK_WIRE_RC)] || [llength $::env(CLOCK_WIRE_RC)] != 2} {
+  error "layer_rc: CLOCK_WIRE_RC must give a resistance and a capacitance per um"
+}
+lassign $::env(CLOCK_WIRE_RC) layer_rc::clock_resistance layer_rc::clock_capacitance
+dict for {corner scale} $layer_rc::scales {
+  set_wire_rc -clock -resistance $layer_rc::clock_resistance \
+    -capacitance [expr {$layer_rc::clock_capacitance * $scale}] -corner $corner
+}
+puts "layer_rc: clock wires at $layer_rc::clock_resistance kohm/um and $layer_rc::clock_capacitance pF/um before scaling"
+
