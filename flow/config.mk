@@ -45,6 +45,10 @@ export REMOVE_ABC_BUFFERS = 1
 # makes the registers of all 14 collars equal, and merged they sat at one
 # collar and drove every macro's BIST pins across the die, the worst path
 # of release 1.0 and of the first repair round of release 1.3.
+# Each lane also keeps its own pass flags and the y and z bits of point.
+# Release 1.4 merged each of them into one flop for lanes in both grid
+# columns, and address_eread drove all eight lanes through 2,774 um of
+# routed wire across the spine.
 export SYNTH_CANONICALIZE_TCL = flow/synth_collars.tcl
 
 # Floorplan
