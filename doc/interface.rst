@@ -186,13 +186,44 @@ A configuration beat carries a command in ``hit_data[127:64]`` and a 64-bit word
    * - 2 grid table
      - bits 12:10 lane, bits 9:0 word address; bits 15:13 are ignored
      - see `Grid table`_
-     - for every event whose first beat follows it; the beat waits, with
-       ``hit_ready`` at 0, until every event taken before it has finished its
-       passes
+     - for every event whose first beat follows it; the write is held inside
+       the block until every event taken before it has finished its passes and
+       its realignment pass (see `Grid writes behind an event`_)
 
-A configuration beat never waits for the result bus, except that a grid-table
+A configuration beat never waits for the result bus, except that a held grid-table
 write waits for the passes of earlier events, and those can wait for a free result
 slot (see `Result bus`_).
+
+Grid writes behind an event
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hit bus input can hold two beats inside the block. When you offer a grid-table
+write after the last beat of an event that has not yet finished its passes, the
+block takes the write at once. It also takes the beat that you offer on the next edge,
+whether that is a second grid-table write or the first beat of the next event.
+``hit_ready`` falls at the edge that takes that second beat, so a third beat waits
+on the bus until the held writes have been applied. If you offer nothing on that
+edge, ``hit_ready`` falls all the same and the next beat waits.
+
+The held writes are applied in bus order, on consecutive cycles, only after every
+event taken before them has finished all of its passes, the realignment pass
+included. Those events therefore read the old table in every pass, and every event
+whose first beat follows the writes on the bus reads the table with all of them
+applied. This holds whether the first beat of that event was held with a write or
+waited on the bus. A write and the reads of a pass never meet on a grid table.
+
+``hit_ready`` returns to 1 once the held beats have left. The wait is set by the
+passes of the event before, so it is longer when that event needs more passes or
+its passes wait for a result slot.
+
+The testbench run ``+test=gridwrite_passes`` covers this in every lane. It offers a
+write that changes the word deciding an event, and a write that restores it,
+behind that event in its passes, both as two writes on consecutive edges and as
+one write followed at once by the next event. It checks that the first two beats
+are taken on the two edges after the event's last beat, that the next beat waits
+at least 128 cycles, and that every result matches the reference model. In that
+run the third beat is taken 233 to 234 cycles after the last beat of the event
+before.
 
 Control registers
 ~~~~~~~~~~~~~~~~~
@@ -473,8 +504,11 @@ Resets
      - the longer of the two
 
 While ``rst_n`` is asserted, and until two ``clk`` edges after it is released,
-``hit_ready`` and ``res_valid`` are 0. The first beat can be taken on the first
-edge at which ``hit_ready`` is 1. In test mode (``test_mode`` at 1) ``rst_n``
+``hit_ready`` and ``res_valid`` are 0. ``res_data`` is 0 from the assertion of
+``rst_n`` until the first result after its release, and a reset that falls while
+an event is in its realignment pass, its waveform sums or its division leaves
+nothing of that event in the next event's result. The first beat can be taken on
+the first edge at which ``hit_ready`` is 1. In test mode (``test_mode`` at 1) ``rst_n``
 reaches the core registers directly.
 
 ``trst_n`` has no synchronizer. It must be released while ``tck`` is low, so that
@@ -488,8 +522,11 @@ Where two requests meet on one resource, the outcome is:
 
 * configuration and event beats on the hit bus take effect in bus order, as the
   targets table says;
-* a calibration or grid write and the reads of the passes never overlap, because
-  the write waits;
+* a calibration write and the reads of the passes never overlap, because the
+  write waits for the calibration of the event before it;
+* a grid-table write and the reads of the passes never overlap, because a held
+  write is applied only after every earlier event has finished its realignment
+  pass, and every later event reads the written table;
 * a BIST request and hit-bus traffic: the event in progress completes first, then
   the bus stops;
 * a BIST request and ``rst_n``: the reset wins, and no run starts after it;

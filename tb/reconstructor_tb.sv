@@ -19,6 +19,9 @@ module reconstructor_tb;
   localparam int REALIGN_AFTER = 3;
   localparam int RESET_BEFORE = 80;
   localparam int RESET_DENSE_END = 48;
+  localparam int RESET_SUM_START = 8;
+  localparam int RESET_AFTER = 16;
+  localparam int LANE_COUNT = 8;
 
   localparam logic [3:0] IR_EXTEST = 4'b0000;
   localparam logic [3:0] IR_SAMPLE = 4'b0001;
@@ -166,6 +169,7 @@ module reconstructor_tb;
   bit           watch_armed = 1'b0;
   realtime      watch_first_accept = 0;
   bit           watch_seen = 1'b0;
+  bit           result_since_reset = 1'b0;
   realtime      last_clk_edge = 0;
 
   // Traffic control
@@ -200,7 +204,13 @@ module reconstructor_tb;
         fail("hit_ready or res_valid unknown after reset");
       if (rst_n && res_valid === 1'b1 && $isunknown(res_data))
         fail("res_data unknown while res_valid is 1");
+      if (!result_since_reset && res_valid !== 1'b1 && res_data !== 64'd0)
+        fail($sformatf("res_data is %016h after rst_n and before the first result", res_data));
     end
+    if (!rst_n)
+      result_since_reset = 1'b0;
+    else if (res_valid === 1'b1)
+      result_since_reset = 1'b1;
 
     // Count hit bus transfers
     if (rst_n && hit_valid && hit_ready === 1'b1) begin
@@ -1513,8 +1523,10 @@ module reconstructor_tb;
     check_status("end of traffic sweep");
   endtask
 
-  // Assert rst_n around the realignment pass, in every cycle near its start and in
-  // every fourth cycle after, then load the tables and check the next event exactly
+  // Assert rst_n around the realignment pass, in every cycle near its start, in every
+  // fourth cycle while the waveform accumulates, and in every cycle from the end of the
+  // accumulation through the sums and their hand-off to the divider. Then load the
+  // tables and check the next event's whole result word.
   task automatic run_realign_reset();
     int spans [$];
     int step;
@@ -1527,7 +1539,8 @@ module reconstructor_tb;
     load_tables();
     measure_all_realign(spans);
     step = 0;
-    for (int offset = -RESET_BEFORE; offset <= REALIGN_AFTER; offset += offset < -RESET_DENSE_END ? 1 : 4) begin
+    for (int offset = -RESET_BEFORE; offset <= RESET_AFTER;
+         offset += (offset < -RESET_DENSE_END || offset >= -RESET_SUM_START) ? 1 : 4) begin
       index = (5 * step) % result_count;
       clean = (index + 1) % result_count;
       send_event(index);
@@ -1545,6 +1558,136 @@ module reconstructor_tb;
         check_status($sformatf("after %0d resets", step));
     end
     check_status("end of reset sweep");
+  endtask
+
+  // Grid writes behind the passes
+
+  int           flip_write_beat [LANE_COUNT];
+  int           restore_write_beat [LANE_COUNT];
+
+  // Check that the gridwrite case gives each lane an event, a grid write that
+  // changes its result, the same event, a write that restores the word, and the
+  // event once more
+  task automatic check_gridwrite_layout();
+    int first;
+    logic [135:0] flip;
+    logic [135:0] restore;
+    if (!case_parse_agrees || result_count != 3 * LANE_COUNT || event_first_beats.size() != result_count ||
+        case_drops != 0)
+      fail($sformatf("case %s is not a table load followed by three events a lane", case_name));
+    table_load_end = event_first_beats[0];
+    for (int i = 0; i < table_load_end; i++)
+      if (!beat_mem[i][129])
+        fail($sformatf("case %s has an event beat inside its table load", case_name));
+    if (beat_mem[table_load_end - 1][83:64] != 20'h0_0002 || !beat_mem[table_load_end - 1][0])
+      fail($sformatf("case %s does not end its table load by setting tables_valid", case_name));
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      first = event_first_beats[3 * lane];
+      flip_write_beat[lane] = first + EVENT_BEATS;
+      restore_write_beat[lane] = first + 2 * EVENT_BEATS + 1;
+      if (event_first_beats[3 * lane + 1] != flip_write_beat[lane] + 1 ||
+          event_first_beats[3 * lane + 2] != restore_write_beat[lane] + 1)
+        fail($sformatf("case %s lane %0d: its events are not one write apart", case_name, lane));
+      flip = beat_mem[flip_write_beat[lane]];
+      restore = beat_mem[restore_write_beat[lane]];
+      if (!flip[129] || flip[83:80] != 4'd2 || !restore[129] || restore[83:80] != 4'd2 ||
+          flip[79:64] != restore[79:64] || flip[63:0] == restore[63:0])
+        fail($sformatf("case %s lane %0d: no grid write and restore of one word between its events",
+                       case_name, lane));
+      for (int beat = 0; beat < EVENT_BEATS; beat++)
+        if (beat_mem[first + beat][128:0] !== beat_mem[event_first_beats[3 * lane + 1] + beat][128:0] ||
+            beat_mem[first + beat][128:0] !== beat_mem[event_first_beats[3 * lane + 2] + beat][128:0])
+          fail($sformatf("case %s lane %0d: the three events differ in beat %0d", case_name, lane, beat));
+      if (result_mem[3 * lane][55:0] !== result_mem[3 * lane + 2][55:0] ||
+          result_mem[3 * lane][55:0] === result_mem[3 * lane + 1][55:0])
+        fail($sformatf("case %s lane %0d: the write does not change the result, or the restore does not undo it",
+                       case_name, lane));
+    end
+  endtask
+
+  function automatic logic [135:0] without_idle(input logic [135:0] item);
+    return {6'd0, item[129:0]};
+  endfunction
+
+  // Offer a grid write on the edge after the last beat of the event before, then a
+  // second write or the next event's first beat, then the rest of the next event.
+  // Both must be taken on consecutive edges, and the beat after them no earlier
+  // than the event before can have finished a pass and its realignment pass.
+  task automatic send_behind_event(input logic [135:0] first_write, input logic [135:0] second_write,
+                                   input bit two_writes, input int next_index, output int held_cycles);
+    longint last_beat;
+    int start;
+    int resume;
+    last_beat = last_beat_cycle;
+    start = event_first_beats[next_index];
+    book_event(next_index);
+
+    // Check that both kept beats are taken at once
+    send_item(first_write, 1'b0, 1'b0);
+    if (last_beat_cycle != last_beat + 1)
+      fail($sformatf("grid write taken %0d cycles after the last beat of the event before",
+                     last_beat_cycle - last_beat));
+    if (two_writes)
+      send_item(second_write, 1'b0, 1'b0);
+    else
+      send_item(beat_mem[start], 1'b1, 1'b0);
+    if (last_beat_cycle != last_beat + 2)
+      fail($sformatf("the beat after a waiting grid write taken %0d cycles after the write, not on the next edge",
+                     last_beat_cycle - last_beat - 1));
+
+    // Check that the next beat waits for the passes before it
+    resume = two_writes ? 0 : 1;
+    send_item(beat_mem[start + resume], resume == 0, 1'b0);
+    held_cycles = int'(last_beat_cycle - last_beat);
+    if (held_cycles < 2 * EVENT_BEATS)
+      fail($sformatf("a third beat taken %0d cycles after the last beat of the event in its passes",
+                     held_cycles));
+    send_event_beats(next_index, resume + 1, EVENT_BEATS - 1);
+    bus_idle();
+  endtask
+
+  // In each lane, write and restore the word that decides an event while that
+  // event is in its passes, two writes at a time and one write with the next
+  // event behind it. Every event must read the table as the bus order leaves it.
+  task automatic run_gridwrite_passes();
+    logic [135:0] flip;
+    logic [135:0] restore;
+    int original;
+    int flipped;
+    int held_cycles;
+    int shortest;
+    int longest;
+    load_case("gridwrite");
+    check_gridwrite_layout();
+    power_on();
+    load_tables();
+    shortest = 1000000;
+    longest = 0;
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      flip = without_idle(beat_mem[flip_write_beat[lane]]);
+      restore = without_idle(beat_mem[restore_write_beat[lane]]);
+      original = 3 * lane;
+      flipped = 3 * lane + 1;
+      send_event(original);
+      for (int step = 0; step < 5; step++) begin
+        case (step)
+          0: send_behind_event(flip, restore, 1'b1, original, held_cycles);
+          1: send_behind_event(restore, flip, 1'b1, flipped, held_cycles);
+          2: send_behind_event(flip, restore, 1'b1, original, held_cycles);
+          3: send_behind_event(flip, '0, 1'b0, flipped, held_cycles);
+          default: send_behind_event(restore, '0, 1'b0, original, held_cycles);
+        endcase
+        if (held_cycles < shortest)
+          shortest = held_cycles;
+        if (held_cycles > longest)
+          longest = held_cycles;
+      end
+      wait_results($sformatf("lane %0d", lane));
+      note($sformatf("lane %0d: 6 events, 5 held write groups, %0d results taken", lane, results_taken));
+    end
+    note($sformatf("the beat after each held pair taken %0d to %0d cycles after the last beat of the event before",
+                   shortest, longest));
+    check_status("end of run");
   endtask
 
   // Main
@@ -1592,6 +1735,7 @@ module reconstructor_tb;
       "realign_edges": run_case("realign", READY_ALWAYS);
       "realign_traffic": run_realign_traffic();
       "realign_reset": run_realign_reset();
+      "gridwrite_passes": run_gridwrite_passes();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -24,6 +24,7 @@ runs=(
   "+test=realign_edges"
   "+test=realign_traffic"
   "+test=realign_reset"
+  "+test=gridwrite_passes"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
