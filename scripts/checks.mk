@@ -45,3 +45,48 @@ check-taps:
 ir-map:
 	$(PYTHON) scripts/ir_map.py $(IR_RUN) --png $(IR_MAP)
 	$(PYTHON) scripts/ir_map.py $(IR_RUN) --png $(IR_MAP_OWN) --own-scale
+
+# Skew budget settings
+# The tree stage's arrivals take the flow's placement estimate, with its
+# clock wire values where the flow sets them; the routed ones take the
+# sign-off extraction of the same corner.
+TREE_DB ?= $(FLOW_RESULTS)/4_1_cts.odb
+SKEW_OUT ?= $(CHECKS_OUT)/skew
+CLOCK_WIRE_RC ?= $(shell $(FLOW_MAKE) print-CLOCK_WIRE_RC | sed -n 's/^CLOCK_WIRE_RC: //p')
+RC_SCALE_SLOW ?= $(shell $(FLOW_MAKE) print-RC_SCALE_SLOW | sed -n 's/^RC_SCALE_SLOW: //p')
+RC_SCALE_FAST ?= $(shell $(FLOW_MAKE) print-RC_SCALE_FAST | sed -n 's/^RC_SCALE_FAST: //p')
+
+# Area table settings
+AREA_STAGES ?= 2_floorplan 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 6_final
+AREA_OUT ?= $(CHECKS_OUT)/area
+
+.PHONY: skew-budget area-table
+
+# Tabulate clock arrivals by tap, tree stage against routed, per corner
+skew-budget:
+	@set -o pipefail; mkdir -p $(SKEW_OUT); \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(CLOCK_LIBS_SLOW)"; scale=$(RC_SCALE_SLOW); spef=$(SPEF_SLOW); \
+	  else libs="$(CLOCK_LIBS_FAST)"; scale=$(RC_SCALE_FAST); spef=$(SPEF_FAST); fi; \
+	  [ -n "$$spef" ] || { echo "skew-budget: FAIL no SPEF for the $$corner corner"; exit 1; }; \
+	  clock_rc=(); [ -z "$(CLOCK_WIRE_RC)" ] || clock_rc=(ARRIVALS_CLOCK_RC="$(CLOCK_WIRE_RC)"); \
+	  env "$${clock_rc[@]}" ARRIVALS_DB=$(TREE_DB) ARRIVALS_SDC=$(CLOCK_SDC) ARRIVALS_LIBS="$$libs" ARRIVALS_RC_SCALE=$$scale \
+	    ARRIVALS_CSV=$(SKEW_OUT)/tree_$$corner.csv $(CHECK_OPENROAD) scripts/clock_arrivals.tcl 2>&1 \
+	    | tee $(SKEW_OUT)/tree_$$corner.log | grep '^clock_arrivals:'; \
+	  ARRIVALS_DB=$(CHECK_DB) ARRIVALS_SDC=$(CLOCK_SDC) ARRIVALS_LIBS="$$libs" ARRIVALS_SPEF=$$spef \
+	    ARRIVALS_CSV=$(SKEW_OUT)/routed_$$corner.csv $(CHECK_OPENROAD) scripts/clock_arrivals.tcl 2>&1 \
+	    | tee $(SKEW_OUT)/routed_$$corner.log | grep '^clock_arrivals:'; \
+	  echo "skew-budget: $$corner corner"; \
+	  $(PYTHON) scripts/clock_budget.py $(SKEW_OUT)/tree_$$corner.csv $(SKEW_OUT)/routed_$$corner.csv \
+	    | tee $(SKEW_OUT)/budget_$$corner.txt; \
+	done
+
+# Tabulate standard-cell area by class at each saved stage
+area-table:
+	@set -o pipefail; mkdir -p $(AREA_OUT); previous=; \
+	for stage in $(AREA_STAGES); do \
+	  echo "area-table: $$stage"; \
+	  AREA_DB=$(FLOW_RESULTS)/$$stage.odb AREA_PREVIOUS=$$previous $(CHECK_OPENROAD) scripts/area_classes.tcl 2>&1 \
+	    | tee $(AREA_OUT)/$$stage.log | grep '^area_classes:'; \
+	  previous=$(FLOW_RESULTS)/$$stage.odb; \
+	done
