@@ -66,7 +66,7 @@ puts "layer_rc: wire capacitance scaled by [dict values $layer_rc::scales] at co
 # and 24% on Metal5, which gives 1.21 ohm/um and 0.153 fF/um from the same
 # layer values. With the platform's value the tree stage timed the far
 # taps up to 0.37 ns late against sign-off's extraction, and the spine
-# taps 0.07 ns late, so the balancing ran on the wrong offsets.
+# taps about 0.10 ns late, so the balancing ran on the wrong offsets.
 if {![info exists ::env(CLOCK_WIRE_RC)] || [llength $::env(CLOCK_WIRE_RC)] != 2} {
   error "layer_rc: CLOCK_WIRE_RC must give a resistance and a capacitance per um"
 }
