@@ -279,3 +279,221 @@ them. The collar and waveform changes showed no fault. No requirement was eased.
        result registers to 2.050 to 2.246 ns at the tree stage on release
        1.3's placement, against 2.351 to 2.443 ns before.
      - sign-off's port skew and the clock report
+
+Review of the clock-tree changes
+--------------------------------
+
+Release 1.4 missed the skew limit with ``event_a_low`` as the earliest clock
+pin, so five changes followed: a clock wire value from the routed layer mix, a
+``buf_4`` leaf behind each gate clone under its own name, a trim of each macro's
+lead by its leaf buffer, long nets with spare slack held out of the length
+repair, and the lanes' pass flags and point bits kept apart in synthesis. The
+cases below were worked with OpenSTA on the kit's Liberty (a leaf buffer with a
+lumped load and 0.153 fF/um of wire, scaled by corner) and with the logs of a
+trial run from synthesis. The synthesis change showed no fault (48 lane flops
+kept, 24 pass flags and 24 y and z bits of ``point``). The rows from CR-12
+review the rewritten trim and the leaf placed beside its driver, from the logs
+of trial C (the trim alone) and trial D (both changes) and from their
+tree-stage databases timed on the placement estimate at the slow, typical and
+fast corners. The rows from CR-17 review the reworked change, with a
+``buf_16`` head beside the driver and the level loop run again after the trim,
+from the log of trial E and from trial D's tree-stage database with the heads
+added in a timing session. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-6
+     - A macro leaf (two 3.79 fF clock pins, 20 to 50 um of wire) takes 0.136
+       to 0.139 ns through ``buf_8`` at the slow corner, 0.171 to 0.177 ns
+       through ``buf_4`` and 0.167 to 0.191 ns through ``buf_1``, and
+       ``buf_1`` is refused beyond about 50 um (0.123 ns slew). The trim can
+       therefore take only about 0.04 ns off a lead. In trial B every macro
+       took ``buf_4`` and the leads were 0.092 to 0.266 ns, with ``cal_odd``
+       and ``cal_even`` at 0.266 ns, above release 1.4's 0.240 ns.
+     - serious
+     - The trim also tries one ``buf_1`` or ``buf_2`` ahead of the leaf
+       (about 0.12 ns), and the leaf stands at its macro behind a head
+       (CR-14), so its master acts on a short net.
+     - release 1.5 run (clock report)
+   * - CR-7
+     - Routing moved macro leads by up to 0.13 ns in release 1.4, and leads
+       from 0.05 ns ended at -0.064 and -0.020 ns. A lead trimmed to 0.10 ns
+       can therefore end 0.03 ns after the registers. A ``buf_1`` leaf adds
+       0.78 ps per um of routed wire at the slow corner against 0.10 for
+       ``buf_8``, so a 30 um detour costs 0.023 ns more. The repair stage's
+       check moves a leaf up only when the upper net has under 8 loads, and
+       otherwise prints the late macro and goes on.
+     - serious
+     - ``buf_1`` is no longer a leaf choice. The repair stage's check is
+       unchanged, and a macro late after routing is a miss of the clock
+       report.
+     - release 1.5 run (repair stage log, clock report)
+   * - CR-8
+     - The trim accepts a master only at a lead of at least 0.10 ns, but in
+       trial B ``event_b_low`` ended 0.092 ns ahead of its registers on the
+       same estimate. The cause is not shown. The read rule held (read slack
+       1.185 to 3.559 ns), and at the fast corner a smaller leaf costs less
+       lead than at the slow one (0.015 against 0.052 ns from ``buf_8`` to
+       ``buf_1`` at 50 um).
+     - serious
+     - Every choice is timed on a fresh estimate, and the level loop runs
+       again with all trims in place.
+     - release 1.5 run (tree-stage log, clock report)
+   * - CR-9
+     - No fault. A ``buf_4`` driving eight ``sg13g2_sdfrbpq_1`` clock pins
+       over 100 to 400 um of wire gives 0.058 to 0.100 ns slew at the
+       typical corner, where the limit is 150 ps. In ``scripts/``, ``flow/``,
+       ``constraints/`` and ``tests/``, the two scripts that match
+       ``_leaf_`` accept both the buffer name and the net name.
+     - none
+     - none
+     - release 1.5 run
+   * - CR-10
+     - The layer mix gives 1.212 ohm/um and 0.153 fF/um from the platform's
+       Metal2 to Metal5 values. Only the capacitance is scaled by corner,
+       which matches sign-off's extraction. The note in the wire parasitics
+       file gives 0.07 ns for the spine taps, but release 1.4's smallest
+       difference was 0.086 ns.
+     - minor
+     - The note gives the spine taps as about 0.10 ns.
+     - release 1.5 run (tree-stage against routed arrivals)
+   * - CR-11
+     - No fault shown at placement. In trial B, 2,467 nets over 200 um were
+       held and 510 limited. The length repair added 1,899 buffers on 476
+       nets, and the next repair found 308 slew, 26 capacitance and 11 fanout
+       violations and added 361 buffers on 305 nets, with 40% and 30%
+       margins. Sign-off checks slew, capacitance and fanout, not length.
+     - open
+     - none
+     - release 1.5 run (electrical check)
+   * - CR-12
+     - A macro for which no choice meets the rule keeps the level loop's leaf
+       without a message, and the set-back restores that leaf without timing
+       it again. In trial C, ``event_a_high`` had no choice, kept ``buf_8``
+       and ended 0.007 ns ahead of its output registers while the log read
+       "13 macro leads trimmed, 0 set back". After legalisation and repair it
+       was 0.013 ns behind them at the slow corner and 0.004 ns behind at
+       the fast one. Why the level loop left it short is not shown.
+     - serious
+     - The level loop runs again for every macro after the trim. The log
+       gives each macro's leaf and lead and names a lead under 0.10 ns, and
+       the stage stops when a macro is clocked after its registers.
+     - release 1.5 run (tree-stage log)
+   * - CR-13
+     - The level loop does not check slew, and a leaf now drives the whole
+       wire from its driver to the macro. In trial D, ``cal_even`` hangs on
+       ``clk_tap_SPINE_3_0_net`` and its ``buf_8`` leaf stands beside the
+       tap buffer, 538 um from its clock pins. No choice met 0.12 ns, so it
+       kept that leaf, with 0.200 ns slew at ``A_CLK`` and ``A_BIST_CLK`` at
+       the slow corner and 0.150 ns at the typical corner before routing.
+       Sign-off's limit is 150 ps. A ``buf_8`` gives 0.107 ns at the slow
+       corner over 300 um and 0.209 ns over 550 um.
+     - serious
+     - The leaf stands at its macro again, and a ``buf_16`` head beside the
+       driver takes the long wire (CR-20).
+     - release 1.5 run (electrical check, clock report)
+   * - CR-14
+     - With the leaf beside its driver, the trim has no step left for the
+       six event and cal macros. Their leaves stand 210 to 538 um from the
+       pins, where ``buf_4`` (0.132 ns at 200 um) and ``buf_2`` (0.137 ns at
+       100 um) exceed 0.12 ns slew at the slow corner, and a buffer ahead of
+       ``buf_8`` adds about 0.12 ns. All six kept ``buf_8``, and their leads
+       were 0.131 to 0.192 ns in trial D against 0.105 to 0.141 ns in trial
+       C (``event_a_high`` aside) and 0.092 to 0.266 ns in trial B.
+     - serious
+     - As proposed, with a ``buf_16`` head beside the driver.
+     - release 1.5 run (tree-stage log, clock report)
+   * - CR-15
+     - The leaves are added after the clock buffers are spread, so they
+       gather at the tap and balancing buffers. In trial D, legalisation
+       left each leaf 3.8 to 19.7 um from its driver with one to five other
+       clock buffers within 10 um, against none to two in trial C. The
+       leaves of ``event_a_high`` and ``event_b_high`` stand 7 um apart
+       beside ``clock_delay_37`` and ``clk_tap_STN_0``. The effect on the
+       local drop is not shown.
+     - minor
+     - Not changed. The heads stand beside their drivers as these leaves
+       did, and the release run's drop maps show the effect.
+     - release 1.5 run (IR drop maps)
+   * - CR-16
+     - No fault shown in trial D for the other cases. ``STN_0``'s registers
+       were 0.02 ns later than ``STS_0``'s, against 0.12 ns in trial B. On
+       the tree-stage database no macro was behind its output registers
+       (leads 0.099 to 0.188 ns at the slow corner, 0.055 to 0.101 ns at
+       the typical corner and 0.031 to 0.071 ns at the fast corner), and
+       the other 13 macros had at most 0.112 ns slew at the slow corner.
+       ``event_a_high`` and ``event_b_high`` share ``clock_delay_37_clk``,
+       and both kept ``buf_8`` with leads of 0.154 ns. The routing shift of
+       CR-7 still applies to the fast-corner leads.
+     - none
+     - none
+     - trial D
+   * - CR-17
+     - The tree stage stops at the first call of ``settle_macro_leads``. Trial
+       E's log ends with ``Error: cts.tcl, 90 can't read "macro_leaves": no
+       such variable`` after "360 clock buffers spread from their
+       neighbours", and no tree database was written. The flow sources the
+       script inside one of its own procedures (``source_env_var_if_exists``,
+       through ``log_cmd``), so the file's top-level variables are local
+       there and ``global`` finds nothing. ``step``, ``macro_lead`` and
+       ``read_margin`` fail the same way, and the procedure's changes to
+       ``macro_leaves`` would not reach the trim below it. The head's wire,
+       the slews and the macro rule at the slow, typical and fast corners
+       could therefore not be timed on trial E.
+     - critical
+     - ``settle_macro_leads`` links the script's variables with ``upvar``,
+       and trial E ran again from the tree stage.
+     - trial E
+   * - CR-18
+     - A macro can be left short of its lead without a message. The loop
+       stops after 10 rounds whether or not every macro is done. Removing a
+       delay marks the macro done without timing it again, and a macro at
+       the top of its chain with no delays is marked done while short. The
+       final check stops the stage only when a lead is below zero, and
+       routing moved leads by up to 0.13 ns in release 1.4 (CR-7).
+     - serious
+     - A lead under 0.10 ns is named in the log. The stage stops only on a
+       macro clocked after its registers, because the repair stage's check
+       and the clock report judge the routed leads.
+     - release 1.5 run (tree-stage log)
+   * - CR-19
+     - In trial D's tree, the chain of every macro ends on ``clk``, which is
+       driven by the port and has no driver instance. The climb ends there
+       when every net below it is full or gives too little arrival, and
+       the first hang does so when every net above the gate is full.
+       ``place_beside_driver`` then stops the stage with "clk has no driver
+       for ..._head_buffer", which does not name the lead that could not be
+       met. Release 1.4 could hang a leaf on ``clk``.
+     - minor
+     - The climb and the first hang end one net below the port.
+     - release 1.5 run (tree-stage log)
+   * - CR-20
+     - No fault shown for the head's wire, on trial D's tree with a
+       ``buf_16`` head put where each leaf stood and the leaf moved to its
+       macro. The head wires were 45 to 71 um for the grid macros and 188 to
+       510 um for the event and cal macros. The slew at the leaf's input was
+       at most 0.075 ns at the slow corner (``cal_even``) and 0.056 ns at
+       the typical corner, and at ``A_CLK`` 0.043 to 0.063 ns and 0.027 to
+       0.039 ns. The head and its wire add 0.112 to 0.163 ns at the slow
+       corner, which the level loop has to take back. Neither the loop nor
+       the trim checks the slew at the leaf's input.
+     - none
+     - none
+     - trial E
+   * - CR-21
+     - No name clash found. In trial E's placed database no net or instance
+       matches ``*_u_macro_clk*`` or ``*_head*``, and no instance shares a
+       net's name. The heads (``<macro>_clk_head_buffer`` driving
+       ``<macro>_clk_head``) differ from the leaves (``<macro>_clk_buffer``
+       driving ``<macro>_clk``), and a clash would stop the stage, since
+       the new object would be NULL.
+     - none
+     - none
+     - trial E

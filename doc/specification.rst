@@ -893,10 +893,13 @@ gate at its centre, named after the gate with ``_clone_`` and a number
 (``u_waveform.u_gate_bins.u_cell_clone_12``, driving
 ``u_waveform.bin_clk_clone_12``). The first cluster keeps the gate itself. Every
 clone's ``GATE`` and ``SCE`` pins are on the gate's own enable and test enable
-nets, so gating is unchanged. Each clone drives one ``sg13g2_buf_8`` leaf at the
+nets, so gating is unchanged. Each clone drives one ``sg13g2_buf_4`` leaf at the
 cluster's centre, which drives the registers, because an ``sg13g2_slgcp_1``
 driving eight registers itself gave them clock slews of up to 268 ps at the
-typical corner against the 150 ps limit. A clone with its leaf is slower than a
+typical corner against the 150 ps limit. The leaf buffer is named after the
+gate's clock net with ``_leaf_buffer_`` and the clone's number, and its net with
+``_leaf_`` and the same number (``u_waveform.bin_clk_leaf_buffer_12`` driving
+``u_waveform.bin_clk_leaf_12``), so that no instance shares a name with a net. A clone with its leaf is slower than a
 leaf buffer of the tree builder's size (``sg13g2_buf_16``), and the
 tree builder's trees are not level, so each clone hangs on the net of its tap's
 tree from which its registers arrive nearest the middle of that tap's ungated
@@ -912,15 +915,29 @@ loads, because buffers that switch together in one spot draw their current from
 one rail segment.
 
 Each macro's two clock pins then get a leaf buffer of their own beside them,
-never behind a clock gate. It is driven first from the net that feeds the leaf of
-the macro's output registers, then from higher up the tree or behind added
-buffers until the macro leads its earliest output register by at least 0.1 ns
-and by less than one more buffer. The read path keeps about 1.0 ns at the slow
-corner with the macro level with its registers, so the lead only covers the
-spread between the placement estimate, the routed wires and the fast corner.
-This is done before hold repair, so the macro inputs are repaired against the
-final macro clocks. The SDC is read again with the tree's latencies, and timing
-is repaired.
+never behind a clock gate. The leaf is driven by an ``sg13g2_buf_16`` head that
+stands beside the driver of the tree net that the macro hangs on, so the long
+wire to the macro is the head's own net and adds no load to a net that clocks
+registers. The head first hangs on the net that feeds the leaf of the macro's
+output registers, then higher up the tree, or ``sg13g2_buf_4`` buffers go between
+head and leaf, until the macro leads its earliest output register by at least
+0.1 ns and by less than one more buffer. Each lead is then trimmed. The leaf
+buffer (``sg13g2_buf_2``, ``_4`` or ``_8``) and at most one ``sg13g2_buf_1`` or
+``sg13g2_buf_2`` ahead of it are chosen to give the smallest lead that is still
+0.1 ns or more, with a clock slew of at most 0.12 ns at the macro's pins at the
+slow corner. Every lead is checked again with all trims in place, and one that
+falls short loses its trim buffer or moves up the tree. The read path keeps about
+1.0 ns at the slow corner with the macro level with its registers, so the lead
+only covers the spread between the placement estimate, the routed wires and the
+fast corner. This is done before hold repair, so the macro inputs are repaired
+against the final macro clocks. The SDC is read again with the tree's
+latencies, and timing is repaired.
+
+The placement estimate times clock wires at 1.21 ohm/um and 0.153 fF/um, the
+values of the layer mix on which release 1.4's trunk, H and tap wires routed
+(15% Metal2, 31% Metal3, 30% Metal4 and 24% Metal5), with the capacitance scaled
+by the corner as for signal wires. With the platform's Metal2 value the far taps
+routed up to 0.37 ns earlier than the tree stage had balanced them.
 
 Routing can move a macro's clock against its registers' by more than the lead
 (0.13 ns on ``event_a_high`` in the compare-box run). The first round of the

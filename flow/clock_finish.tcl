@@ -292,7 +292,7 @@ puts "clock tree: $split buffers split the wide clock nets"
 # centre. The clones share the gate's enable and test enable, and the
 # first cluster takes the gate itself.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 set reach [expr {round(100.0 * $unit)}]
 set clones {}
 dict for {gate_name sinks} $::clock_gate_sinks {
@@ -356,8 +356,12 @@ dict for {gate_name sinks} $::clock_gate_sinks {
     # sg13g2_slgcp_1 driving eight registers gave them a clock slew of up
     # to 268 ps at the typical corner (sign-off's limit is 150 ps, 2,522 of
     # 6,139 clock pins over in the first run of the clones), so the clone
-    # drives one buf_8 beside it, as the tree builder's leaves do.
-    set leaf [odb::dbInst_create $block $leaf_master ${gated_name}_leaf_$count]
+    # drives one buffer beside it. A buf_4 serves eight registers within
+    # 100 um, and saves 9 um2 a clone against the buf_8 of release 1.4.
+    # Name the buffer apart from its net
+    # A leaf buffer that shared its net's name made the flow's SPEF drop
+    # the net's inner nodes (STA-1652) and its netlist illegal Verilog.
+    set leaf [odb::dbInst_create $block $leaf_master ${gated_name}_leaf_buffer_$count]
     set leaf_net [odb::dbNet_create $block ${gated_name}_leaf_$count]
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect $gated
@@ -606,11 +610,21 @@ puts "clock tree: $spread clock buffers spread from their neighbours"
 # the fast corner on the tree stage's estimate.
 set macro_lead 0.1
 set read_margin 0.1
+set head_master [[ord::get_db] findMaster sg13g2_buf_16]
 set macro_pins {}
 foreach entry $::macro_clock_pins {
   lassign $entry name pin
   dict lappend macro_pins $name $pin
 }
+proc place_beside_driver {inst net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    error "clock tree: [$net getName] has no driver for [$inst getName]"
+  }
+  lassign [[$driver getInst] getLocation] x y
+  $inst setLocation $x $y
+}
+
 set macro_leaves {}
 dict for {name pins} $macro_pins {
   set macro [$block findInst $name]
@@ -657,7 +671,7 @@ dict for {name pins} $macro_pins {
   set level [expr {max(1, $gated_top + 1)}]
 
   # Stay within the fanout limit of 8
-  while {$level < [llength $chain] - 1 && [llength [[lindex $chain $level] getITerms]] > 8} {
+  while {$level < [llength $chain] - 2 && [llength [[lindex $chain $level] getITerms]] > 8} {
     incr level
   }
 
@@ -671,66 +685,179 @@ dict for {name pins} $macro_pins {
   set inst [odb::dbInst_create $block $buffer_master ${leaf_name}_buffer]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect [lindex $chain $level]
+
+  # Drive the leaf from beside the net that it hangs on
+  # The leaf's wire of up to 540 um hung on a tap or balancing net after
+  # the balancing, which made STN_0's registers 0.12 ns later than STS_0's
+  # in the first trial of the lead trim. A buf_16 head beside that net's
+  # driver now takes the long wire, and the leaf keeps a short net whose
+  # buffer can be trimmed.
+  set head_net [odb::dbNet_create $block ${leaf_name}_head]
+  $head_net setSigType CLOCK
+  set head [odb::dbInst_create $block $head_master ${leaf_name}_head_buffer]
+  $head setPlacementStatus PLACED
+  [$head findITerm A] connect [lindex $chain $level]
+  [$head findITerm X] connect $head_net
+  [$head findITerm VDD] connect [$block findNet VDD]
+  [$head findITerm VSS] connect [$block findNet VSS]
+  place_beside_driver $head [lindex $chain $level]
+  [$inst findITerm A] connect $head_net
   [$inst findITerm X] connect $net
   [$inst findITerm VDD] connect [$block findNet VDD]
   [$inst findITerm VSS] connect [$block findNet VSS]
   foreach pin $pins {
     [$macro findITerm $pin] connect $net
   }
-  dict set macro_leaves $name [dict create buffer $inst chain $chain level $level \
+  dict set macro_leaves $name [dict create buffer $inst head $head chain $chain level $level \
     clocks $clocks data $data delays {} done 0]
 }
 
 # Set each macro's lead
-for {set round 0} {$round < 10} {incr round} {
-  estimate_parasitics -placement
-  set changed 0
-  dict for {name leaf} $macro_leaves {
-    if {[dict get $leaf done]} continue
-    set input [[dict get $leaf buffer] findITerm A]
-    set macro_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
-    set first [tcl::mathfunc::min {*}[lmap pin [dict get $leaf clocks] {get_property $pin arrival_max_rise}]]
-    set slack [tcl::mathfunc::min {*}[lmap pin [dict get $leaf data] {get_property $pin slack_max}]]
-    set lead [expr {$first - $macro_arrival}]
-    set need [expr {max($macro_lead, $lead + $read_margin - $slack)}]
-    set delays [dict get $leaf delays]
-    set level [dict get $leaf level]
-    set chain [dict get $leaf chain]
-    if {$lead < $need && [llength $delays]} {
-      set delay [lindex $delays end]
-      set delayed [[$delay findITerm X] getNet]
-      $input connect [[$delay findITerm A] getNet]
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $delayed
-      dict set leaf delays [lrange $delays 0 end-1]
-      dict set leaf done 1
-    } elseif {$lead < $need && $level < [llength $chain] - 1} {
-      set hang_arrival [net_arrival [lindex $chain $level]]
-      while {$level < [llength $chain] - 1} {
-        incr level
-        if {[llength [[lindex $chain $level] getITerms]] > 8} continue
-        if {$hang_arrival - [net_arrival [lindex $chain $level]] >= $need - $lead} break
+proc settle_macro_leads {} {
+  upvar 1 macro_leaves macro_leaves macro_lead macro_lead read_margin read_margin step step
+  for {set round 0} {$round < 10} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    dict for {name leaf} $macro_leaves {
+      if {[dict get $leaf done]} continue
+      set input [[dict get $leaf buffer] findITerm A]
+      set macro_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+      set first [tcl::mathfunc::min {*}[lmap pin [dict get $leaf clocks] {get_property $pin arrival_max_rise}]]
+      set slack [tcl::mathfunc::min {*}[lmap pin [dict get $leaf data] {get_property $pin slack_max}]]
+      set lead [expr {$first - $macro_arrival}]
+      set need [expr {max($macro_lead, $lead + $read_margin - $slack)}]
+      set delays [dict get $leaf delays]
+      set level [dict get $leaf level]
+      set chain [dict get $leaf chain]
+      if {$lead < $need && [llength $delays]} {
+        set delay [lindex $delays end]
+        set delayed [[$delay findITerm X] getNet]
+        $input connect [[$delay findITerm A] getNet]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delayed
+        dict set leaf delays [lrange $delays 0 end-1]
+        dict set leaf done 1
+      } elseif {$lead < $need && $level < [llength $chain] - 2} {
+        set hang_arrival [net_arrival [lindex $chain $level]]
+        while {$level < [llength $chain] - 2} {
+          incr level
+          if {[llength [[lindex $chain $level] getITerms]] > 8} continue
+          if {$hang_arrival - [net_arrival [lindex $chain $level]] >= $need - $lead} break
+        }
+        [[dict get $leaf head] findITerm A] connect [lindex $chain $level]
+        place_beside_driver [dict get $leaf head] [lindex $chain $level]
+        dict set leaf level $level
+      } elseif {$lead - $need > $step} {
+        dict lappend leaf delays [delay_clock_loads [list $input] sg13g2_buf_4]
+      } else {
+        dict set leaf done 1
       }
-      $input connect [lindex $chain $level]
-      dict set leaf level $level
-    } elseif {$lead - $need > $step} {
-      dict lappend leaf delays [delay_clock_loads [list $input] sg13g2_buf_4]
-    } else {
-      dict set leaf done 1
+      dict set macro_leaves $name $leaf
+      incr changed
     }
-    dict set macro_leaves $name $leaf
-    incr changed
+    if {!$changed} break
   }
-  if {!$changed} break
 }
+settle_macro_leads
 estimate_parasitics -placement
+
+# Trim each macro's lead
+# The lead moves in whole levels or buf_4 delays of about 0.13 to 0.17 ns,
+# which left leads of up to 0.24 ns in release 1.4 and 0.27 ns in the
+# first trial of these changes, so a macro set the earliest clock pin. The
+# leaf buffers differ by up to 0.04 ns at a light load, and one buf_1 or
+# buf_2 ahead of the leaf adds about 0.12 ns, so each macro takes the leaf
+# and the extra buffer that give the smallest lead that it still needs,
+# with a slow-corner clock slew of at most 0.12 ns at its pins. buf_1 is
+# never the leaf, since its delay grows fastest with the routed wire.
+proc macro_timing {name leaf} {
+  set macro_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+  set first [tcl::mathfunc::min {*}[lmap pin [dict get $leaf clocks] {get_property $pin arrival_max_rise}]]
+  set slack [tcl::mathfunc::min {*}[lmap pin [dict get $leaf data] {get_property $pin slack_max}]]
+  set slew [get_property [get_pins $name/A_CLK] slew_max]
+  return [list [expr {$first - $macro_arrival}] $slack $slew]
+}
+
+proc remove_clock_delay {input delay} {
+  set delayed [[$delay findITerm X] getNet]
+  $input connect [[$delay findITerm A] getNet]
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $delayed
+}
+
+set slew_limit 0.12
+set originals {}
+dict for {name leaf} $macro_leaves {
+  dict set originals $name [[[dict get $leaf buffer] getMaster] getName]
+}
+
+# Time every choice on a fresh estimate
+# The macros stand far apart, so each choice is tried on all of them at
+# once.
+set options {}
+foreach extra {none sg13g2_buf_1 sg13g2_buf_2} {
+  foreach master_name {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+    set added {}
+    dict for {name leaf} $macro_leaves {
+      set buffer [dict get $leaf buffer]
+      replace_cell [$buffer getName] $master_name
+      if {$extra ne "none"} {
+        dict set added $name [delay_clock_loads [list [$buffer findITerm A]] $extra]
+      }
+    }
+    estimate_parasitics -placement
+    dict for {name leaf} $macro_leaves {
+      lassign [macro_timing $name $leaf] lead slack slew
+      if {$lead >= max($macro_lead, $lead + $read_margin - $slack) && $slew <= $slew_limit} {
+        dict lappend options $name [list $lead $master_name $extra]
+      }
+    }
+    dict for {name delay} $added {
+      remove_clock_delay [[dict get $macro_leaves $name buffer] findITerm A] $delay
+    }
+  }
+}
+
+# Take the smallest lead that each macro still needs
+set trimmed {}
+dict for {name leaf} $macro_leaves {
+  set buffer [dict get $leaf buffer]
+  if {![dict exists $options $name]} {
+    replace_cell [$buffer getName] [dict get $originals $name]
+    continue
+  }
+  lassign [lindex [lsort -real -index 0 [dict get $options $name]] 0] - master_name extra
+  replace_cell [$buffer getName] $master_name
+  if {$extra ne "none"} {
+    dict lappend leaf delays [delay_clock_loads [list [$buffer findITerm A]] $extra]
+    dict set macro_leaves $name $leaf
+  }
+  lappend trimmed $name
+}
+
+# Settle every lead again with all the trims in place
+# A trim changes the load on the nets above other macros' registers, so a
+# lead that now falls short loses the trim's buffer or moves up the tree.
+foreach name [dict keys $macro_leaves] {
+  dict set macro_leaves $name done 0
+}
+settle_macro_leads
+estimate_parasitics -placement
+puts "clock tree: [llength $trimmed] macro leads trimmed"
+
 dict for {name leaf} $macro_leaves {
   set macro_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
   set first [tcl::mathfunc::min {*}[lmap pin [dict get $leaf clocks] {get_property $pin arrival_max_rise}]]
   set slack [tcl::mathfunc::min {*}[lmap pin [dict get $leaf data] {get_property $pin slack_max}]]
-  puts [format "clock tree: %s on %s behind %d buffers, %.3f ns ahead of its output registers, read slack %.3f ns" \
-    $name [[[[dict get $leaf buffer] findITerm A] getNet] getName] [llength [dict get $leaf delays]] [expr {$first - $macro_arrival}] $slack]
+  puts [format "clock tree: %s on %s behind %d buffers and %s, %.3f ns ahead of its output registers, read slack %.3f ns" \
+    $name [[[[dict get $leaf head] findITerm A] getNet] getName] [llength [dict get $leaf delays]] \
+    [[[dict get $leaf buffer] getMaster] getName] [expr {$first - $macro_arrival}] $slack]
+  if {$first < $macro_arrival} {
+    error "clock tree: $name is clocked after its output registers"
+  }
+  if {$first - $macro_arrival < $macro_lead} {
+    puts [format "clock tree: %s leads by less than %.2f ns" $name $macro_lead]
+  }
 }
 
 # Legalise the new buffers
