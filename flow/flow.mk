@@ -30,7 +30,7 @@ STAGE_HOOKS := \
   2_4_floorplan_pdn:flow/pdn.tcl,flow/pdn_finish.tcl \
   3_1_place_gp_skip_io:flow/pin_registers.tcl \
   3_2_place_iop:flow/pins.tcl \
-  3_3_place_gp:flow/place_global_finish.tcl,flow/regions.tcl,flow/waveform_compare.tcl,flow/scan_stitch.tcl \
+  3_3_place_gp:flow/place_global_finish.tcl,flow/regions.tcl,flow/waveform_compare.tcl,flow/scan_stitch.tcl,flow/tie_share.tcl \
   3_4_place_resized:flow/place_repair.tcl \
   3_5_place_dp:flow/place_finish.tcl \
   4_1_cts:flow/clock_tree.tcl,flow/clock_finish.tcl,constraints/flow.sdc \

@@ -3,3 +3,4 @@
 source flow/regions.tcl
 source flow/waveform_compare.tcl
 source flow/scan_stitch.tcl
+source flow/tie_share.tcl
