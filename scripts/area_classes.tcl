@@ -140,7 +140,7 @@ proc classify {inst} {
 
   # Clock tree buffers
   if {$buffer || $inverter} {
-    foreach pattern {clk_* clkbuf_* clkload* clock_split_* clock_feed_* clock_delay_* *_clk_buffer} {
+    foreach pattern {clk_* clkbuf_* clkload* clock_split_* clock_feed_* clock_delay_* *_clk_buffer *_clk_head_buffer} {
       if {[string match $pattern $name]} { return clock }
     }
     if {[regexp {_leaf_(buffer_)?[0-9]+$} $name]} { return clock }
