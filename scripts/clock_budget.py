@@ -101,6 +101,19 @@ def main():
     for row in macros:
         leads.append((row["pin"].split(".")[0], row["arrival"]))
     earliest = min(leads, key=lambda item: item[1])
+
+    # Give each macro's lead over its output registers
+    for name, arrival in sorted(leads):
+        line = f"macro {name}:"
+        for stage, rows in (("tree", tree), ("routed", routed)):
+            clock = [row["arrival"] for pin, row in rows.items() if pin.startswith(name + ".") and row["kind"] == "macro"]
+            outputs = [row["arrival"] for pin, row in rows.items()
+                       if pin.startswith(name + ".dout_q") and row["kind"] != "macro"]
+            if not clock or not outputs:
+                sys.exit(f"clock_budget: FAIL no clock or output register found for {name} in the {stage} file")
+            line += (f" {stage} clock {clock[0]:.3f} ns, earliest output register {min(outputs):.3f} ns,"
+                     f" lead {min(outputs) - clock[0]:+.3f} ns;")
+        print(line.rstrip(";"))
     print(f"earliest macro: {earliest[0]} at {earliest[1]:.3f} ns, {register_low - earliest[1]:.3f} ns ahead of the earliest register")
 
 
