@@ -42,7 +42,8 @@ was routed in detail.
        level loop run again after the trim; tie cells shared
      - B's floorplan (global placement again)
      - tree stage 53.8% (797,485 um2), setup +0.20 ns, hold +0.02 ns; window
-       0.387 ns slow, 0.174 ns fast; global route 0 overflow
+       0.387 ns slow, 0.174 ns fast; global route 0 overflow (Metal2 44.6%,
+       Metal3 52.1%), setup +0.344 ns and hold +0.031 ns after its repair, 54.4%
 
 Trial B
 -------
