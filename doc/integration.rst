@@ -12,9 +12,8 @@ clock tree and the power grid in *Event reconstructor specification*.
 Every table below that says it is generated is written by ``make
 integration-tables`` from the signed database, the final netlist and the sign-off
 run of the same layout. Every generated table of this revision comes from the
-layout of release 1.4 (0307e99) and its release run (run record "Release 1.4
-run"), written after that run, which sign-off passed. Two of the project's own
-targets remain open (see Known limitations).
+layout of release 1.5 (6f645ba) and its release run (run record "Release 1.5
+run"), written after that run, which sign-off and every own layout check passed.
 
 Outline and pins
 ----------------
@@ -248,12 +247,10 @@ interface*, TAP.
 Known limitations
 -----------------
 
-* Release 1.4 passes sign-off, but its clock skew at the slow corner is
-  0.640 ns against the specification's 0.6 ns, and its cells take 60.0% of the
-  free area against 56% (README, Status, and ``signoff/pending``). The hand-off
-  views were built and read back, and the tables in these notes written, from
-  release 1.4's layout after its release run (run record "Release 1.4 run",
-  hand-off section).
+* The hand-off views were built and read back, and the tables in these notes
+  written, from release 1.5's layout after its release run (run record "Release
+  1.5 run", hand-off section). Its cell count stays above the plan's estimate
+  (README, Status, and ``signoff/pending``).
 * The flow's own final netlist leaves out the antenna diodes (1,064 in release 1.0), whose pins
   the parasitics name, so the views carry the netlist that sign-off exports
   from the same database (``HANDOFF_NETLIST``), which holds them.

@@ -140,7 +140,9 @@ repair brought the block to 46,663 cells before the clock tree, and the tree and
 hold repair to 50,171 in the final netlist. Release 1.4 placed 54,246 cells
 (sign-off's count, 44,986 synthesized), since the repair before routing adds a
 repeater every 300 um (5,126 buffers in 2,202 nets at placement) and the tree a
-leaf buffer behind each of 424 gate clones. The 16 bins fewer than the first
+leaf buffer behind each of 424 gate clones. Release 1.5 placed 46,844 standard
+cells (44,931 synthesized), with 2,262 length-limit repeaters and 1,197 shared tie
+cells in place of 6,282. The 16 bins fewer than the first
 synthesis saved about 1,750 synthesized cells, or about 110 a bin against the 74
 planned.
 
@@ -568,6 +570,13 @@ The floorplan check counts 1,481,189 um2 of free rows on this floorplan, a littl
 under the 1,485,614 um2 above. The 719,945 um2 of cells placed before the clock
 tree stand at 48.6%, and the frozen 831,944 um2 after the tree and hold repair at
 56.2%.
+
+Release 1.4 ended at 888,865 um2 (60.0%), because the length limit put a repeater
+on every net over 300 um and every tied pin had a tie cell of its own. Release 1.5
+puts no repeater on a long net whose driver keeps 2.5 ns of setup slack at
+placement, and lets the tied pins of one 40 um square share a tie cell, up to 8
+pins. It ends at 812,231 um2 (54.8%): 48.3% before the tree, 53.8% after the tree
+and hold repair and 54.4% after global route's repair.
 
 Regions
 ~~~~~~~

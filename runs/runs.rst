@@ -551,6 +551,42 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 0 router, DRC and LVS pass
      - 0.889
      - `Release 1.4 run <release-1.4.rst>`_
+   * - release 1.4 rebuilt to global route (291cd36), to measure its area by class and tree stage
+     - global route
+     - +0.08 at the tree stage, +0.338 at global route
+     - 0
+     - +0.035 at global route
+     - 0
+     - 
+     - 0.880 at the tree stage, 0.886 at global route
+     - `Skew budget and area by class of release 1.4 <skew-area-budget.rst>`_
+   * - trials A to D: clock wire values, spare-slack nets held from the length repair, lane registers kept, lead trims (B from synthesis; A cut off at global route by the machine's end)
+     - tree stage (A, C, D), global route (B)
+     - +0.20 at the tree stage (A, B), +0.332 at global route (B)
+     - 0
+     - +0.032 at global route (B)
+     - 0 (B)
+     - 
+     - 0.835 (A), 0.837 (B) at the tree stage
+     - `Release 1.5 trials <release-1.5-trials.rst>`_
+   * - trial E: heads, trims settled again, shared tie cells
+     - global route
+     - +0.20 at the tree stage, +0.344 at global route
+     - 0
+     - +0.031 at global route
+     - 0
+     - 
+     - 0.797 at the tree stage, 0.806 at global route
+     - `Release 1.5 trials <release-1.5-trials.rst>`_
+   * - release 1.5 (6f645ba)
+     - sign-off, whole: SIGNOFF PASS; every own layout check passes (skew 0.458 ns, utilization 54.8%)
+     - +0.20 at the tree stage, +0.344 at global route, +0.227 extracted, +0.235 after one repair round, +0.471 at sign-off (capture; func +0.643)
+     - 0
+     - -0.005 extracted, +0.024 at sign-off (fast)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 0.812
+     - `Release 1.5 run <release-1.5.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels

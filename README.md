@@ -10,60 +10,89 @@ event. It has full scan, memory BIST on all 14 macros and an IEEE 1149.1 TAP. Th
 block is flat (top module `reconstructor`) on IHP SG13G2 at 106 MHz, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Layout of release 1.4](doc/layout.png)
+![Layout of release 1.5](doc/layout.png)
 
-The picture is the final routed database of release 1.4 (drawn by
+The picture is the final routed database of release 1.5 (drawn by
 `scripts/layout_picture.tcl` as `make doc/layout.png` does, from the release
 run's database): the grid columns at the west and east edges, the stacks at the
 ends of the spine, the logic in the spine, and the wires that cross the macros
 east to west on Metal5 (red).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is the layout of commit 0307e99. Its release run (`make signoff
-SIGNOFF_RECORD=--record` in a clone with an empty build folder, 11:05 to 13:39;
-run record "Release 1.4 run") started from 841f594 and was moved forward to
-dd5b546, 99ad00c and 0307e99, each time before the stage that reads the changed
-file began, so every stage is what 0307e99 makes. Sign-off judged the layout
-whole: **SIGNOFF PASS**, 29 checks passed. Setup is +0.190 ns at the slow corner
-and hold +0.039 ns at the fast one. Of the project's own layout checks, the tap,
-drop-map, scan-shift, turnaround and four-state checks passed, and two failed:
-the clock report on skew at the slow corner (0.640 ns against 0.6) and the
-floorplan check on utilization (60.0% against 56% with 4 points of tolerance).
-Both stand in `signoff/pending`, so the block is signed off by sign-off but two
-of its own targets are open. The figures are in `runs/signoff.csv`. The
-commits after 0307e99 change documents, `signoff/pending` and the netlist that
-the BIST, activity and four-state netlist runs read (sign-off's export, see
-Known weaknesses); the hand-off views, activity, power split, BIST run and
-integration tables were made on the release 1.4 layout after its run.
+Release 1.5 is the layout of commit 6f645ba. Its release run (`make signoff
+SIGNOFF_RECORD=--record` in a clone of 6f645ba with an empty build folder, 19:38
+to 23:24; run record "Release 1.5 run") was not moved while it ran. Sign-off
+judged the layout whole: **SIGNOFF PASS**, 29 checks passed. Setup is +0.471 ns (capture; func +0.643 ns) at the slow corner and
+hold +0.024 ns at the fast one. Every own layout check passed: the clock report
+(skew 0.458 ns at the slow corner and 0.197 ns at the fast one, insertion 2.224
+and 0.973 ns, every macro clocked ahead of its output registers), the floorplan
+check (utilization 54.8%), the tap check, the drop maps, the scan shift, the
+turnaround probe and the four-state checks. `signoff/pending` keeps one row, the
+cell count against the estimate. The figures are in `runs/signoff.csv`. The
+commits after 6f645ba change documents, the skew budget's report lines and
+`signoff/pending`; the hand-off views, activity, power split, BIST run and
+integration tables were made on the release 1.5 layout after its run.
 
-Release 1.4 changes, against release 1.3 (b919dfb):
+Release 1.5 changes, against release 1.4 (0307e99):
 
-* synthesis keeps every BIST collar's registers apart (`flow/synth_collars.tcl`),
-  and placement keeps each collar beside its macro (run record "Collar
-  registers kept apart");
-* the waveform forms the sum of flight time and event time a stage ahead of the
-  bin compare (RTL change at 821a07f, for release 1.3's sign-off report; the
-  specification's "Realignment pass" section), and placement keeps the compare
-  in one box (`flow/waveform_compare.tcl`);
-* design repair before routing puts a repeater on every net over 300 um outside
-  the 198 port nets, sizes the result ports' edge buffers for the routed wire,
-  and repairs setup to 0.35 ns at the tree stage and at global route
-  (`flow/place_repair.tcl`; run record "Flow and sign-off on the routed wide
-  grid", section on the spread between global route and the routed extraction);
-* the tree stage clones each clock gate per cluster of registers, with a leaf
-  buffer behind each clone, and sets the macros' leads before hold repair; the
-  repair stage checks each lead on the routed extraction, holds the port nets
-  and judges fanout as sign-off does (run records "Clock gates cloned at the
-  taps", "Closure run with the compare box" and "Release 1.4 run").
+* the tree stage times clock wires at 1.21 ohm/um and 0.153 fF/um, the layer
+  mix on which release 1.4's clock routed, in place of the platform's Metal2
+  value (`flow/layer_rc.tcl`), so routing now moves the registers' clocks by
+  -0.04 to +0.08 ns (1st to 99th percentile) against -0.37 to -0.09 ns before;
+* each macro hangs on the tree through a `buf_16` head beside the driver it
+  hangs on, so its long wire no longer loads a register net, and its lead is
+  trimmed by the leaf's size and one small buffer ahead of it
+  (`flow/clock_finish.tcl`); the clone leaves are `buf_4`, named apart from
+  their nets;
+* the length limit before the tree leaves out nets whose driver keeps 2.5 ns
+  of setup slack (`flow/place_repair.tcl`), and tied pins in one 40 um square
+  share a tie cell (`flow/tie_share.tcl`);
+* synthesis keeps each lane's pass flags and y and z bits of `point` apart
+  (`flow/synth_collars.tcl`);
+* the bench adds `gridwrite_passes`, and `realign_reset` resets the block
+  through the waveform's sums and checks `res_data` after reset.
 
-The routed database reached the repair stage at +0.223 ns (release 1.3:
--1.038 ns), and one repair round of 24 minutes changed 1,440 nets. The runs
-that led here are in run records "Closure run with the wire-length repair" and
-"Closure run with the compare box".
+The design review's rows CR-6 to CR-21 record three reviews of the clock-tree
+change, made on trials before the run (run record "Release 1.5 trials"). The RTL
+is unchanged since 821a07f.
 
-The RTL is frozen again at commit 821a07f (`WAVEFORM_BINS` at 48); a later RTL
-change needs a reason from a report, a review or a failing test.
+### Skew budget
+
+From `make skew-budget` (tree stage on the flow's estimate, routed with sign-off's
+SPEF), release 1.4 against release 1.5, slow corner. Release 1.4's column is from
+the run record "Skew budget and area by class of release 1.4", release 1.5's
+from "Release 1.5 run", which also gives the fast corner.
+
+| part | release 1.4 | release 1.5 |
+|---|---|---|
+| window over every register and macro clock pin | 0.640 ns (1.618 to 2.258) | 0.458 ns (1.766 to 2.224) |
+| registers alone | 0.427 ns | 0.330 ns |
+| tap-to-tap offsets of the ungated registers' medians | 0.376 ns | 0.220 ns |
+| largest spread inside one tap | 0.164 ns | 0.199 ns |
+| clone and leaf chains against their tap | -0.001 to +0.120 ns | +0.003 to +0.138 ns |
+| routed against the tree stage's estimate, 1st to 99th percentile | -0.369 to -0.086 ns | -0.039 to +0.079 ns |
+| earliest macro ahead of the earliest register | 0.213 ns (`event_a_low`) | 0.128 ns (`grid_7`) |
+| macro leads over their output registers | 0.078 to 0.240 ns | 0.049 to 0.192 ns (fast: 0.024 to 0.074) |
+
+### Area by class
+
+From `make area-table`, standard cells without fill, in um2 (release 1.4's
+final column from the same run record as its skew budget; upsizing, port
+buffers and antenna diodes, under 6,300 um2 together, are left out of the rows):
+
+| class | release 1.4, final | release 1.5, synthesis and scan | before the tree | after tree and hold | global route | final |
+|---|---|---|---|---|---|---|
+| flops | 388,385 | 390,862 | 390,981 | 390,983 | 390,983 | 390,996 |
+| logic | 267,317 | 265,980 | 266,116 | 266,111 | 266,113 | 266,147 |
+| length-limit repeaters | 65,309 | 0 | 24,527 | 24,527 | 25,177 | 25,251 |
+| other design repair | 28,668 | 0 | 22,243 | 22,243 | 28,183 | 29,722 |
+| clock buffers | 53,231 | 0 | 0 | 47,784 | 47,784 | 47,784 |
+| clock gates and clones | 13,849 | 771 | 771 | 13,942 | 13,942 | 13,942 |
+| hold buffers | 21,760 | 0 | 0 | 19,416 | 20,134 | 23,956 |
+| tie cells | 45,592 | 45,650 | 8,687 | 8,687 | 8,687 | 8,687 |
+| all standard cells | 888,865 | 703,263 | 715,353 | 797,485 | 806,165 | 812,231 |
+| utilization | 60.0% | 47.5% | 48.3% | 53.8% | 54.4% | **54.8%** |
 
 ## Floorplan
 
@@ -83,58 +112,82 @@ give the runs that set them.
 
 ## Status
 
-Every figure below is of release 1.4 (layout of 0307e99) and its release run
-("1.4 run"), unless the row names another run; "884bb82 run" is the compare-box
-run and "1.3 run" release 1.3's (b919dfb). "Sign-off" is `signoff run
+Every figure below is of release 1.5 (layout of 6f645ba) and its release run
+("1.5 run"), unless the row names another run. "Sign-off" is `signoff run
 signoff/reconstructor.toml` in that run; "own" is the project's check named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | sign-off `bench`, `goals`, 1.4 run |
-| pass turnaround | at most 7 cycles | 6 cycles over 96 pass ends | own `tests/turnaround/run.sh`, 1.4 run |
-| bench | every run passes | 16 of 16 items on the RTL and the netlists; the three realignment runs (`realign_edges`, `realign_traffic`, `realign_reset`) pass in `make bench` and count for coverage and mutants | sign-off `bench`, `gatesim`, 1.4 run; `make bench` at 9a3c33e |
-| mutants | 85% of 30, 70% of 20 in control | pass (96.7%, control 100%); one survivor, a clock gate's test enable stuck at 1 | sign-off `mutants`, 1.4 run |
-| coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.4 run |
-| equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.4 run |
-| power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52, waveform bins take 5.79 of 6 hits per realignment beat | own `make virus` at 884bb82 (RTL as 0307e99) |
-| power | plan's estimate 250 mW | 113.73 mW at the typical corner over the virus window (sign-off's split: macros 64.7, clock 24.2, sequential 20.2, combinational 4.5 mW); own split 114.20 mW: macros 64.7, clock 24.8, registers 20.0, logic 4.7 mW, +0.41% from sign-off's | sign-off `power`, 1.4 run; own `make power-split` on the 1.4 layout after the run |
-| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.47 mV (0.46%), VSS 5.31 mV (0.44%); each rail's five taps carry 94.78 of 95.00 mA, the centre taps 36.2 and 36.6 mA; 1.3: 5.45 and 5.17; first grid 5.74 and 5.91 mV | sign-off `ir` and own `scripts/ir_map.py`, 1.4 run; maps `doc/ir_after.png` (limit's scale) and `doc/ir_after_own_scale.png`, first grid `doc/ir_before.png` |
-| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); **60.0%** (888,865 um2 of cells in 1,481,189 um2 free) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.4 run |
-| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5, no port buffer over a column | every item but utilization passes; 244 buffers on the hit and result chains, none over a column | own `scripts/check_floorplan.tcl`, 1.4 run |
-| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 754 to 755 flops a chain, 6,038 in all; shift pass on the final database | own `tests/scan/run.sh`, 1.4 run |
-| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow (Metal2 50.1%, Metal3 53.5%, Metal4 24.4%, Metal5 16.9%); setup +0.338 ns, hold +0.035 ns after the second repair; routed extraction +0.223 ns, hold -0.023 ns before the repair stage | flow logs `5_1_grt`, `5_3_fillcell`, 1.4 run |
-| routing | no overflow, no violation, signals on Metal1 to Metal5 | pass | sign-off `routing`, 1.4 run |
-| antennas | none | pass | sign-off `antenna`, 1.4 run |
-| DRC, LVS | clean | pass, pass (macros are the kit's black boxes) | sign-off `drc`, `lvs`, 1.4 run |
-| setup | no negative slack in any mode or corner | pass: +0.190 ns at the slow corner in func, capture and mbist (`u_waveform.input_hits_odd[33]` to `bin_hit[5]`), typical +2.410, fast +3.163; shift +7.240; TNS 0 (1.3: -0.051) | sign-off `slack`, 1.4 run |
-| hold | no negative slack in any mode or corner | pass; worst +0.039 ns (fast), +0.072 typical, +0.125 slow | sign-off `slack`, 1.4 run |
-| electrical | Liberty's slew, capacitance and fanout limits; a buffer at every port | pass, every item | sign-off `electrical`, 1.4 run |
-| clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass: clock slew 45.1 ps, port skew 0.223 ns (884bb82 run: 267.9 ps at the gate clones) | sign-off `clocks`, 1.4 run |
-| insertion delay | under 3.0 ns at the slow and fast corners | 2.258 ns slow, 0.987 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.4 run |
-| skew | under 0.6 ns at the slow and fast corners, every macro no later than its output registers | **0.640 ns slow** (earliest `event_a_low` `A_CLK`), 0.252 ns fast; every macro ahead of its registers (884bb82 run: 0.497 and 0.190 ns with two macros late; 1.3: 0.613 and 0.227) | same |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.4 layout (`make handoff`: PASS; read-back timing equals sign-off's; activity SAIF over the virus window); not committed | own `make handoff` on the 1.4 layout after the run (run record "Release 1.4 run") |
-| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.4 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 (762 s) | own `make bist-netlist` on the 1.4 database after the run |
-| four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | own `tests/xprop/run.sh`, 1.4 run |
-| size | about 31,000 cells as placed | **54,246** cells placed (44,986 synthesized) | sign-off `size` (under 1.5 times the plan), 1.4 run |
+| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | sign-off `bench`, `goals`, 1.5 run |
+| pass turnaround | at most 7 cycles | 6 cycles | own `tests/turnaround/run.sh`, 1.5 run |
+| bench | every run passes | 16 of 16 items on the RTL and the netlists; the extra bench's four runs (`realign_edges`, `realign_traffic`, `realign_reset`, `gridwrite_passes`) pass and count for coverage and mutants | sign-off `bench`, `gatesim`, 1.5 run |
+| mutants | 85% of 30, 70% of 20 in control | pass (93.3%, control 100%); two survivors, a clock gate's test enable stuck at 1 and `u_waveform.tail is never reset` (no port shows it; see Known weaknesses) | sign-off `mutants`, 1.5 run |
+| coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.5 run |
+| equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.5 run |
+| power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52, waveform bins take 5.79 of 6 hits per realignment beat | own `make virus` at 74446b5 (RTL as 6f645ba) |
+| power | plan's estimate 250 mW | 112.03 mW at the typical corner over the virus window; own split POWERSPLIT | sign-off `power`, 1.5 run; own `make power-split` on the 1.5 layout after the run |
+| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.25 mV (0.44%), VSS 5.20 mV (0.43%); each rail's five taps carry 93.3 and 93.4 mA, the centre taps 35.2 and 35.1 mA, the outer ones 13.8 to 15.3 mA; 1.4: 5.47 and 5.31 mV | sign-off `ir` and own `scripts/ir_map.py`, 1.5 run; maps `doc/ir_after.png` (limit's scale) and `doc/ir_after_own_scale.png`, first grid `doc/ir_before.png` |
+| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 54.8% (812,231 um2 of cells in 1,481,189 um2 free; 1.4: 60.0%) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.5 run |
+| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5, no port buffer over a column | pass, every item | own `scripts/check_floorplan.tcl`, 1.5 run |
+| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 759 to 760 flops a chain, 6,077 in all; shift pass on the final database | own `tests/scan/run.sh`, 1.5 run |
+| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow (Metal2 44.6%, Metal3 52.1%, Metal4 24.0%, Metal5 18.6%); setup +0.344 ns, hold +0.031 ns after its repair; routed extraction +0.227 ns, hold -0.005 ns before the repair stage | flow logs `5_1_grt`, `5_3_fillcell`, 1.5 run |
+| routing | no overflow, no violation, signals on Metal1 to Metal5 | pass | sign-off `routing`, 1.5 run |
+| antennas | none | pass | sign-off `antenna`, 1.5 run |
+| DRC, LVS | clean | pass, pass (macros are the kit's black boxes) | sign-off `drc`, `lvs`, 1.5 run |
+| setup | no negative slack in any mode or corner | pass: slow +0.471 ns in capture (`rst_n` recovery at the TAP's core reset synchronizer), +0.643 in func and mbist (`u_lane_7.input_odd` to `residual_odd[7]`); typical +2.416, fast +3.233; shift +6.943; TNS 0 | sign-off `slack`, 1.5 run |
+| hold | no negative slack in any mode or corner | pass; worst +0.024 ns (fast), +0.057 typical, +0.109 slow | sign-off `slack`, 1.5 run |
+| electrical | Liberty's slew, capacitance and fanout limits; a buffer at every port | pass, every item | sign-off `electrical`, 1.5 run |
+| clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass, 32 of 32 items | sign-off `clocks`, 1.5 run |
+| insertion delay | under 3.0 ns at the slow and fast corners | 2.224 ns slow, 0.973 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.5 run |
+| skew | under 0.6 ns at the slow and fast corners, every macro no later than its output registers | 0.458 ns slow (earliest `grid_7` `A_BIST_CLK`), 0.197 ns fast; every macro ahead of its registers, by 0.049 to 0.192 ns slow and 0.024 to 0.074 ns fast (1.4: 0.640 and 0.252 ns) | same; budget by `make skew-budget` |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | HANDOFF | own `make handoff` on the 1.5 layout after the run (run record "Release 1.5 run") |
+| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.5 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 (1,624 s) | own `make bist-netlist` on the 1.5 database after the run |
+| four-state reset | no control output unknown after reset | pass on the RTL and on sign-off's netlist | own `tests/xprop/run.sh`, 1.5 run |
+| size | about 31,000 cells as placed | **46,844** standard cells placed (44,931 synthesized; 1.4: 54,246) | sign-off `size` (under 1.5 times the plan), 1.5 run; count by `scripts/area_classes.tcl` |
 
 ## Open items
 
 `signoff/pending` lists what is not met, a row each with its figure and cause:
 
-* `clock_skew` (own): 0.640 ns at the slow corner. The macros' leads are set in
-  whole buffer levels from 0.1 ns, because routing moves them by up to 0.13 ns,
-  and the earliest macro then sets the skew. Three attempts: release 1.0's tree
-  (best 0.613 ns), the gate clones with leads from 0.05 ns (0.497 ns, but two
-  macros after their registers), and release 1.4's (0.640 ns). A lead set by a
-  delay cell rather than a whole level, or the macro leads checked and trimmed
-  both ways on the routed extraction, has not been tried.
-* `floorplan_utilization` (own): 60.0% of the free area against 56%; the
-  repeaters of the length limit and the clones' leaf buffers added about 4,000
-  cells.
-* `placed_cells` (own): 54,246 cells placed against the estimate of 31,000.
+* `placed_cells` (own): 46,844 standard cells placed against the estimate of
+  31,000 (release 1.4: 54,246). Every allowed bin count is above the estimate
+  (specification, size table); the tree and the repairs add about 9,000 cells.
+
+The skew (0.458 ns) and utilization (54.8%) rows of release 1.4 are closed by
+the release 1.5 run.
 
 ## Known weaknesses
 
+* The tree stage balances on the placement's estimate with the clock wire values
+  of release 1.4's routed layer mix. In release 1.5 routing moved the registers'
+  clocks by -0.04 to +0.08 ns against it and the macro leads by up to 0.04 ns;
+  a change of the clock's routing layers would need the values measured again.
+* The grid macros now set the earliest clock pin (`grid_7`, 0.128 ns ahead of the
+  earliest register at the slow corner), with routed leads of 0.160 to 0.192 ns;
+  the tap-to-tap offsets (0.220 ns) and the spread inside one tap (0.199 ns) are
+  the largest parts of the remaining 0.458 ns (run record "Release 1.5 run").
+* The repair stage's check of the macro leads after routing moves a late macro's
+  leaf onto the net above it. With the heads of release 1.5 that net is the
+  head's own input, so the leaf would bypass its head, leave the head without a
+  load and hang its long wire on a tree net again. No macro was late in the
+  release 1.5 run, so the check moved nothing.
+* The macros' heads stand beside the tree buffers that they hang on, so clock
+  buffers gather there (design review CR-15). The drop maps of release 1.5 put
+  the worst drop of both rails at the tree builder's buffers under the STS_1 tap
+  (VDD 5.25 mV, VSS 5.20 mV); the drop at the heads was not read on its own.
+* The proof that would set aside the mutant `u_waveform.tail is never reset`
+  takes about a minute and is undecided on a loaded machine, so the mutant
+  counts as a survivor there (release 1.5 run, and the landing check); release
+  1.4's run proved it and drew another. No port can show it: `tail` is cleared
+  on the edge that starts the waveform's sums and is read by the divider only
+  while the sums are held, so after any reset the divider sees a tail summed
+  from 0. `realign_reset` resets the block in every cycle from 8 before to 16
+  after the last grid rewrite, through the sums and the hold, and checks the
+  next result whole and `res_data` at 0 after reset.
+* The interface's calibration row says that a calibration beat waits for the
+  calibration of the event before it. Calibration writes pass through the same
+  two held beats as grid writes, so the wording is loose in the same way as the
+  grid-table row was, and no bench run checks it.
 * The repair stage after routing reruns the router over the whole die for each
   round, and each antenna round after it routes again. In the compare-box run
   its three rounds took 51 minutes (3 h 12 min in release 1.3); two of them ran
@@ -149,26 +202,10 @@ signoff/reconstructor.toml` in that run; "own" is the project's check named.
 * The timer inside the repair stage counts antenna diodes as fanout, which
   sign-off does not, so design repair buffers a few nets that sign-off would
   pass.
-* The tree stage balances on the placement's estimate, and routing moved two
-  macro leads by up to 0.13 ns in the compare-box run; the repair stage's check
-  of the leads (99ad00c) moved `event_a_high` in the release 1.4 run.
-* The gate clones' leaf buffers share their names with their nets until
-  `scripts/rename_nets.tcl` parts them in the final database, so the flow's
-  own extraction reader dropped those 424 nets' inner nodes in the repair
-  stage (STA-1652) and timed them without their wires there. Sign-off reads
-  the renamed database. Naming the buffers apart in `flow/clock_finish.tcl`
-  changes the layout, so it waits for the next whole run.
-* Synthesis still merges equal registers across the lanes (`u_lane_*.point`,
-  `realign_pass`, `input_realign`); no long wire from them has been seen among
-  the worst paths, but it has not been checked.
 * `u_waveform.input_data[25:16]` is written but no longer read since the bin
   compare was retimed; synthesis removes it.
-* The hit bus takes two grid writes at once while an earlier event is still in
-  its passes and applies them later, where the interface says such a beat waits
-  with `hit_ready` at 0. The results stay correct (bench run `realign_traffic`),
-  but the interface text does not describe it.
-* One mutant of the draw survives: a clock gate's test enable stuck at 1
-  (`u_lane_7.u_gate_datapath`). It changes no port and no macro pin in any
+* The mutant of a clock gate's test enable stuck at 1
+  (`u_lane_7.u_gate_datapath`) survives. It changes no port and no macro pin in any
   cycle, only clock power, so no test from the ports or the memory models can
   catch it.
 * The bench runs with its own models of the two SRAMs (`tb/memory_models.sv`),
@@ -176,12 +213,11 @@ signoff/reconstructor.toml` in that run; "own" is the project's check named.
   put a stuck-at cell in any memory. The BIST netlist run uses the kit's models.
 * The BIST netlist run leaves out the wire delays into the antenna diodes'
   pins, since the kit has no model of the diode, and those into block ports.
-* The flow's own `6_final.v` leaves out the antenna diodes, and it is written
-  before `scripts/rename_nets.tcl` parts net names from instance names (in the
-  run of 0307e99 it held 424 clock leaf nets named like their buffers). The
-  hand-off views, the integration tables, the activity, the BIST run and the
-  four-state check of the final netlist therefore use the netlist that sign-off
-  exports.
+* The flow's own `6_final.v` leaves out the antenna diodes. Since release 1.5 no
+  instance shares its name with a net (`scripts/rename_nets.tcl` renamed none),
+  and the file compiles in Icarus and Verilator again, but the hand-off views,
+  the integration tables, the activity, the BIST run and the four-state check
+  of the final netlist still use the netlist that sign-off exports.
 * The units' areas are kept only loosely: incremental placement lets about as
   many cells drift out of their areas as were moved into them. Only the stack
   channels are cleared again after placement.
@@ -225,7 +261,8 @@ database, the turnaround probe and the four-state check on the RTL and on the
 final netlist. Outside CI, `make virus`, `make activity`, `make power-split`,
 `make bist-netlist` and `make handoff` measure the power virus, write its activity,
 split the power, run the March test through the TAP on the final netlist and
-build the hand-off views.
+build the hand-off views, and `make skew-budget` and `make area-table` split the
+clock window by tap and the cell area by class at each saved stage.
 
 ## Tools
 
