@@ -1188,12 +1188,14 @@ above their surroundings. TopMetal1 and the rail stacks were the largest shares,
 which the wider straps, the four-cut stacks and the spread clock buffers above
 address. The widened grid with the spread clock buffers dropped 5.43 mV on VDD
 and 5.16 mV on VSS on release 1.0, 5.45 and 5.17 mV on release 1.3 and 5.47 and
-5.31 mV on release 1.4 at 113.73 mW (sign-off's drop check; run records "Drop of
-the columns power grid", "Release 1.3 run" and "Release 1.4 run"): the spine's
-level stayed, and the spots above it went. ``doc/ir_after.png`` maps release 1.4's
-drop on the limit's scale, and ``doc/ir_after_own_scale.png`` on the scale of its
-own worst drop, where the worst spots, at the south stack's clock buffers near
-(1,370, 122) um, stand about 1 mV above the spine.
+5.31 mV on release 1.4 at 113.73 mW, and 5.25 and 5.20 mV on release 1.5 at
+112.03 mW (sign-off's drop check; run records "Drop of the columns power grid",
+"Release 1.3 run", "Release 1.4 run" and "Release 1.5 run"): the spine's level
+stayed, and the spots above it went. ``doc/ir_after.png`` maps release 1.5's drop
+on the limit's scale, and ``doc/ir_after_own_scale.png`` on the scale of its own
+worst drop, where the worst spots stand at the clock buffers under the STS_1 tap
+near (1,300, 140) um. Each rail's five taps carry 93.3 mA (VDD) and 93.4 mA
+(VSS), 35.2 and 35.1 mA of it at the centre taps.
 
 Known risks
 -----------
