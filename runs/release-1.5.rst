@@ -192,6 +192,22 @@ After the run, on the same database
   corners (2,624.64 x 1,640.52 um, 225 pins), Liberty views, netlist, SPEF at
   three corners and SDC of four modes, each read back. The read-back timing is
   +0.643 ns setup and +0.109 ns hold at the slow corner, as sign-off's ``func``.
+* ``make activity``: the workload on sign-off's netlist, 2,105 s to build on a
+  loaded machine and about an hour to run, traced from 173,605 to 229,184 ns
+  into a SAIF of 19 MB (not committed).
+* ``make power-split`` (typical corner, virus window): macros 64.691, clock
+  23.446, registers 20.365, logic 3.999 mW, 112.500 mW in all, 45.0% of the
+  plan's 250 mW and +0.42% from sign-off's 112.031 mW (tolerance 5%). Against
+  release 1.4 the clock draws 1.36 mW less.
+* ``make -j6 handoff``: ``handoff: PASS``, with the activity of the line above.
+  At the fast corner the read-back timing is +3.233 ns setup and +0.023 ns hold,
+  as sign-off's.
+* ``make integration-tables``: the pin table, the chain table (eight chains of
+  759 to 760 flops), the clock arrivals at the port registers and the taps. Each
+  rail's five taps carry 93.3 (VDD) and 93.4 mA (VSS); the centre taps 35.2 and
+  35.1 mA, the outer ones 13.8 to 15.3 mA.
+* ``make doc/layout.png`` drew the final database with its wires, and the run's
+  ``make ir-map`` drew ``doc/ir_after.png`` and ``doc/ir_after_own_scale.png``.
 * ``make virus`` at 74446b5 (RTL as 6f645ba): VIRUS PASS, grid macros 0.81 to
   0.82 duty, calibration 1.0, event stores 0.52, waveform bins 5.79 of 6 hits
   per realignment beat.

@@ -125,7 +125,7 @@ signoff/reconstructor.toml` in that run; "own" is the project's check named.
 | coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.5 run |
 | equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.5 run |
 | power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52, waveform bins take 5.79 of 6 hits per realignment beat | own `make virus` at 74446b5 (RTL as 6f645ba) |
-| power | plan's estimate 250 mW | 112.03 mW at the typical corner over the virus window; own split POWERSPLIT | sign-off `power`, 1.5 run; own `make power-split` on the 1.5 layout after the run |
+| power | plan's estimate 250 mW | 112.03 mW at the typical corner over the virus window; own split 112.50 mW: macros 64.69, clock 23.45, registers 20.37, logic 4.00 mW, +0.42% from sign-off's (1.4: 113.73 mW, clock 24.81) | sign-off `power`, 1.5 run; own `make power-split` on the 1.5 layout after the run |
 | static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.25 mV (0.44%), VSS 5.20 mV (0.43%); each rail's five taps carry 93.3 and 93.4 mA, the centre taps 35.2 and 35.1 mA, the outer ones 13.8 to 15.3 mA; 1.4: 5.47 and 5.31 mV | sign-off `ir` and own `scripts/ir_map.py`, 1.5 run; maps `doc/ir_after.png` (limit's scale) and `doc/ir_after_own_scale.png`, first grid `doc/ir_before.png` |
 | outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 54.8% (812,231 um2 of cells in 1,481,189 um2 free; 1.4: 60.0%) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.5 run |
 | floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5, no port buffer over a column | pass, every item | own `scripts/check_floorplan.tcl`, 1.5 run |
@@ -140,7 +140,7 @@ signoff/reconstructor.toml` in that run; "own" is the project's check named.
 | clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass, 32 of 32 items | sign-off `clocks`, 1.5 run |
 | insertion delay | under 3.0 ns at the slow and fast corners | 2.224 ns slow, 0.973 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.5 run |
 | skew | under 0.6 ns at the slow and fast corners, every macro no later than its output registers | 0.458 ns slow (earliest `grid_7` `A_BIST_CLK`), 0.197 ns fast; every macro ahead of its registers, by 0.049 to 0.192 ns slow and 0.024 to 0.074 ns fast (1.4: 0.640 and 0.252 ns) | same; budget by `make skew-budget` |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | HANDOFF | own `make handoff` on the 1.5 layout after the run (run record "Release 1.5 run") |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.5 layout (`make handoff`: PASS; GDS, LEF abstracts at the slow and fast corners with 225 pins, Liberty views, netlist, SPEF at three corners, SDC of four modes; read-back timing equals sign-off's, +0.643 and +0.109 ns at the slow corner, +3.233 and +0.023 ns at the fast one; activity SAIF over the virus window); not committed | own `make handoff` on the 1.5 layout after the run (run record "Release 1.5 run") |
 | BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.5 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 (1,624 s) | own `make bist-netlist` on the 1.5 database after the run |
 | four-state reset | no control output unknown after reset | pass on the RTL and on sign-off's netlist | own `tests/xprop/run.sh`, 1.5 run |
 | size | about 31,000 cells as placed | **46,844** standard cells placed (44,931 synthesized; 1.4: 54,246) | sign-off `size` (under 1.5 times the plan), 1.5 run; count by `scripts/area_classes.tcl` |
