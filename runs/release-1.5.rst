@@ -128,7 +128,10 @@ Skew budget
 -----------
 
 ``make skew-budget`` on the run's tree-stage database (flow's estimate) and
-final database (sign-off's SPEF):
+final database (sign-off's SPEF). The per-tap tables, with each tap's registers,
+macros and balancing buffers and each macro's lead at both stages, are in
+``release-1.5-skew-slow.txt`` and ``release-1.5-skew-fast.txt`` beside this
+record:
 
 .. list-table::
    :header-rows: 1
