@@ -497,3 +497,113 @@ added in a timing session. No requirement was eased.
      - none
      - none
      - trial E
+
+Review of the metal-only plan
+-----------------------------
+
+The specification's section on metal-only changes, with its spare cells and
+IDCODE fields, was reviewed once before any flow change, against the
+requirements, the plan and the sources, by working bug fixes of real units and
+the flow's own steps through it. Every fix below is in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-22
+     - ``flow/tie_share.tcl`` disconnects and destroys every tie cell that has
+       a net. On the IDCODE cells, marked ``dont_touch`` at the floorplan, it
+       stops with "Attempt to disconnect term ... of dont_touch instance",
+       and without the mark it would pool the 15 bits into shared ties.
+     - serious
+     - Tie sharing leaves ``dont_touch`` cells and their nets alone.
+     - ``scripts/check_idcode.tcl`` on the final database
+   * - CR-23
+     - Spares made before the other steps after global placement are stitched
+       into the chains (the stitch takes every cell with an ``SCD`` pin),
+       pooled by tie sharing, or pulled onto their ties by the regions'
+       second placement. ``flow/clock_tree.tcl`` and ``flow/clock_finish.tcl``
+       reconnect register clock pins with ODB, which a ``dont_touch`` flop
+       refuses, so clearing the mark only around the tree builder is not
+       enough.
+     - serious
+     - The spares are made last after global placement, and the spare
+       registers' mark is off for the whole tree stage.
+     - release 1.6 run (placement and tree-stage logs)
+   * - CR-24
+     - The floorplan check and ``tests/scan`` count every ``sg13g2_sdfrbpq_1``
+       and would fail with 56 flops on no chain. A fix that threads a spare
+       into chain 0 to 4 (760 flops) makes 761 against 759.
+     - moderate
+     - Both checks leave the unused spares out by name and say so. A fix
+       threads a spare into one of the shortest chains.
+     - ``make check-floorplan``, scan shift on the final database
+   * - CR-25
+     - Changing ``pick_high`` in ``score_compare`` from ``<`` to ``<=`` needs a
+       16-bit equality, 16 XNORs and about 16 reduction gates, against 4
+       ``xor2`` in the cluster.
+     - moderate
+     - 8 ``xor2`` a cluster, an 8-bit compare in one cluster. A wider compare
+       takes the XORs of a neighbouring cluster.
+     - specification
+   * - CR-26
+     - The end-stack channels had no spares. A fail-flag fix in the four
+       event-store collars would reach the nearest spares 400 to 650 um away
+       through the 105.6 um strips, on the BIST compare path.
+     - moderate
+     - A small cluster in each end-stack channel, and ``u_reset_core`` joins
+       the test cluster.
+     - ``make check-floorplan``
+   * - CR-27
+     - The order in which the kinds take the row-sorted places was unstated.
+       Dealt in table order, one lane's four registers would take the last
+       places, at one end of its channel about 1,000 um from the other.
+     - moderate
+     - The kinds are dealt in turn, and each tie serves 8 pins taken in the
+       same order. Tie nets are ``dont_touch`` too.
+     - ``make check-floorplan`` (spread of each cluster)
+   * - CR-28
+     - Release 1.2's final netlist has 108 of 316 reset nets and 578 of 996
+       ``scan_en`` nets at 8 loads. Moving a spare's ``RESET_B`` or ``SCE``
+       to the nearest of them breaks Liberty's fanout limit.
+     - moderate
+     - A fix taps a net with at most 7 loads, or goes through a spare
+       ``buf_2``.
+     - specification
+   * - CR-29
+     - The plan said that the equivalence check does not see the spares. Both
+       the equivalence and the RTL match read the final netlist, so they do.
+       The steps of a fix were unstated.
+     - moderate
+     - The specification says what each check compares and gives the steps of
+       a fix. Both checks run on the spares in the release run.
+     - release 1.6 run (``equiv``, ``rtl``, ``structure``)
+   * - CR-30
+     - Side by side, a ``tiehi``'s ``L_HI`` and the ``tielo``'s ``L_LO`` stand
+       four Metal2 tracks apart at different heights, and later legalisation
+       could part the pair.
+     - minor
+     - The change is a Via1 and a Metal2 jog of about 2 um. The pair is placed
+       together and held in place after pairing.
+     - ``scripts/check_idcode.tcl``
+   * - CR-31
+     - The cluster table added to 53 cells, not 49, with 686 cells in all.
+     - minor
+     - Counts corrected with the changes above: 61 cells a cluster, 15 in a
+       small one, 884 in all.
+     - ``make check-floorplan``
+   * - CR-32
+     - Found on the first placed database with spares: one ``tiehi`` for the
+       four registers spread over a cluster made ``spare_calibration_tiehi_0``
+       about 1,350 um long and 0.272 pF on the placement estimate, against the
+       tie cell's 0.3 pF limit, and repair cannot mend a ``dont_touch``
+       driver.
+     - moderate
+     - Each spare register has a ``tiehi`` of its own, and the ``tielo``
+       groups are cut by place.
+     - ``make check-floorplan``, sign-off ``electrical``

@@ -1002,6 +1002,199 @@ select the bypass register, because the block has no pads and the chip's boundar
 register sits in its pad ring. Two user instructions start the BIST and read its
 status. The codes and the status word are in *Event reconstructor interface*, TAP.
 
+Metal-only changes
+------------------
+
+The base layers of the block carry spare cells and a metal-programmable IDCODE,
+so that a logic fix or a revision mark found after tape-out can be made by a
+change of Metal1 to Metal5 and their vias alone.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix after tape-out is expected to be small and local: a missing qualifier or
+an inverted condition in one unit, a changed select, a wrong term in a compare,
+a flag that must be held for one cycle more, or a slow net. Each needs a few tens
+of gates and a few registers in one unit. The spares are therefore placed in
+clusters by data flow, one for each lane and one for each group of units in the
+spine, and each of these 14 clusters holds the same mix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 58
+
+   * - cell
+     - count
+     - area (um2)
+     - use in a fix
+   * - ``sg13g2_inv_1``
+     - 6
+     - 32.66
+     - inverted conditions, and an AND or OR built from NAND or NOR
+   * - ``sg13g2_nand2_1``
+     - 6
+     - 43.55
+     - a missing qualifier, with an inverter an AND
+   * - ``sg13g2_nor2_1``
+     - 6
+     - 43.55
+     - a missing term, with an inverter an OR
+   * - ``sg13g2_a21oi_1``
+     - 4
+     - 36.29
+     - a changed term of an enable or a next-state equation
+   * - ``sg13g2_a22oi_1``
+     - 2
+     - 21.77
+     - a two-way select from decoded conditions
+   * - ``sg13g2_xor2_1``
+     - 8
+     - 116.12
+     - an equality compare of up to 8 bits, a polarity
+   * - ``sg13g2_mux2_1``
+     - 4
+     - 72.58
+     - a changed select of a data bit or a hold of a register
+   * - ``sg13g2_buf_2``
+     - 3
+     - 27.22
+     - a local repeater, a delay for hold, or a tap onto a full net
+   * - ``sg13g2_buf_8``
+     - 2
+     - 47.17
+     - a repeater for a long or heavily loaded net
+   * - ``sg13g2_sdfrbpq_1``
+     - 4
+     - 254.02
+     - a register with asynchronous reset, the design's own scan flop
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 12, 4
+     - 116.12
+     - the ties of the spares' inputs
+   * - cluster
+     - 61
+     - 811.03
+     -
+
+A cluster holds 41 gates, 4 registers and their 16 tie cells. The event stores'
+channels between the macros of each end stack get a small cluster of their own,
+for the event store and its four collars, with one register, two each of
+``inv_1``, ``nand2_1`` and ``nor2_1``, and one each of ``a21oi_1``, ``xor2_1``,
+``mux2_1`` and ``buf_2``, tied by three ``tielo`` and one ``tiehi`` (15 cells,
+183.25 um2). The 16 clusters hold 884 cells and 11,721 um2, 1.44% of release
+1.5's 812,231 um2 of standard cells and 0.79 points of utilization on its
+1,481,189 um2 of free rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - region
+     - units whose cells set the place
+     - where that is
+   * - ``lane_0`` to ``lane_7``
+     - ``u_lane_0`` to ``u_lane_7``, one cluster each (score logic, residual
+       and likelihood lookup, pass flags)
+     - the lane's grid channel and its mouth
+   * - ``compare``
+     - ``u_score_compare``, ``u_pass_control``
+     - open spine
+   * - ``waveform``
+     - ``u_waveform`` (bins, sums and bin compare)
+     - open spine
+   * - ``calibration``
+     - ``u_calibration``, ``u_centroid``
+     - open spine, towards the stacks
+   * - ``hit``
+     - ``u_hit_port``, ``u_config``
+     - spine's west side, at the hit bus
+   * - ``result``
+     - ``u_result_port``, ``u_divider``
+     - spine's east side, at the result bus
+   * - ``test``
+     - ``u_tap``, ``u_mbist``, ``u_reset_core``
+     - south of the spine, beside the TAP and scan pins
+   * - ``store_south``, ``store_north`` (small)
+     - ``u_event_store`` and the collars of the stack's event-store macros
+     - the end-stack channel, STS or STN
+
+``flow/spares.tcl`` creates the spares as the last step after global placement,
+after the regions are placed again, the chains stitched and the tie cells shared,
+so that no earlier step of that stage sees them. It finds each region's cells by
+their instance names, sorts them along the rows and puts the cluster's spares on
+the places of cells taken at even steps through that order. The kinds are dealt
+in turn (a register, a mux, an XOR, and so on), so that every kind, the registers
+too, is spread over the area where the unit's logic stands. Detailed placement
+then legalises them before the clock tree. Every spare is named
+``spare_<region>_<cell>_<n>`` (``spare_lane_3_nand2_1``, ``spare_test_reg_0``),
+its tie cells ``spare_<region>_tielo_<n>`` and ``spare_<region>_tiehi_<n>``, so
+that ``get_cells spare_*`` finds them all and ``get_cells spare_lane_3_*`` one
+cluster.
+
+Every gate input and each register's ``D``, ``SCD`` and ``SCE`` is tied low, and
+each register's ``RESET_B`` is tied high. A ``tielo`` drives at most 8 pins,
+Liberty's fanout limit, cut from the cluster's pins by place, and stands among
+them. Each register has a ``tiehi`` of its own, because one for the four
+registers spread over a cluster made a net of up to 1,350 um and 0.27 pF on the
+placement estimate, against the tie cell's 0.3 pF limit. The outputs are left unconnected. Every spare, its tie cells
+and their nets are marked ``dont_touch`` when they are created, so no repair,
+resizing, buffer removal or tie sharing changes them. The tree stage connects
+register clock pins itself (``flow/clock_tree.tcl`` moves every sink to its tap,
+and ``flow/clock_finish.tcl`` clones the gates and hangs the macros), and an
+instance marked ``dont_touch`` cannot be reconnected, so the mark is cleared on
+the spare registers when the tree stage starts and set again when it ends. ``make
+check-floorplan`` holds the count of each cell in each region, the ties and the
+marks, and the spread of each cluster.
+
+A spare register is clocked from the start. Its ``CLK`` is on ``clk`` when it is
+created, so the tree takes it as a sink of the nearest tap and balances it with
+the registers around it. A fix that uses it therefore changes no clock net and
+adds no skew. The 58 spare registers add 58 sinks (about 1% of the tree's), and
+their clock pins are a small part of the clock power. A fix that needs the reset
+moves ``RESET_B`` from its tie to a nearby net of the synchronized core reset that
+has at most 7 loads, or else through a spare ``buf_2`` from that net, because
+Liberty's fanout limit is 8. That adds one load and one recovery check. The
+register is left off the scan chains while it is unused, because its inputs are
+tied. A fix that wants it tested passes it through a chain that is now one of the
+shortest (the release 1.5 chains hold 760 flops in chains 0 to 4 and 759 in
+chains 5 to 7), so that the chains stay within one flop of each other: the first
+flop's ``Q`` goes to the spare's ``SCD``, the spare's ``Q`` to the second flop's
+``SCD``, and ``SCE`` moves to a ``scan_en`` net with room, by the same fanout rule.
+A fix that leaves the register off the chains loses its fault coverage only. Every
+net that a fix taps follows the same fanout rule.
+
+A spare gate is used by moving its inputs from the tie net to the fix's nets and
+connecting its output. The tie cell stays and serves the remaining spares.
+
+Both logic comparisons of sign-off read the final netlist, so they see the
+spares. The equivalence check compares it with the synthesized netlist, and the
+RTL match with the RTL. The spares have constant inputs and drive nothing, so no
+port or register of the design reads them. The scan check and the floorplan
+check leave the unused spare registers out of the chains by name, and say so. A
+fix is made in three steps. The RTL is changed and synthesized again, which gives
+the netlist that the equivalence check compares. The change is made on the
+routed database by reconnecting spares and rerouting the changed nets only. The
+sign-off of the fix holds the base layers frozen against the release's database.
+
+IDCODE fields
+~~~~~~~~~~~~~
+
+The IDCODE is 0x1524_3001. Its part number (bits 27 to 12) and the fixed 1 of bit
+0 stay in the TAP's logic. The version (bits 31 to 28) and the manufacturer
+identity (bits 11 to 1) come from ``idcode_fields``, which holds for each of
+these 15 bits one ``sg13g2_tiehi`` and one ``sg13g2_tielo``
+(``u_tap.u_idcode_fields.u_version_0_high`` and ``u_version_0_low``). The bit's
+net is connected to the cell of today's value, and the other cell's output is
+left open. Both cells are kept in synthesis and marked ``dont_touch`` before the
+floorplan step, so dead-logic removal, tie repair and tie sharing leave them.
+After global placement the open cell is placed right beside the connected one,
+and the pair is then held in place. A new revision or manufacturer code moves
+each changed bit's connection from one cell's output pin to its neighbour's, a
+change of Metal1 and Metal2 over a few um. ``scripts/check_idcode.tcl`` holds a
+database to this: 30 cells, each bit on the cell of its value, each pair side by
+side. The bench and the BIST netlist run compare the IDCODE read through the TAP
+with 0x1524_3001, so a revision changes their expected value with it.
+
 Timing budgets
 --------------
 
