@@ -17,6 +17,7 @@
     "rtl/waveform.v",
     "rtl/divider.v",
     "rtl/result_port.v",
+    "rtl/idcode_fields.v",
     "rtl/tap_controller.v",
     "rtl/mbist_controller.v",
     "rtl/mbist_collar.v",

@@ -63,6 +63,9 @@ export CORE_AREA = 2.88 3.78 2621.76 1636.74
 export IO_PLACER_H = Metal5
 export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
+# The IDCODE's constant cells are marked dont_touch before the floorplan
+# step removes dead logic and repairs tie fanout (flow/keep_cells.tcl).
+export PRE_FLOORPLAN_TCL = flow/keep_cells.tcl
 export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 export IO_CONSTRAINTS = flow/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl

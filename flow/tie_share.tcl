@@ -15,6 +15,10 @@ set groups {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {$master_name ni {sg13g2_tiehi sg13g2_tielo}} continue
+
+  # Skip held cells, such as the IDCODE tie pairs
+  if {[$inst isDoNotTouch]} continue
+
   set output [$inst findITerm [expr {$master_name eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
   set net [$output getNet]
   if {$net eq "NULL" || $net eq "" || [llength [$net getBTerms]]} continue

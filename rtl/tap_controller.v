@@ -32,8 +32,12 @@ module tap_controller (
   localparam [3:0]  IDCODE      = 4'b0010;
   localparam [3:0]  BIST_START  = 4'b1000;
   localparam [3:0]  BIST_STATUS = 4'b1001;
-  localparam [31:0] ID_VALUE    = 32'h1524_3001;
+  localparam [15:0] PART_NUMBER = 16'h5243;
   localparam [33:0] IN_RESET    = 34'h0_0002_0000;
+
+  wire [3:0]  version;
+  wire [10:0] manufacturer;
+  wire [31:0] id_value;
 
   reg  [3:0]  state;
   reg  [3:0]  next_state;
@@ -60,6 +64,14 @@ module tap_controller (
   reg         start_ack;
   wire        start_request_clk;
   wire        start_ack_tck;
+
+  // Form the IDCODE
+  idcode_fields u_idcode_fields (
+    .version      (version),
+    .manufacturer (manufacturer)
+  );
+
+  assign id_value = {version, PART_NUMBER, manufacturer, 1'b1};
 
   // Step the TAP state
   always @(*) begin
@@ -120,7 +132,7 @@ module tap_controller (
       dr_shift <= 34'd0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
-        IDCODE:      dr_shift <= {2'b00, ID_VALUE};
+        IDCODE:      dr_shift <= {2'b00, id_value};
         BIST_STATUS: dr_shift <= status_capture;
         default:     dr_shift <= 34'd0;
       endcase
