@@ -71,6 +71,8 @@ layout-checks:
 	$(MAKE) --no-print-directory ir-map IR_RUN=$(SIGNOFF_OUT) || status=1; \
 	CHECK_DESIGN=$(FINAL_ODB) $(OPENROAD_BATCH) scripts/check_floorplan.tcl 2>&1 \
 	  | tee build/checks/check_floorplan_final.log | grep '^check_floorplan:' || status=1; \
+	CHECK_DESIGN=$(FINAL_ODB) $(OPENROAD_BATCH) scripts/check_idcode.tcl 2>&1 \
+	  | tee build/checks/check_idcode_final.log | grep '^check_idcode:' || status=1; \
 	SCAN_DB=$(FINAL_ODB) tests/scan/run.sh || status=1; \
 	tests/turnaround/run.sh || status=1; \
 	tests/xprop/run.sh || status=1; \

@@ -47,6 +47,13 @@ foreach problem [sta::check_timing_cmd 0 0 0 1 1 0 0] {
   incr failures
 }
 
+# Count the spare registers
+# They stay in the checks above like any register: each is clocked from clk
+# and has its inputs tied and its output open, so none is an unconstrained
+# endpoint.
+set spare_registers [sdc_get_cells -quiet spare_*_reg_*]
+puts "check: note $mode: [llength $spare_registers] spare registers checked like any register"
+
 # Report the rest of check_setup for information
 foreach problem [sta::check_timing_cmd 1 1 1 0 0 1 1] {
   puts "check: note $mode: [lindex $problem 0]"

@@ -167,6 +167,17 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [dict size $::clock_gate_sinks] clock gates taken off clk, [llength [concat {*}[dict values $::clock_gate_sinks]]] gated registers"
 
+# Free the spare registers for the tree
+# The database refuses to reconnect a pin of a dont_touch cell, so a
+# marked spare register stops the moves below and the tree builder
+# (ODB-0370). The spare registers lose the mark here and get it back once
+# the tree is finished (flow/clock_finish.tcl).
+set spare_registers [lmap cell [get_cells -quiet spare_*_reg_*] {sta::sta_to_db_inst $cell}]
+foreach inst $spare_registers {
+  $inst setDoNotTouch 0
+}
+puts "clock tree: [llength $spare_registers] spare registers freed for the tree"
+
 # Move every sink to a tap
 set moved {}
 foreach pin [$clock_net getITerms] {
@@ -180,6 +191,11 @@ foreach pin [$clock_net getITerms] {
 foreach name [lsort [dict keys $moved]] {
   puts "clock tree: [dict get $moved $name] sinks on tap $name"
 }
+set spare_taps {}
+foreach inst $spare_registers {
+  dict incr spare_taps [[[$inst findITerm CLK] getNet] getName]
+}
+puts "clock tree: [llength $spare_registers] spare registers on [dict size $spare_taps] taps"
 if {[llength [$clock_net getITerms]] != 1} {
   error "clock tree: clk still drives [expr {[llength [$clock_net getITerms]] - 1}] sinks besides the root"
 }

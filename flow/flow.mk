@@ -24,13 +24,13 @@ FLOW_SLOW_LIBS = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILE
 # A stage whose hooks changed is redone (scripts/stage_hooks.sh).
 STAGE_HOOKS := \
   1_1_yosys_canonicalize.rtlil:flow/synth_collars.tcl \
-  2_1_floorplan:flow/scan_replace.tcl,flow/tracks.tcl,flow/fastroute.tcl,flow/layer_rc.tcl \
+  2_1_floorplan:flow/keep_cells.tcl,flow/scan_replace.tcl,flow/tracks.tcl,flow/fastroute.tcl,flow/layer_rc.tcl \
   2_2_floorplan_macro:flow/macros.tcl,flow/geometry.tcl \
   2_3_floorplan_tapcell:flow/tapcell.tcl \
   2_4_floorplan_pdn:flow/pdn.tcl,flow/pdn_finish.tcl \
   3_1_place_gp_skip_io:flow/pin_registers.tcl \
   3_2_place_iop:flow/pins.tcl \
-  3_3_place_gp:flow/place_global_finish.tcl,flow/regions.tcl,flow/waveform_compare.tcl,flow/scan_stitch.tcl,flow/tie_share.tcl \
+  3_3_place_gp:flow/place_global_finish.tcl,flow/regions.tcl,flow/waveform_compare.tcl,flow/scan_stitch.tcl,flow/tie_share.tcl,flow/idcode_place.tcl,flow/spares.tcl \
   3_4_place_resized:flow/place_repair.tcl \
   3_5_place_dp:flow/place_finish.tcl \
   4_1_cts:flow/clock_tree.tcl,flow/clock_finish.tcl,constraints/flow.sdc \
@@ -89,6 +89,8 @@ ci-place: place
 check-floorplan: place
 	@set -o pipefail; CHECK_DESIGN=$(PLACED_ODB) $(OPENROAD_BATCH) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(FLOW_LOGS)/check_floorplan.log | grep '^check_floorplan:'
+	@set -o pipefail; CHECK_DESIGN=$(PLACED_ODB) $(OPENROAD_BATCH) scripts/check_idcode.tcl 2>&1 \
+	  | tee $(FLOW_LOGS)/check_idcode.log | grep '^check_idcode:'
 
 # Slack per mode, region density and the grid read path
 flow-reports: place

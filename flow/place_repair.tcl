@@ -49,7 +49,7 @@ set spare_nets {}
 set limited 0
 estimate_parasitics -placement
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net isDoNotTouch]} continue
   set driver ""
   set xs {}
   set ys {}

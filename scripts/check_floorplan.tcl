@@ -363,6 +363,245 @@ if {![llength $column_spans] || !$port_cells} {
   pass "$port_cells buffers on the hit and result chains, none over a grid column"
 }
 
+# Spare cells
+# Every region holds one cluster of its planned mix, named
+# spare_<region>_<cell>_<n>, with its tie cells spare_<region>_tielo_<n> and
+# spare_<region>_tiehi_<n>. The tie counts follow from the mix: the low
+# inputs at 8 a tie cell (95 in a full cluster, 22 in a small one) and one
+# tie cell for each register's reset.
+set spare_units {
+  lane_0 u_lane_0 lane_1 u_lane_1 lane_2 u_lane_2 lane_3 u_lane_3
+  lane_4 u_lane_4 lane_5 u_lane_5 lane_6 u_lane_6 lane_7 u_lane_7
+  compare {u_score_compare u_pass_control}
+  waveform u_waveform
+  calibration {u_calibration u_centroid}
+  hit {u_hit_port u_config}
+  result {u_result_port u_divider}
+  test {u_tap u_mbist u_reset_core}
+  store_south {u_collar_event_a_low u_collar_event_b_low}
+  store_north {u_collar_event_a_high u_collar_event_b_high}
+}
+set spare_mixes {
+  full {
+    inv sg13g2_inv_1 6 nand2 sg13g2_nand2_1 6 nor2 sg13g2_nor2_1 6
+    a21oi sg13g2_a21oi_1 4 a22oi sg13g2_a22oi_1 2 xor2 sg13g2_xor2_1 8
+    mux2 sg13g2_mux2_1 4 buf2 sg13g2_buf_2 3 buf8 sg13g2_buf_8 2
+    reg sg13g2_sdfrbpq_1 4 tielo sg13g2_tielo 12 tiehi sg13g2_tiehi 4
+  }
+  small {
+    inv sg13g2_inv_1 2 nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2
+    a21oi sg13g2_a21oi_1 1 a22oi sg13g2_a22oi_1 0 xor2 sg13g2_xor2_1 1
+    mux2 sg13g2_mux2_1 1 buf2 sg13g2_buf_2 1 buf8 sg13g2_buf_8 0
+    reg sg13g2_sdfrbpq_1 1 tielo sg13g2_tielo 3 tiehi sg13g2_tiehi 1
+  }
+}
+set spare_mix [dict get $spare_mixes full]
+set kinds [join [lmap {kind master count} $spare_mix {set kind}] |]
+
+# Tell whether the clock tree is built
+# The tree stage moves every register below its taps, so once it has run
+# the clk port's net drives the root buffer alone. In the placed database
+# every register is still on that net.
+set clock_net [[$block findBTerm clk] getNet]
+set direct_sinks 0
+foreach pin [$clock_net getITerms] {
+  set master [[$pin getInst] getMaster]
+  if {![$master isBlock] && [$pin isInputSignal] && [[$pin getMTerm] getSigType] eq "CLOCK"} {
+    incr direct_sinks
+  }
+}
+set tree_built [expr {$direct_sinks == 0}]
+puts "check_floorplan: clk drives $direct_sinks register clock pins directly, so the clock tree is [expr {$tree_built ? "built" : "not built"}]"
+
+# Find the spares by name
+set spare_cells {}
+set spare_registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {![regexp "^spare_(.+)_($kinds)_(\[0-9\]+)\$" $name -> region kind]} {
+    fail "$name does not follow spare_<region>_<cell>_<n>"
+    continue
+  }
+  if {![dict exists $spare_units $region]} {
+    fail "$name belongs to no planned region"
+    continue
+  }
+  dict lappend spare_cells $region [list $inst $kind]
+  if {$kind eq "reg"} {
+    dict set spare_registers $inst 1
+  }
+}
+
+# Clock pin of a spare register
+# Before the tree CLK is on clk itself, after it on a net that reaches clk
+# through clock buffers alone.
+proc spare_clock_reaches_clk {pin} {
+  set net [$pin getNet]
+  for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
+    if {[llength [$net getBTerms]]} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Named cells of each region
+set region_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^([A-Za-z0-9_]+)[./]} [$inst getName] -> prefix]} {
+    dict lappend region_cells $prefix $inst
+  }
+}
+
+# Hold each cluster to the plan
+# A spare starts on one of its unit's named cells, and legalisation moves
+# it by up to about 40 um where the rows are full (the waveform's bins), so
+# 50 um is allowed. A spare outside its unit's area stands farther than
+# that from every one of them. Heaped in one spot, a cluster's 61 cells
+# fill about 1,400 um2 of rows at the design's density, 3 or 4 squares of
+# 20 um, so a cluster spread over its unit must cover at least 20 such
+# squares, and a small cluster of 15 cells (1 or 2 squares heaped) at
+# least 6.
+set spare_reach 50.0
+set spare_squares 20
+set small_squares 6
+set square [expr {round(20.0 * $unit)}]
+set ring [expr {int(ceil($spare_reach * $unit / $square)) + 1}]
+foreach {region units} $spare_units {
+  set problems 0
+  set members [expr {[dict exists $spare_cells $region] ? [dict get $spare_cells $region] : {}}]
+
+  # Count each kind
+  set counts {}
+  foreach member $members {
+    lassign $member inst kind
+    dict incr counts $kind
+  }
+  set mix [dict get $spare_mixes [expr {[string match store_* $region] ? "small" : "full"}]]
+  foreach {kind master count} $mix {
+    set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    if {$found != $count} {
+      fail "spares $region: $found $kind cells, planned $count"
+      incr problems
+    }
+  }
+  if {![llength $members]} continue
+
+  # Check masters, marks, ties and outputs
+  set owners {}
+  foreach member $members {
+    lassign $member inst kind
+    set name [$inst getName]
+    set planned [lindex $spare_mix [expr {[lsearch -exact $spare_mix $kind] + 1}]]
+    if {[[$inst getMaster] getName] ne $planned} {
+      fail "$name is [[$inst getMaster] getName], planned $planned"
+      incr problems
+    }
+    if {![$inst isDoNotTouch] && ($kind ne "reg" || $tree_built)} {
+      fail "$name is not dont_touch"
+      incr problems
+    }
+    foreach pin [$inst getITerms] {
+      set pin_name [[$pin getMTerm] getName]
+      set net [$pin getNet]
+      if {[[$pin getMTerm] getSigType] in {POWER GROUND}} {
+        if {$net eq "NULL" || [$net getName] ne [expr {[[$pin getMTerm] getSigType] eq "POWER" ? "VDD" : "VSS"}]} {
+          fail "$name/$pin_name is not on its supply"
+          incr problems
+        }
+      } elseif {[$pin isOutputSignal] && $kind ni {tielo tiehi}} {
+        if {$net ne "NULL"} {
+          fail "$name/$pin_name drives [$net getName], planned open"
+          incr problems
+        }
+      } elseif {$pin_name eq "CLK"} {
+        if {![spare_clock_reaches_clk $pin]} {
+          fail "$name/CLK does not reach clk through clock buffers"
+          incr problems
+        }
+      } elseif {[$pin isInputSignal]} {
+        set tie [expr {$pin_name eq "RESET_B" ? "tiehi" : "tielo"}]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || $driver eq "" || ![string match spare_${region}_${tie}_* [[$driver getInst] getName]]} {
+          fail "$name/$pin_name is not tied by a $tie cell of its cluster"
+          incr problems
+        }
+      } elseif {$kind in {tielo tiehi}} {
+        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+        set most [expr {$kind eq "tiehi" ? 1 : 8}]
+        if {$loads < 1 || $loads > $most || [llength [$net getBTerms]] || ![$net isDoNotTouch]} {
+          fail "$name drives $loads pins on a net [expr {[$net isDoNotTouch] ? "" : "not "}]marked dont_touch, planned 1 to $most spare pins on a marked net"
+          incr problems
+        }
+      }
+    }
+  }
+
+  # Measure the spread
+  set cells {}
+  foreach unit_name $units {
+    if {[dict exists $region_cells $unit_name]} {
+      lappend cells {*}[dict get $region_cells $unit_name]
+    }
+  }
+  if {![llength $cells]} {
+    fail "spares $region: no named cell of $units"
+    continue
+  }
+  set unit_squares {}
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    dict lappend unit_squares [expr {$x / $square}],[expr {$y / $square}] [list $x $y]
+  }
+  set squares {}
+  set farthest 0.0
+  foreach member $members {
+    set inst [lindex $member 0]
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $square}]
+    set row [expr {$y / $square}]
+    dict set squares $column,$row 1
+    set nearest 1e9
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring} {incr dy} {
+        set key [expr {$column + $dx}],[expr {$row + $dy}]
+        if {![dict exists $unit_squares $key]} continue
+        foreach place [dict get $unit_squares $key] {
+          lassign $place cell_x cell_y
+          set nearest [expr {min($nearest, hypot($cell_x - $x, $cell_y - $y) / $unit)}]
+        }
+      }
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+    if {$nearest > $spare_reach} {
+      fail [format "%s stands %s from every cell of %s" [$inst getName] \
+        [expr {$nearest >= 1e9 ? "farther than [expr {$ring * 20}] um" : [format "%.1f um" $nearest]}] $units]
+      incr problems
+    }
+  }
+  set least [expr {[string match store_* $region] ? $small_squares : $spare_squares}]
+  if {[dict size $squares] < $least} {
+    fail "spares $region: heaped in [dict size $squares] squares of 20 um, at least $least planned"
+    incr problems
+  }
+  if {!$problems} {
+    pass [format "spares %s: %d cells as planned, in %d squares of 20 um, all within %.1f um of %s" \
+      $region [llength $members] [dict size $squares] $farthest [join $units ", "]]
+  }
+}
+set spare_total [llength [concat {*}[dict values $spare_cells]]]
+puts "check_floorplan: $spare_total spare cells, [dict size $spare_registers] spare registers, registers [expr {$tree_built ? "held" : "not held"}] to dont_touch"
+
 # Scan chains
 # Each chain is traced from scan_in through the scan data pins to scan_out,
 # across any buffers and delay cells that repair has put on the way.
@@ -405,12 +644,15 @@ proc scan_loads {net} {
   return $found
 }
 
+# Leave the spare registers out
+# Their inputs are tied, so they stay off the chains until a fix uses them.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![dict exists $spare_registers $inst]} {
     incr scan_flops
   }
 }
+puts "check_floorplan: [dict size $spare_registers] spare registers left off the chains, since their inputs are tied until a fix uses them"
 set lengths {}
 set chained 0
 for {set chain 0} {$chain < 8} {incr chain} {

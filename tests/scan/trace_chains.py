@@ -7,6 +7,7 @@ import sys
 CHAINS = 8
 SCAN_FLOP = re.compile(r"^sg13g2_(sdfrbpq|sdfbbp)_")
 PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate)")
+SPARE_REGISTER = re.compile(r"^spare_.+_reg_\d+$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bdh][0-9a-fA-FxXzZ]+|[().,;{}=\[\]:]|\S")
 
 
@@ -104,6 +105,14 @@ def main():
     if not flops:
         fail("no scan flops in the netlist")
 
+    # Leave the unused spare registers out
+    # Their data and scan inputs are tied low, so they join a chain only
+    # when a fix passes one through it.
+    spares = sorted(name for name in flops if SPARE_REGISTER.match(name))
+    flops -= set(spares)
+    if spares:
+        print(f"scan: {len(spares)} spare registers left off the chains, since their inputs are tied: {spares[0]} .. {spares[-1]}")
+
     # Follow a net through buffers
     def reach(net):
         found = []
@@ -132,6 +141,9 @@ def main():
         while True:
             nets = reach(net)
             next_flops = [name for current in nets for name, pin in loads.get(current, []) if pin == "SCD" and name in flops]
+            spare_loads = [name for current in nets for name, pin in loads.get(current, []) if name in spares]
+            if spare_loads:
+                fail(f"chain {index} reaches spare register {spare_loads[0]}, which is counted as off the chains")
             ends = [outputs[current] for current in nets if current in outputs]
             if ends and next_flops:
                 fail(f"chain {index} reaches scan_out[{ends[0]}] and continues into {next_flops[0]}")
