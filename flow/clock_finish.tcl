@@ -533,67 +533,81 @@ dict for {name range} [group_ranges] {
 puts "clock tree: [expr {$::clock_delay_count - $clone_delays}] balancing buffers"
 
 # Spread the clock buffers
-# A balancing buffer starts on the cell that it delays and the tree builder
-# puts its first buffer on the tap, so several clock buffers switched in one
-# spot and made the worst local drop of the first grid (about 1 mV above
-# their surroundings at the strip taps and the east mouths). A clock buffer
-# within 10 um of another moves up to 20 um towards the centre of its loads,
-# or straight away from the other when its loads are centred on it. The
-# planned trunk, H and tap buffers stay where the plan puts them.
-set drivers {}
-foreach net [clock_tree_nets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || $driver eq ""} continue
-  set inst [$driver getInst]
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-    lappend drivers [list $inst $net]
-  }
-}
-set near [expr {10.0 * $unit}]
-set reach [expr {20.0 * $unit}]
-set spread 0
-foreach entry $drivers {
-  lassign $entry inst net
-  if {[string match clk_* [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  set neighbour {}
-  foreach other $drivers {
-    set other_inst [lindex $other 0]
-    if {$other_inst eq $inst} continue
-    lassign [$other_inst getLocation] other_x other_y
-    if {hypot($other_x - $x, $other_y - $y) < $near} {
-      set neighbour [list $other_x $other_y]
-      break
+# A balancing buffer starts on the cell that it delays, the tree builder
+# puts its first buffer on the tap, and a clone's leaf buffer starts on its
+# clone, so several clock cells switched in one spot and made the worst
+# local drop of the first grid (about 1 mV above their surroundings at the
+# strip taps and the east mouths). A clock buffer within 10 um of another
+# clock buffer or clock gate moves up to 20 um towards the centre of its
+# loads, or 20 um straight away from the other when its loads are centred
+# on it. The planned trunk, H and tap buffers stay where the plan puts them.
+proc spread_clock_buffers {} {
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set drivers {}
+  set cells {}
+  foreach net [clock_tree_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]} {
+      lappend drivers [list $inst $net]
+      lappend cells $inst
+    } elseif {[string match sg13g2_*lgcp_* $master_name]} {
+      lappend cells $inst
     }
   }
-  if {![llength $neighbour]} continue
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    lassign [[$pin getInst] getLocation] load_x load_y
-    set sum_x [expr {$sum_x + $load_x}]
-    set sum_y [expr {$sum_y + $load_y}]
-    incr count
-  }
-  if {!$count} continue
-  set dx [expr {$sum_x / $count - $x}]
-  set dy [expr {$sum_y / $count - $y}]
-  if {hypot($dx, $dy) < 2.0 * $unit} {
-    lassign $neighbour other_x other_y
-    set dx [expr {$x - $other_x}]
-    set dy [expr {$y - $other_y}]
-    if {hypot($dx, $dy) < 1.0} {
-      set dx 1.0
-      set dy 0.0
+  set near [expr {10.0 * $unit}]
+  set reach [expr {20.0 * $unit}]
+  set spread 0
+  foreach entry $drivers {
+    lassign $entry inst net
+    if {[string match clk_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set neighbour {}
+    foreach other_inst $cells {
+      if {$other_inst eq $inst} continue
+      lassign [$other_inst getLocation] other_x other_y
+      if {hypot($other_x - $x, $other_y - $y) < $near} {
+        set neighbour [list $other_x $other_y]
+        break
+      }
     }
+    if {![llength $neighbour]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      lassign [[$pin getInst] getLocation] load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+      incr count
+    }
+    if {!$count} continue
+    set dx [expr {$sum_x / $count - $x}]
+    set dy [expr {$sum_y / $count - $y}]
+
+    # Step away from the neighbour by the whole reach
+    if {hypot($dx, $dy) < 2.0 * $unit} {
+      lassign $neighbour other_x other_y
+      set dx [expr {double($x - $other_x)}]
+      set dy [expr {double($y - $other_y)}]
+      if {hypot($dx, $dy) < 1.0} {
+        set dx 1.0
+        set dy 0.0
+      }
+      set length [expr {hypot($dx, $dy)}]
+      set dx [expr {$dx / $length * $reach}]
+      set dy [expr {$dy / $length * $reach}]
+    }
+    set scale [expr {min($reach, hypot($dx, $dy)) / hypot($dx, $dy)}]
+    $inst setLocation [expr {round($x + $dx * $scale)}] [expr {round($y + $dy * $scale)}]
+    incr spread
   }
-  set scale [expr {min($reach, hypot($dx, $dy)) / hypot($dx, $dy)}]
-  $inst setLocation [expr {round($x + $dx * $scale)}] [expr {round($y + $dy * $scale)}]
-  incr spread
+  return $spread
 }
-puts "clock tree: $spread clock buffers spread from their neighbours"
+puts "clock tree: [spread_clock_buffers] clock buffers spread from their neighbours"
 
 # Hang each macro on the register tree
 # A_CLK and A_BIST_CLK share one leaf, never behind a clock gate. It is
@@ -616,12 +630,23 @@ foreach entry $::macro_clock_pins {
   lassign $entry name pin
   dict lappend macro_pins $name $pin
 }
-proc place_beside_driver {inst net} {
+# Place a head 20 um from the driver it hangs on, towards its leaf
+# Heads that stood on their drivers read 21 to 27% more drop than the ring
+# around them on release 1.5's map (grid_0, grid_4 and grid_5).
+proc place_beside_driver {inst net leaf} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || $driver eq ""} {
     error "clock tree: [$net getName] has no driver for [$inst getName]"
   }
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [[$driver getInst] getLocation] x y
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set length [expr {hypot($leaf_x - $x, $leaf_y - $y)}]
+  if {$length > 0} {
+    set step [expr {min(20.0 * $unit, $length / 2.0) / $length}]
+    set x [expr {round($x + ($leaf_x - $x) * $step)}]
+    set y [expr {round($y + ($leaf_y - $y) * $step)}]
+  }
   $inst setLocation $x $y
 }
 
@@ -700,7 +725,7 @@ dict for {name pins} $macro_pins {
   [$head findITerm X] connect $head_net
   [$head findITerm VDD] connect [$block findNet VDD]
   [$head findITerm VSS] connect [$block findNet VSS]
-  place_beside_driver $head [lindex $chain $level]
+  place_beside_driver $head [lindex $chain $level] $inst
   [$inst findITerm A] connect $head_net
   [$inst findITerm X] connect $net
   [$inst findITerm VDD] connect [$block findNet VDD]
@@ -745,7 +770,7 @@ proc settle_macro_leads {} {
           if {$hang_arrival - [net_arrival [lindex $chain $level]] >= $need - $lead} break
         }
         [[dict get $leaf head] findITerm A] connect [lindex $chain $level]
-        place_beside_driver [dict get $leaf head] [lindex $chain $level]
+        place_beside_driver [dict get $leaf head] [lindex $chain $level] [dict get $leaf buffer]
         dict set leaf level $level
       } elseif {$lead - $need > $step} {
         dict lappend leaf delays [delay_clock_loads [list $input] sg13g2_buf_4]
@@ -858,6 +883,27 @@ dict for {name leaf} $macro_leaves {
   if {$first - $macro_arrival < $macro_lead} {
     puts [format "clock tree: %s leads by less than %.2f ns" $name $macro_lead]
   }
+}
+
+# Mark the spare registers again
+# The tree took them as sinks like any register (flow/clock_tree.tcl).
+set spare_arrivals {}
+set spare_nets {}
+foreach cell [get_cells -quiet spare_*_reg_*] {
+  set inst [sta::sta_to_db_inst $cell]
+  set clock [$inst findITerm CLK]
+  if {[$clock getNet] eq "NULL" || [[$clock getNet] getName] eq "clk"} {
+    error "clock tree: spare register [$inst getName] is not on the tree"
+  }
+  dict incr spare_nets [[$clock getNet] getName]
+  lappend spare_arrivals [get_property [sta_clock_pin $clock] arrival_max_rise]
+  $inst setDoNotTouch 1
+}
+if {[llength $spare_arrivals]} {
+  puts [format "clock tree: %d spare registers on %d leaf nets, clocked %.3f to %.3f ns, dont_touch set again" \
+    [llength $spare_arrivals] [dict size $spare_nets] [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals]]
+} else {
+  puts "clock tree: no spare registers"
 }
 
 # Legalise the new buffers
