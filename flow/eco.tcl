@@ -282,48 +282,195 @@ if {$round == 1} {
 # the placement's estimate, and routing moved some of them by up to
 # 0.13 ns: in the first routed run of the gate clones event_a_high's A_CLK
 # came 0.064 ns after its registers at the slow corner. A macro that leads
-# its registers by less than 0.03 ns on the routed extraction has its leaf
-# hung one level up the tree, about 0.15 ns earlier. This makes only a
-# macro clock earlier, which adds hold slack at the macro's inputs and
-# setup slack on its read path, so it may follow the hold repair; the
-# routed verdict below judges the setup of the macro's inputs.
-set raised 0
+# its registers by less than 0.03 ns on the routed extraction has its lead
+# trimmed below its head, as the tree stage trims it. Trim buffers between
+# the head and the leaf are taken out from the leaf's end, and the leaf is
+# sized among buf_2, buf_4 and buf_8. The head is kept, because a leaf hung
+# on the head's input would leave the head without a load and put the long
+# wire back on a tree net.
+# Each choice is timed on the routed extraction of the unchanged nets and
+# an estimate of the leaf's two nets. The smallest lead of at least 0.03 ns
+# with a clock slew of at most 0.12 ns at the macro is kept, since the
+# macros are the earliest clock pins and a larger lead widens the skew. A
+# macro that no choice brings to 0.03 ns takes its earliest choice and is
+# listed, since only the tree stage can hang its head higher.
+# This makes only a macro clock earlier, which adds hold slack at the
+# macro's inputs and setup slack on its read path, so it may follow the
+# hold repair; the routed verdict below judges the setup of the macro's
+# inputs.
+set lead_floor 0.03
+set slew_limit 0.12
+proc macro_lead {macro} {
+  set first 1e9
+  foreach pin [$macro getITerms] {
+    if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    foreach load [[$pin getNet] getITerms] {
+      set clock [[$load getInst] findITerm CLK]
+      if {[[$load getMTerm] getName] ne "D" || $clock eq "NULL" || $clock eq ""} continue
+      set arrival [get_property [get_pins [[$load getInst] getName]/CLK] arrival_max_rise]
+      set first [expr {min($first, $arrival)}]
+    }
+  }
+  if {$first >= 1e9} {
+    return {}
+  }
+  return [expr {$first - [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]}]
+}
+
+# Estimate nets that a trim changed
+# The timer takes a new estimate only into delays that a netlist change has
+# already marked for update, so the estimate must follow the change before
+# the next timing query.
+proc estimate_changed_nets {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+}
+
+# Head of a macro's leaf and the trim buffers between them
+# Returns {head trims reason}, with the trims from the head down and an
+# empty reason when the leaf hangs below its head in one chain.
+proc head_trims {macro} {
+  set block [ord::get_db_block]
+  set head [$block findInst [string map {. _ / _} [$macro getName]]_clk_head_buffer]
+  if {$head eq "NULL"} {
+    return [list {} {} "it has no head buffer"]
+  }
+  set driver [[[$macro findITerm A_CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || $driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+    return [list $head {} "its A_CLK is driven by no buffer"]
+  }
+  set trims {}
+  set feed [[[$driver getInst] findITerm A] getNet]
+  while {1} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return [list $head {} "its leaf is not below [$head getName]"]
+    }
+    set inst [$driver getInst]
+    set loads [llength [lmap term [$feed getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+    if {$loads != 1} {
+      return [list $head {} "[$feed getName] below its head has $loads loads"]
+    }
+    if {$inst eq $head} {
+      return [list $head $trims ""]
+    }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [list $head {} "[$inst getName] stands between its head and its leaf"]
+    }
+    set trims [linsert $trims 0 $inst]
+    set feed [[$inst findITerm A] getNet]
+  }
+}
+
+set trimmed 0
+set short 0
 if {$round == 1} {
   foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set name [$macro getName]
-    set first 1e9
-    foreach pin [$macro getITerms] {
-      if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
-      foreach load [[$pin getNet] getITerms] {
-        set clock [[$load getInst] findITerm CLK]
-        if {[[$load getMTerm] getName] ne "D" || $clock eq "NULL" || $clock eq ""} continue
-        set arrival [get_property [get_pins [[$load getInst] getName]/CLK] arrival_max_rise]
-        set first [expr {min($first, $arrival)}]
+    set lead [macro_lead $macro]
+    if {$lead eq "" || $lead >= $lead_floor} continue
+    lassign [head_trims $macro] head trims reason
+    if {$reason ne ""} {
+      puts [format "eco: %s leads its output registers by %.3f ns, and %s, so it is left as it is" $name $lead $reason]
+      incr short
+      continue
+    }
+    set leaf [[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst]
+    set leaf_net [[$leaf findITerm X] getNet]
+    set feeds [list [[$head findITerm X] getNet]]
+    foreach trim $trims {
+      lappend feeds [[$trim findITerm X] getNet]
+    }
+    set count [llength $trims]
+    set original [[$leaf getMaster] getName]
+    puts [format "eco: %s leads its output registers by %.3f ns, below its head %s (%s) on %s, with %d trim %s and its leaf %s (%s)" \
+      $name $lead [$head getName] [[$head getMaster] getName] [[[$head findITerm A] getNet] getName] \
+      $count [expr {$count == 1 ? "buffer" : "buffers"}] [$leaf getName] $original]
+
+    # Time every choice below the head
+    set options {}
+    for {set keep $count} {$keep >= 0} {incr keep -1} {
+      foreach master_name {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+        if {$keep == $count && $master_name eq $original} continue
+        if {$keep < $count} {
+          [[lindex $trims $keep] findITerm A] disconnect
+          [$leaf findITerm A] connect [lindex $feeds $keep]
+        }
+        replace_cell [$leaf getName] $master_name
+        estimate_changed_nets [list [lindex $feeds $keep] $leaf_net]
+        set option_lead [macro_lead $macro]
+        set slew [get_property [get_pins $name/A_CLK] slew_max]
+        lappend options [list $option_lead $keep $master_name $slew]
+        puts [format "eco: %s with %d of %d trim buffers and a %s leaf: lead %.3f ns, clock slew %.3f ns" \
+          $name $keep $count $master_name $option_lead $slew]
+        if {$keep < $count} {
+          [$leaf findITerm A] connect [lindex $feeds end]
+          [[lindex $trims $keep] findITerm A] connect [lindex $feeds $keep]
+        }
       }
     }
-    if {$first >= 1e9} continue
-    set lead [expr {$first - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
-    if {$lead >= 0.03} continue
-    set leaf [[[$macro findITerm A_CLK] getNet] getFirstOutput]
-    set input [[$leaf getInst] findITerm A]
-    set parent [[$input getNet] getFirstOutput]
-    if {$parent eq "NULL" || $parent eq "" || ![string match sg13g2_buf_* [[[$parent getInst] getMaster] getName]]} {
-      puts [format "eco: %s leads its output registers by %.3f ns, and its leaf cannot move up" $name $lead]
+    replace_cell [$leaf getName] $original
+
+    # Keep the smallest lead that reaches the floor
+    set fitting {}
+    set earliest {}
+    foreach option $options {
+      lassign $option option_lead keep master_name slew
+      if {$slew > $slew_limit} continue
+      if {$option_lead >= $lead_floor} {
+        lappend fitting $option
+      }
+      lappend earliest $option
+    }
+    if {[llength $fitting]} {
+      set choice [lindex [lsort -real -index 0 $fitting] 0]
+    } elseif {[llength $earliest] && [lindex [lsort -real -decreasing -index 0 $earliest] 0 0] > $lead} {
+      set choice [lindex [lsort -real -decreasing -index 0 $earliest] 0]
+    } else {
+      puts [format "eco: %s has no choice below its head that makes it earlier, so it is left as it is" $name]
+      estimate_changed_nets [list [lindex $feeds end] $leaf_net]
+      incr short
       continue
     }
-    set upper [[[$parent getInst] findITerm A] getNet]
-    set loads [llength [lmap term [$upper getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
-    if {$loads >= 8} {
-      puts [format "eco: %s leads its output registers by %.3f ns, and %s is full" $name $lead [$upper getName]]
-      continue
+    lassign $choice option_lead keep master_name slew
+
+    # Apply the choice
+    set removed {}
+    if {$keep < $count} {
+      [$leaf findITerm A] connect [lindex $feeds $keep]
+      foreach trim [lrange $trims $keep end] {
+        lappend removed [$trim getName]
+        odb::dbInst_destroy $trim
+      }
+      foreach feed [lrange $feeds [expr {$keep + 1}] end] {
+        odb::dbNet_destroy $feed
+      }
     }
-    $input connect $upper
-    incr raised
-    puts [format "eco: %s led its output registers by %.3f ns, its leaf now hangs on %s" $name $lead [$upper getName]]
+    replace_cell [$leaf getName] $master_name
+    estimate_changed_nets [list [lindex $feeds $keep] $leaf_net]
+    set new_lead [macro_lead $macro]
+    puts [format "eco: %s takes out %s and sizes its leaf from %s to %s, lead %.3f ns and clock slew %.3f ns on the estimate of the leaf's nets" \
+      $name [expr {[llength $removed] ? [join $removed ", "] : "no trim buffer"}] \
+      $original $master_name $new_lead [get_property [get_pins $name/A_CLK] slew_max]]
+
+    # Check that the head still drives the leaf
+    lassign [head_trims $macro] kept_head trims reason
+    if {$reason ne "" || $kept_head ne $head} {
+      error "eco: $name lost its head in the trim: $reason"
+    }
+    set remaining [llength $trims]
+    puts [format "eco: %s keeps its head %s on %s, which drives its leaf through %d trim %s" $name [$head getName] \
+      [[[$head findITerm A] getNet] getName] $remaining [expr {$remaining == 1 ? "buffer" : "buffers"}]]
+    incr trimmed
+    if {$new_lead < $lead_floor} {
+      puts [format "eco: %s still leads by less than %.2f ns, so its head must move up the tree at the tree stage" $name $lead_floor]
+      incr short
+    }
   }
 }
-puts "eco: $raised macro leaves hung one level up"
+puts "eco: $trimmed [expr {$trimmed == 1 ? "macro lead" : "macro leads"}] trimmed below the heads, $short [expr {$short == 1 ? "macro" : "macros"}] left under $lead_floor ns"
 set after [cell_masters]
 
 # List the changes
@@ -557,6 +704,17 @@ puts $lines
 # sign-off times the routed database itself.
 extract_routed $routed
 report_repair_state "after repair, round $round"
+
+# List the macros that lead by too little on the new wires
+set late 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set lead [macro_lead $macro]
+  if {$lead eq "" || $lead >= $lead_floor} continue
+  puts [format "eco: %s leads its output registers by %.3f ns on the routed result" [$macro getName] $lead]
+  incr late
+}
+puts "eco: $late [expr {$late == 1 ? "macro leads its" : "macros lead their"}] output registers by less than $lead_floor ns on the routed result"
 set met [repair_verdict $round]
 if {$round > 1} {
   exit
