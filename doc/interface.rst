@@ -181,8 +181,9 @@ A configuration beat carries a command in ``hit_data[127:64]`` and a 64-bit word
    * - 1 calibration
      - PMT number ``p`` (0 to 127); bits 15:7 are ignored
      - see `Calibration word`_
-     - for every event whose first beat follows it; the beat waits until the
-       calibration of the event before it is complete
+     - for every event whose first beat follows it; the write is held inside
+       the block until every event taken before it has finished its
+       calibration (see `Calibration writes behind an event`_)
    * - 2 grid table
      - bits 12:10 lane, bits 9:0 word address; bits 15:13 are ignored
      - see `Grid table`_
@@ -224,6 +225,37 @@ are taken on the two edges after the event's last beat, that the next beat waits
 at least 128 cycles, and that every result matches the reference model. In that
 run the third beat is taken 233 to 234 cycles after the last beat of the event
 before.
+
+Calibration writes behind an event
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A calibration write that you offer after the last beat of an event is held in
+the same two beats as a grid-table write (see `Grid writes behind an event`_).
+The block takes it on the next edge and takes the beat that you offer on the edge
+after, and ``hit_ready`` falls at that edge.
+
+The held writes are applied in bus order once the event taken before them has
+finished its calibration, a few cycles after its last beat. They do not wait for
+its passes or for the result bus. That event and every event before it read the
+old words, PMTs 126 and 127 of the last beat included. Every event whose first
+beat follows the writes on the bus reads them from its first beat on (PMTs 0 and
+1), whether that beat was held with a write or waited on the bus. When two held
+writes name the same PMT, the later one is the word that remains. A calibration
+write and a calibration read never meet on a memory.
+
+With two writes held, ``hit_ready`` returns to 1 once both have left. A first beat
+held with a write is taken when the block can start that event, as it would be
+from the bus, so the beat after it can wait far longer.
+
+The testbench run ``+test=calwrite_passes`` covers this for PMTs 0, 1, 126 and 127.
+For each PMT it offers a write that changes an event's result and a write that
+restores it behind that event, both as two writes on consecutive edges and as one
+write followed at once by the next event, and then one write 1 to 8 idle edges
+after the last beat. It checks that the held beats are taken on the two edges
+after the event's last beat, that the beat after two held writes waits but is taken
+within 64 cycles, and that every result matches the reference model. In that run
+the beat after two held writes is taken 10 cycles after the last beat of the event
+before, and the beat after a held write and first beat 145 to 287 cycles after it.
 
 Control registers
 ~~~~~~~~~~~~~~~~~
@@ -522,8 +554,9 @@ Where two requests meet on one resource, the outcome is:
 
 * configuration and event beats on the hit bus take effect in bus order, as the
   targets table says;
-* a calibration write and the reads of the passes never overlap, because the
-  write waits for the calibration of the event before it;
+* a calibration write and the calibration reads of an event never overlap,
+  because a held write is applied only after every earlier event has finished
+  its calibration, and every later event reads the written word;
 * a grid-table write and the reads of the passes never overlap, because a held
   write is applied only after every earlier event has finished its realignment
   pass, and every later event reads the written table;

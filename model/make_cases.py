@@ -658,6 +658,38 @@ def make_gridwrite(detector):
     return case
 
 
+# Calibration writes after events, for the first and the last PMT pair
+
+CALWRITE_PMTS = (0, 1, PMT_COUNT - 2, PMT_COUNT - 1)
+
+
+def earlier_calibration(case, records, pmt):
+    """Moves the time offset of pmt so that its first hit leads the event by 12 ns."""
+    before = case.preview(records)
+    calibration = unpack_calibration(case.model.calibration[pmt])
+    offset = calibration.offset + before.pmts[pmt].first - before.earliest_time + 48
+    return calibration_word(calibration.pedestal, calibration.gain, offset, calibration.x, calibration.y,
+                            calibration.z)
+
+
+def make_calwrite(detector):
+    case = Case("calwrite", detector, seed=19)
+    case.load_tables()
+
+    # Hit the PMT, then change and restore its calibration word
+    for pmt in CALWRITE_PMTS:
+        records = pick_event(case, lambda candidate: min(unpack_record(candidate[pmt])[1]) != NO_HIT)
+        before = case.result(records)
+        original = case.model.calibration[pmt]
+        case.add([calibration_beat(pmt, earlier_calibration(case, records, pmt))])
+        changed = case.result(records)
+        require(untagged(changed.word) != untagged(before.word), f"calwrite: write to PMT {pmt} not seen")
+        case.add([calibration_beat(pmt, original)])
+        restored = case.result(records)
+        require(untagged(restored.word) == untagged(before.word), f"calwrite: PMT {pmt} not restored")
+    return case
+
+
 # Realignment pass edges
 
 EDGE_BEATS = (0, 1, EVENT_BEATS - 1)
@@ -790,6 +822,7 @@ CASES = {
     "geometry": make_geometry,
     "gridload": make_gridload,
     "gridwrite": make_gridwrite,
+    "calwrite": make_calwrite,
     "realign": make_realign,
 }
 

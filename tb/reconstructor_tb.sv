@@ -22,6 +22,7 @@ module reconstructor_tb;
   localparam int RESET_SUM_START = 8;
   localparam int RESET_AFTER = 16;
   localparam int LANE_COUNT = 8;
+  localparam int CALIBRATION_WRITE_PMTS = 4;
 
   localparam logic [3:0] IR_EXTEST = 4'b0000;
   localparam logic [3:0] IR_SAMPLE = 4'b0001;
@@ -1560,48 +1561,54 @@ module reconstructor_tb;
     check_status("end of reset sweep");
   endtask
 
-  // Grid writes behind the passes
+  // Table writes behind an event
 
   int           flip_write_beat [LANE_COUNT];
   int           restore_write_beat [LANE_COUNT];
 
-  // Check that the gridwrite case gives each lane an event, a grid write that
+  function automatic string write_unit(input logic [135:0] item);
+    if (item[83:80] == 4'd1)
+      return $sformatf("PMT %0d", item[70:64]);
+    return $sformatf("lane %0d", item[76:74]);
+  endfunction
+
+  // Check that the case gives each group an event, a write to the target that
   // changes its result, the same event, a write that restores the word, and the
   // event once more
-  task automatic check_gridwrite_layout();
+  task automatic check_write_layout(input logic [3:0] target, input int groups);
     int first;
     logic [135:0] flip;
     logic [135:0] restore;
-    if (!case_parse_agrees || result_count != 3 * LANE_COUNT || event_first_beats.size() != result_count ||
+    if (!case_parse_agrees || result_count != 3 * groups || event_first_beats.size() != result_count ||
         case_drops != 0)
-      fail($sformatf("case %s is not a table load followed by three events a lane", case_name));
+      fail($sformatf("case %s is not a table load followed by three events a group", case_name));
     table_load_end = event_first_beats[0];
     for (int i = 0; i < table_load_end; i++)
       if (!beat_mem[i][129])
         fail($sformatf("case %s has an event beat inside its table load", case_name));
     if (beat_mem[table_load_end - 1][83:64] != 20'h0_0002 || !beat_mem[table_load_end - 1][0])
       fail($sformatf("case %s does not end its table load by setting tables_valid", case_name));
-    for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      first = event_first_beats[3 * lane];
-      flip_write_beat[lane] = first + EVENT_BEATS;
-      restore_write_beat[lane] = first + 2 * EVENT_BEATS + 1;
-      if (event_first_beats[3 * lane + 1] != flip_write_beat[lane] + 1 ||
-          event_first_beats[3 * lane + 2] != restore_write_beat[lane] + 1)
-        fail($sformatf("case %s lane %0d: its events are not one write apart", case_name, lane));
-      flip = beat_mem[flip_write_beat[lane]];
-      restore = beat_mem[restore_write_beat[lane]];
-      if (!flip[129] || flip[83:80] != 4'd2 || !restore[129] || restore[83:80] != 4'd2 ||
+    for (int group = 0; group < groups; group++) begin
+      first = event_first_beats[3 * group];
+      flip_write_beat[group] = first + EVENT_BEATS;
+      restore_write_beat[group] = first + 2 * EVENT_BEATS + 1;
+      if (event_first_beats[3 * group + 1] != flip_write_beat[group] + 1 ||
+          event_first_beats[3 * group + 2] != restore_write_beat[group] + 1)
+        fail($sformatf("case %s group %0d: its events are not one write apart", case_name, group));
+      flip = beat_mem[flip_write_beat[group]];
+      restore = beat_mem[restore_write_beat[group]];
+      if (!flip[129] || flip[83:80] != target || !restore[129] || restore[83:80] != target ||
           flip[79:64] != restore[79:64] || flip[63:0] == restore[63:0])
-        fail($sformatf("case %s lane %0d: no grid write and restore of one word between its events",
-                       case_name, lane));
+        fail($sformatf("case %s group %0d: no write and restore of one word between its events",
+                       case_name, group));
       for (int beat = 0; beat < EVENT_BEATS; beat++)
-        if (beat_mem[first + beat][128:0] !== beat_mem[event_first_beats[3 * lane + 1] + beat][128:0] ||
-            beat_mem[first + beat][128:0] !== beat_mem[event_first_beats[3 * lane + 2] + beat][128:0])
-          fail($sformatf("case %s lane %0d: the three events differ in beat %0d", case_name, lane, beat));
-      if (result_mem[3 * lane][55:0] !== result_mem[3 * lane + 2][55:0] ||
-          result_mem[3 * lane][55:0] === result_mem[3 * lane + 1][55:0])
-        fail($sformatf("case %s lane %0d: the write does not change the result, or the restore does not undo it",
-                       case_name, lane));
+        if (beat_mem[first + beat][128:0] !== beat_mem[event_first_beats[3 * group + 1] + beat][128:0] ||
+            beat_mem[first + beat][128:0] !== beat_mem[event_first_beats[3 * group + 2] + beat][128:0])
+          fail($sformatf("case %s group %0d: the three events differ in beat %0d", case_name, group, beat));
+      if (result_mem[3 * group][55:0] !== result_mem[3 * group + 2][55:0] ||
+          result_mem[3 * group][55:0] === result_mem[3 * group + 1][55:0])
+        fail($sformatf("case %s %s: the write does not change the result, or the restore does not undo it",
+                       case_name, write_unit(flip)));
     end
   endtask
 
@@ -1609,10 +1616,10 @@ module reconstructor_tb;
     return {6'd0, item[129:0]};
   endfunction
 
-  // Offer a grid write on the edge after the last beat of the event before, then a
+  // Offer a write on the edge after the last beat of the event before, then a
   // second write or the next event's first beat, then the rest of the next event.
-  // Both must be taken on consecutive edges, and the beat after them no earlier
-  // than the event before can have finished a pass and its realignment pass.
+  // Both must be taken on consecutive edges, and hit_ready must fall behind them,
+  // so the beat after them is the first one that waited on the bus.
   task automatic send_behind_event(input logic [135:0] first_write, input logic [135:0] second_write,
                                    input bit two_writes, input int next_index, output int held_cycles);
     longint last_beat;
@@ -1625,49 +1632,71 @@ module reconstructor_tb;
     // Check that both kept beats are taken at once
     send_item(first_write, 1'b0, 1'b0);
     if (last_beat_cycle != last_beat + 1)
-      fail($sformatf("grid write taken %0d cycles after the last beat of the event before",
+      fail($sformatf("write taken %0d cycles after the last beat of the event before",
                      last_beat_cycle - last_beat));
     if (two_writes)
       send_item(second_write, 1'b0, 1'b0);
     else
       send_item(beat_mem[start], 1'b1, 1'b0);
     if (last_beat_cycle != last_beat + 2)
-      fail($sformatf("the beat after a waiting grid write taken %0d cycles after the write, not on the next edge",
+      fail($sformatf("the beat after a waiting write taken %0d cycles after the write, not on the next edge",
                      last_beat_cycle - last_beat - 1));
 
-    // Check that the next beat waits for the passes before it
+    // Time the beat that waited behind them
     resume = two_writes ? 0 : 1;
     send_item(beat_mem[start + resume], resume == 0, 1'b0);
     held_cycles = int'(last_beat_cycle - last_beat);
-    if (held_cycles < 2 * EVENT_BEATS)
-      fail($sformatf("a third beat taken %0d cycles after the last beat of the event in its passes",
+    if (held_cycles < 3)
+      fail($sformatf("a third beat taken %0d cycles after the last beat of the event before, with two beats held",
                      held_cycles));
     send_event_beats(next_index, resume + 1, EVENT_BEATS - 1);
     bus_idle();
   endtask
 
-  // In each lane, write and restore the word that decides an event while that
-  // event is in its passes, two writes at a time and one write with the next
-  // event behind it. Every event must read the table as the bus order leaves it.
-  task automatic run_gridwrite_passes();
+  // Offer one write a number of idle edges after the last beat of the event
+  // before, and the next event's first beat on the edge after it
+  task automatic send_after_gap(input logic [135:0] write, input int gap, input int next_index);
+    longint last_beat;
+    last_beat = last_beat_cycle;
+    book_event(next_index);
+    wait_cycles(gap);
+    send_item(write, 1'b0, 1'b0);
+    if (last_beat_cycle != last_beat + gap + 1)
+      fail($sformatf("write offered %0d idle edges after an event taken %0d cycles after it",
+                     gap, last_beat_cycle - last_beat));
+    send_event_beats(next_index, 0, EVENT_BEATS - 1);
+    bus_idle();
+  endtask
+
+  // In each group, write and restore the word that decides an event right
+  // behind that event, two writes at a time and one write with the next event
+  // behind it. Every event must read the table as the bus order leaves it.
+  // Grid writes wait for the passes of the event before. Calibration writes
+  // wait only for its calibration, so they are also offered one to eight idle
+  // edges after the last beat, across the end of that calibration.
+  task automatic run_write_passes(input string name, input logic [3:0] target, input int groups);
     logic [135:0] flip;
     logic [135:0] restore;
     int original;
     int flipped;
     int held_cycles;
-    int shortest;
-    int longest;
-    load_case("gridwrite");
-    check_gridwrite_layout();
+    int shortest [2];
+    int longest [2];
+    int gaps;
+    load_case(name);
+    check_write_layout(target, groups);
     power_on();
     load_tables();
-    shortest = 1000000;
-    longest = 0;
-    for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      flip = without_idle(beat_mem[flip_write_beat[lane]]);
-      restore = without_idle(beat_mem[restore_write_beat[lane]]);
-      original = 3 * lane;
-      flipped = 3 * lane + 1;
+    gaps = target == 4'd1 ? 8 : 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      shortest[kind] = 1000000;
+      longest[kind] = 0;
+    end
+    for (int group = 0; group < groups; group++) begin
+      flip = without_idle(beat_mem[flip_write_beat[group]]);
+      restore = without_idle(beat_mem[restore_write_beat[group]]);
+      original = 3 * group;
+      flipped = 3 * group + 1;
       send_event(original);
       for (int step = 0; step < 5; step++) begin
         case (step)
@@ -1677,16 +1706,29 @@ module reconstructor_tb;
           3: send_behind_event(flip, '0, 1'b0, flipped, held_cycles);
           default: send_behind_event(restore, '0, 1'b0, original, held_cycles);
         endcase
-        if (held_cycles < shortest)
-          shortest = held_cycles;
-        if (held_cycles > longest)
-          longest = held_cycles;
+
+        // Check the wait against the target's rule
+        if (target == 4'd2 && held_cycles < 2 * EVENT_BEATS)
+          fail($sformatf("%s: a third beat taken %0d cycles after the last beat of the event in its passes",
+                         write_unit(flip), held_cycles));
+        if (target == 4'd1 && step < 3 && held_cycles > EVENT_BEATS)
+          fail($sformatf("%s: two held calibration writes kept the next beat waiting %0d cycles",
+                         write_unit(flip), held_cycles));
+        if (held_cycles < shortest[step / 3])
+          shortest[step / 3] = held_cycles;
+        if (held_cycles > longest[step / 3])
+          longest[step / 3] = held_cycles;
       end
-      wait_results($sformatf("lane %0d", lane));
-      note($sformatf("lane %0d: 6 events, 5 held write groups, %0d results taken", lane, results_taken));
+      for (int gap = 1; gap <= gaps; gap++)
+        send_after_gap(gap % 2 == 1 ? flip : restore, gap, gap % 2 == 1 ? flipped : original);
+      wait_results(write_unit(flip));
+      note($sformatf("%s: %0d events, 5 held write groups, %0d writes after a gap, %0d results taken",
+                     write_unit(flip), 6 + gaps, gaps, results_taken));
     end
-    note($sformatf("the beat after each held pair taken %0d to %0d cycles after the last beat of the event before",
-                   shortest, longest));
+    note($sformatf("the beat after two held writes taken %0d to %0d cycles after the last beat of the event before",
+                   shortest[0], longest[0]));
+    note($sformatf("the beat after a held write and first beat taken %0d to %0d cycles after that last beat",
+                   shortest[1], longest[1]));
     check_status("end of run");
   endtask
 
@@ -1735,7 +1777,8 @@ module reconstructor_tb;
       "realign_edges": run_case("realign", READY_ALWAYS);
       "realign_traffic": run_realign_traffic();
       "realign_reset": run_realign_reset();
-      "gridwrite_passes": run_gridwrite_passes();
+      "gridwrite_passes": run_write_passes("gridwrite", 4'd2, LANE_COUNT);
+      "calwrite_passes": run_write_passes("calwrite", 4'd1, CALIBRATION_WRITE_PMTS);
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

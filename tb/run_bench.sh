@@ -25,6 +25,7 @@ runs=(
   "+test=realign_traffic"
   "+test=realign_reset"
   "+test=gridwrite_passes"
+  "+test=calwrite_passes"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

@@ -184,10 +184,6 @@ the release 1.5 run.
   from 0. `realign_reset` resets the block in every cycle from 8 before to 16
   after the last grid rewrite, through the sums and the hold, and checks the
   next result whole and `res_data` at 0 after reset.
-* The interface's calibration row says that a calibration beat waits for the
-  calibration of the event before it. Calibration writes pass through the same
-  two held beats as grid writes, so the wording is loose in the same way as the
-  grid-table row was, and no bench run checks it.
 * The repair stage after routing reruns the router over the whole die for each
   round, and each antenna round after it routes again. In the compare-box run
   its three rounds took 51 minutes (3 h 12 min in release 1.3); two of them ran
