@@ -69,6 +69,7 @@ layout-checks:
 	  SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) --no-print-directory check-taps CHECK_DB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory ir-map IR_RUN=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory clock-drop CHECK_DB=$(FINAL_ODB) IR_RUN=$(SIGNOFF_OUT) || status=1; \
 	CHECK_DESIGN=$(FINAL_ODB) $(OPENROAD_BATCH) scripts/check_floorplan.tcl 2>&1 \
 	  | tee build/checks/check_floorplan_final.log | grep '^check_floorplan:' || status=1; \
 	CHECK_DESIGN=$(FINAL_ODB) $(OPENROAD_BATCH) scripts/check_idcode.tcl 2>&1 \

@@ -22,7 +22,7 @@ IR_MAP ?= $(CHECKS_OUT)/ir_map.png
 IR_MAP_OWN ?= $(CHECKS_OUT)/ir_map_own_scale.png
 PYTHON ?= python3
 
-.PHONY: clock-report check-taps ir-map
+.PHONY: clock-report check-taps ir-map clock-drop
 
 # Report insertion delay, skew and macro clocks, one corner a session
 clock-report:
@@ -45,6 +45,14 @@ check-taps:
 ir-map:
 	$(PYTHON) scripts/ir_map.py $(IR_RUN) --png $(IR_MAP)
 	$(PYTHON) scripts/ir_map.py $(IR_RUN) --png $(IR_MAP_OWN) --own-scale
+
+# Read the drop at the macros' heads and at every cluster of clock cells
+clock-drop:
+	@set -o pipefail; mkdir -p $(CHECKS_OUT); \
+	CELLS_DB=$(CHECK_DB) CELLS_CSV=$(CHECKS_OUT)/clock_cells.csv $(CHECK_OPENROAD) -threads 2 scripts/clock_cells.tcl 2>&1 \
+	  | tee $(CHECKS_OUT)/clock_cells.log | grep '^clock_cells:'; \
+	$(PYTHON) scripts/clock_drop.py $(IR_RUN) --cells $(CHECKS_OUT)/clock_cells.csv --table $(CHECKS_OUT)/clock_clusters.csv \
+	  | tee $(CHECKS_OUT)/clock_drop.log
 
 # Skew budget settings
 # The tree stage's arrivals take the flow's placement estimate, with its
