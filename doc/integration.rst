@@ -244,6 +244,96 @@ the calibration and grid tables must be loaded again over the hit bus before
 events are reconstructed. The full status word is given in *Event reconstructor
 interface*, TAP.
 
+Metal-only changes
+------------------
+
+The base layers of the block carry spare cells and a metal-programmable IDCODE,
+so a logic fix or a new revision mark after tape-out needs new masks for Metal1
+to Metal5 and their vias only.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in 16 clusters. Each lane has one (``lane_0`` to ``lane_7``),
+and so has each group of units in the open spine (``compare``, ``waveform``,
+``calibration``, ``hit``, ``result`` and ``test``). These 14 clusters hold the
+same mix of 41 gates and 4 scan registers with 16 tie cells, spread over the area
+where the logic of their units is placed. The event-store channels of the two end
+stacks hold a small cluster each (``store_south`` and ``store_north``), with 11
+spares and 4 tie cells. Every spare is named ``spare_<region>_<cell>_<n>`` and its
+tie cells ``spare_<region>_tielo_<n>`` and ``spare_<region>_tiehi_<n>``, so
+``get_cells spare_lane_3_*`` finds one cluster. The cell of each kind and the units
+behind each region are listed in *Event reconstructor specification*, Metal-only
+changes. The tables below are generated from the signed database. Release 1.5
+carries no spares, so they are first written by the release run of the first
+layout that has them.
+
+.. include:: integration_spares.rst
+
+Every spare input is tied and every output is open, and the spares, their tie
+cells and the tie nets are marked ``dont_touch``. The spares are in the hand-off
+netlist and GDS, and no port or register of the design reads them.
+
+Using a spare
+~~~~~~~~~~~~~
+
+Take the spares from the cluster of the unit that the fix changes. To use a
+spare gate, move its inputs from the tie net to the nets of the fix and connect
+its output. The tie cell stays, because it still ties the other spares of its
+group.
+
+A spare register is clocked from the start. Its ``CLK`` is a sink of the nearest
+clock tree tap and is balanced with the registers around it, so a fix changes no
+clock net and adds no skew. To use it:
+
+1. Move ``D`` from its tie to the fix's net and connect ``Q``.
+2. If the register needs the reset, move ``RESET_B`` from its own ``tiehi`` to a
+   nearby net of the synchronized core reset. This adds one load and one recovery
+   check.
+3. If it must be tested by scan, put it into one of the shortest chains of the
+   chain table above, so that the chains stay within one flop of each other.
+   Connect the ``Q`` of one flop of that chain to the spare's ``SCD`` and the
+   spare's ``Q`` to the ``SCD`` of the next flop, and move ``SCE`` to a nearby
+   ``scan_en`` net. A spare register left off the chains loses only its own fault
+   coverage.
+
+Every net that a fix taps, the reset and ``scan_en`` included, must have at most
+7 loads before the tap, because Liberty's fanout limit is 8. Where the nearby
+nets are full, tap them through a spare ``buf_2``.
+
+Changing the IDCODE
+~~~~~~~~~~~~~~~~~~~
+
+The version (IDCODE bits 31 to 28) and the manufacturer identity (bits 11 to 1)
+are driven by tie cells in ``u_tap.u_idcode_fields``. Each of these 15 bits has a
+``sg13g2_tiehi`` and a ``sg13g2_tielo`` side by side, and only the cell of its
+present value drives it, as the second table above shows. To change a bit, move
+its net from the output pin of that cell to the output pin of its neighbour,
+which is a change of Metal1 and Metal2 over a few um. Version 2, for example,
+moves bit 28 from ``u_version_0_high`` to ``u_version_0_low`` and bit 29 from
+``u_version_1_low`` to ``u_version_1_high``. The part number and bit 0 are in the
+logic of the TAP and cannot be changed in metal.
+
+The same connections must be changed in the RTL of ``idcode_fields``, and the
+expected IDCODE in the testbench, in the memory BIST netlist simulation and in
+``scripts/check_idcode.tcl``, which holds the database to the pairs.
+
+Signing off a change
+~~~~~~~~~~~~~~~~~~~~
+
+A fix is made in three steps. The RTL is changed and synthesized again, which
+gives the netlist that the equivalence check compares with. The spares are then
+reconnected on the release's routed database, and only the changed nets are
+routed again. Last, the changed database is signed off in full on a
+configuration of its own, with the block's limits and a frozen table that holds
+the cells and the base layers to the release's database. The release's RTL and
+scripts stay as they are, so the release still rebuilds, and the changes of the
+fix to the RTL and the tests are kept as a patch.
+
+The outline, the pins and the abstract do not change. Build the other views again
+with ``make handoff HANDOFF_CONFIG=<the fix's configuration>``, and time and
+verify the chip again with the new netlist, parasitics, timing models and GDS.
+
 Known limitations
 -----------------
 

@@ -172,6 +172,8 @@ integration-tables: $(HANDOFF_WORK)/inputs.ok $(HANDOFF_OUT)/reconstructor.v \
 	@mkdir -p $(HANDOFF_TABLES)
 	@set -o pipefail; PIN_DB=$(HANDOFF_ODB) PIN_TABLE=doc/integration_pins.rst \
 	  $(HANDOFF_OPENROAD) scripts/handoff/pin_table.tcl 2>&1 | tee $(HANDOFF_TABLES)/pins.log | grep '^pin_table:'
+	@set -o pipefail; SPARE_DB=$(HANDOFF_ODB) SPARE_TABLE=doc/integration_spares.rst \
+	  $(HANDOFF_OPENROAD) scripts/handoff/spare_table.tcl 2>&1 | tee $(HANDOFF_TABLES)/spares.log | grep '^spare_table:'
 	$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call handoff_port_clock,$(corner)))
 	python3 scripts/handoff/tables.py clock --output doc/integration_clock.rst \
 	  $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(firstword $(subst _, ,$(corner)))=$(HANDOFF_TABLES)/port_clock_$(corner).tsv)
