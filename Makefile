@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/reconstructor.toml
 
-.PHONY: all test cases model-test bench turnaround xprop signoff-function early signoff layout-checks clean
+.PHONY: all test cases model-test bench turnaround clock-gates xprop signoff-function early signoff layout-checks clean
 
 all: place
 
@@ -22,6 +22,10 @@ bench:
 # Pass turnaround on the workload, at most 7 cycles
 turnaround:
 	tests/turnaround/run.sh
+
+# Clock gate edges on every bench run
+clock-gates:
+	tests/clock_gates/run.sh
 
 # Four-state check that no control output is unknown after reset
 xprop:
@@ -44,8 +48,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
 # Continuous-integration test command
-test: model-test signoff-function turnaround xprop ci-place early check-floorplan scan-shift
-	@echo "test: 8 passed, 0 failed"
+test: model-test signoff-function turnaround clock-gates xprop ci-place early check-floorplan scan-shift
+	@echo "test: 9 passed, 0 failed"
 
 # Full sign-off
 # Builds the layout to GDS, runs every sign-off check and then the

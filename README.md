@@ -233,16 +233,23 @@ landing. It runs:
 2. `signoff run signoff/reconstructor.toml --only lock,design,bench,coverage,mutants`;
 3. the pass turnaround probe on the workload (`tests/turnaround/run.sh`), which
    fails above 7 cycles;
-4. a four-state Icarus simulation of the RTL from both resets
+4. the clock gate probe (`tests/clock_gates/run.sh`), which repeats every run of
+   the bench and of the extra bench with a checker on each `clock_gate`
+   instance. While `scan_en` is 0, a gate must pass exactly the rising edges of
+   `clk` at which its enable is 1. The probe fails on a missing or extra gated
+   edge, on a failed run, and on any instance of the RTL that was not seen both
+   enabled and held. It catches the mutant of a clock gate's test enable stuck
+   at 1, which no port shows and which sign-off's mutant run keeps as a survivor;
+5. a four-state Icarus simulation of the RTL from both resets
    (`tests/xprop/run.sh`), which fails when a control output (`hit_ready`,
    `res_valid`, `tdo`, `scan_out`) is unknown after reset;
-5. the flow through placement (`make ci-place`), which fails on an unconstrained
+6. the flow through placement (`make ci-place`), which fails on an unconstrained
    endpoint, a constraint that matches nothing, an illegal macro or an unconnected
    supply;
-6. `signoff run --early` on the placed database;
-7. `make check-floorplan`, which holds the placed design and the flow settings to
+7. `signoff run --early` on the placed database;
+8. `make check-floorplan`, which holds the placed design and the flow settings to
    the floorplan and scan targets;
-8. the scan shift simulation (`tests/scan/run.sh`): it traces the eight chains
+9. the scan shift simulation (`tests/scan/run.sh`): it traces the eight chains
    in the placed netlist and shifts a random and a 0011 pattern through all of
    them in four states (design review DR-4).
 
