@@ -133,6 +133,7 @@ export MAX_ROUTING_LAYER = Metal5
 export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
+export PRE_GLOBAL_ROUTE_TCL = flow/route_hold.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/route_report.tcl
 
 # Detailed routing, repair and fill

@@ -34,7 +34,7 @@ STAGE_HOOKS := \
   3_4_place_resized:flow/place_repair.tcl \
   3_5_place_dp:flow/place_finish.tcl \
   4_1_cts:flow/clock_tree.tcl,flow/clock_finish.tcl,constraints/flow.sdc \
-  5_1_grt:flow/route_report.tcl \
+  5_1_grt:flow/route_hold.tcl,flow/route_report.tcl \
   5_2_route:flow/route_layers.tcl \
   5_3_fillcell:flow/eco.tcl,flow/eco_again.tcl,flow/extract.tcl,flow/eco_route.tcl \
   6_final:flow/pdn_vias.tcl
