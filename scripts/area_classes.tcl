@@ -133,6 +133,7 @@ proc classify {inst} {
   lassign $parts prefix index
 
   if {[$master isFiller]} { return fill }
+  if {[string match spare_* $name]} { return spare }
   if {[$master getType] eq "CORE_ANTENNACELL"} { return antenna }
   if {[regexp {^sg13g2_tie(hi|lo)} $master_name]} { return tie }
   if {[regexp {^sg13g2_s?(df|dl[hl])} $master_name]} { return flop }
@@ -181,6 +182,7 @@ set classes {
   port      "port buffers"
   antenna   "antenna diodes"
   tie       "tie cells"
+  spare     "spare cells and their ties"
   synthesis "synthesis buffers"
   logic     "logic"
   fill      "taps, fill and decap"
