@@ -110,6 +110,36 @@ the places, regions, pins, straps, taps and tree, and the run records "Columns
 floorplan, placement and global route" and "Clock tree of the columns floorplan"
 give the runs that set them.
 
+## Metal-only changes
+
+The base layers carry spare cells and a metal-programmable IDCODE, so that a
+fix or a revision mark after tape-out changes Metal1 to Metal5 and their vias
+only. The specification's section "Metal-only changes" gives the plan and its
+reasons, and `doc/integration.rst` the same for chip integration, with the
+generated table of the spares of the signed layout.
+
+* 16 clusters of spares stand where the logic of each lane, the compare and
+  pass control, the waveform, the calibration and centroid, the hit and result
+  ports, the TAP and BIST, and the two event-store channels is placed: 884
+  cells and 11,721 um2. A full cluster holds 6 `inv_1`, 6 `nand2_1`, 6
+  `nor2_1`, 4 `a21oi_1`, 2 `a22oi_1`, 8 `xor2_1`, 4 `mux2_1`, 3 `buf_2`, 2
+  `buf_8` and 4 `sdfrbpq_1` registers with their tie cells. They are named
+  `spare_<region>_<cell>_<n>`, so `get_cells spare_lane_3_*` finds one
+  cluster.
+* A fix uses a spare gate by moving its inputs from the tie net to the fix's
+  nets and connecting its output. A spare register is already clocked by the
+  tree, so its clock needs no change. Its reset and scan enable move to a
+  nearby reset or `scan_en` net with at most 7 loads, and it joins one of the
+  shortest scan chains if it is to be tested.
+* Each of the IDCODE's 15 version and manufacturer bits has a kept `tiehi`
+  and `tielo` side by side (`u_tap.u_idcode_fields.u_version_0_high` and
+  `_low`). A new version moves each changed bit's connection to the
+  neighbouring cell. The RTL of `idcode_fields`, the bench's expected IDCODE
+  and the BIST netlist run change with it.
+* The fix is synthesized from the changed RTL, made on the routed database by
+  reconnecting spares and routing the changed nets again, and signed off with
+  the base layers frozen against this release's database.
+
 ## Status
 
 Every figure below is of release 1.5 (layout of 6f645ba) and its release run
