@@ -564,8 +564,9 @@ the flow's own steps through it. Every fix below is in the specification.
        Dealt in table order, one lane's four registers would take the last
        places, at one end of its channel about 1,000 um from the other.
      - moderate
-     - The kinds are dealt in turn, and each tie serves 8 pins taken in the
-       same order. Tie nets are ``dont_touch`` too.
+     - The kinds are dealt in turn, and each tie serves up to 8 pins cut
+       from the cluster by place. Tie nets were marked ``dont_touch`` too
+       at first (see CR-33).
      - ``make check-floorplan`` (spread of each cluster)
    * - CR-28
      - Release 1.2's final netlist has 108 of 316 reset nets and 578 of 996
@@ -607,3 +608,13 @@ the flow's own steps through it. Every fix below is in the specification.
      - Each spare register has a ``tiehi`` of its own, and the ``tielo``
        groups are cut by place.
      - ``make check-floorplan``, sign-off ``electrical``
+   * - CR-33
+     - Found in the first global route with spares: the antenna repair
+       stopped with "ODB-0373 Attempt to connect iterm to dont_touch net
+       spare_hit_tielo_11_net", since a marked tie net cannot take a diode.
+     - serious
+     - Only the spares and their tie cells are marked. Repair leaves a net
+       driven by a marked cell alone: ``repair_design`` on the trial's
+       tree-stage database with every tie net unmarked changed none of the
+       232 spare tie nets.
+     - release 1.6 run (global-route log), ``make check-floorplan``

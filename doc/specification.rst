@@ -1136,9 +1136,11 @@ each register's ``RESET_B`` is tied high. A ``tielo`` drives at most 8 pins,
 Liberty's fanout limit, cut from the cluster's pins by place, and stands among
 them. Each register has a ``tiehi`` of its own, because one for the four
 registers spread over a cluster made a net of up to 1,350 um and 0.27 pF on the
-placement estimate, against the tie cell's 0.3 pF limit. The outputs are left unconnected. Every spare, its tie cells
-and their nets are marked ``dont_touch`` when they are created, so no repair,
-resizing, buffer removal or tie sharing changes them. The tree stage connects
+placement estimate, against the tie cell's 0.3 pF limit. The outputs are left unconnected. Every spare and its tie cells
+are marked ``dont_touch`` when they are created, so no repair, resizing, buffer
+removal or tie sharing changes them, and repair leaves the nets that they drive
+alone. The tie nets themselves are not marked, because the antenna repair must
+be able to add a diode to a long one. The tree stage connects
 register clock pins itself (``flow/clock_tree.tcl`` moves every sink to its tap,
 and ``flow/clock_finish.tcl`` clones the gates and hangs the macros), and an
 instance marked ``dont_touch`` cannot be reconnected, so the mark is cleared on

@@ -186,9 +186,6 @@ foreach {region units} $spare_regions {
   # An instance marked dont_touch cannot be resized, removed or
   # reconnected, so the mark is set once every pin is connected.
   set area 0.0
-  foreach inst $ties {
-    [[$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet] setDoNotTouch 1
-  }
   foreach inst [concat $spares $ties] {
     $inst setDoNotTouch 1
     set master [$inst getMaster]
