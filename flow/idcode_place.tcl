@@ -112,3 +112,27 @@ foreach pair $pairs {
   lappend obstacles [list $site_x $row_y [expr {$site_x + $width}] [expr {$row_y + $height}]]
 }
 puts "idcode place: [llength $pairs] tie pairs held side by side"
+
+# Join the supplies
+# The cells were marked dont_touch before the grid's global connection,
+# which the database refuses for a marked cell, so their supply pins are
+# joined here with the mark lifted for the moment.
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match u_tap.u_idcode_fields.* [$inst getName]]} continue
+  $inst setDoNotTouch 0
+  foreach pin [$inst getITerms] {
+    switch [[$pin getMTerm] getSigType] {
+      POWER { $pin connect $vdd }
+      GROUND { $pin connect $vss }
+    }
+  }
+  $inst setDoNotTouch 1
+  incr joined
+}
+if {$joined != 30} {
+  error "idcode place: $joined IDCODE cells joined to the supplies, 30 expected"
+}
+puts "idcode place: $joined cells joined to VDD and VSS"

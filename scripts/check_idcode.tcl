@@ -70,6 +70,14 @@ foreach {field width lowest} {version 4 28 manufacturer 11 1} {
       if {![$inst isPlaced]} {
         fail "[$inst getName] is not placed"
       }
+      foreach pin [$inst getITerms] {
+        set type [[$pin getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set supply [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {[$pin getNet] eq "NULL" || [[$pin getNet] getName] ne $supply} {
+          fail "[$inst getName]/[[$pin getMTerm] getName] is not on $supply"
+        }
+      }
     }
     if {$failures > $before} continue
 
