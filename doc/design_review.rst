@@ -618,3 +618,22 @@ the flow's own steps through it. Every fix below is in the specification.
        tree-stage database with every tie net unmarked changed none of the
        232 spare tie nets.
      - release 1.6 run (global-route log), ``make check-floorplan``
+   * - CR-34
+     - The IDCODE's version and manufacturer fields were constants of the
+       TAP's RTL, which synthesis folded into its capture logic, so a new
+       revision mark needed new base layers. The block could not take a
+       metal-only change of its own identity.
+     - moderate
+     - An RTL change after freeze, for this reason alone: ``idcode_fields``
+       drives the 15 bits from kept tie-cell pairs. The IDCODE read through
+       the TAP stays 0x1524_3001.
+     - bench ``tap_bist`` and ``resets`` (IDCODE read), ``scripts/check_idcode.tcl``,
+       sign-off ``equiv`` and ``rtl`` in the release 1.6 run
+   * - CR-35
+     - Found by the landing check on the trial's placed database: the 30
+       IDCODE cells had no supply, because the grid's global connection
+       does not connect a cell marked ``dont_touch``.
+     - serious
+     - ``flow/idcode_place.tcl`` joins their supplies with the mark lifted
+       for the moment, and the IDCODE check holds their supply pins.
+     - ``make ci-place``, ``scripts/check_idcode.tcl``, sign-off ``lvs``
