@@ -587,6 +587,51 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 0 router, DRC and LVS pass
      - 0.812
      - `Release 1.5 run <release-1.5.rst>`_
+   * - macro lead check below the heads, on a copy of release 1.5's routed database with ``event_a_low`` made late
+     - the repair stage's lead step alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Macro lead check below the heads <macro-lead-check.rst>`_
+   * - drop at the clock cells of release 1.5
+     - release 1.5's drop maps read at every clock cell
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Drop at the clock heads and clusters of release 1.5 <clock-drop-release-1.5.rst>`_
+   * - release 1.6 trial (053d7da): spares, IDCODE cells, heads off their drivers; global route 1
+     - global route, stopped by DRT-9419 in its hold pass
+     - +0.18 at the tree stage
+     - 0
+     - +0.03 at the tree stage
+     - 
+     - 
+     - 0.816 at the tree stage
+     - `Release 1.6 trials <release-1.6-trials.rst>`_
+   * - release 1.6 trial, global route 2 (no hold pass)
+     - global route, stopped by ODB-0373 in its antenna repair
+     - +0.331 after its repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.6 trials <release-1.6-trials.rst>`_
+   * - release 1.6 trial, global route 3 (tie nets unmarked)
+     - global route
+     - +0.314
+     - 0
+     - -0.045 (no hold repair at this stage)
+     - 0
+     - 
+     - 
+     - `Release 1.6 trials <release-1.6-trials.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels
