@@ -196,15 +196,25 @@ the release 1.5 run.
   earliest register at the slow corner), with routed leads of 0.160 to 0.192 ns;
   the tap-to-tap offsets (0.220 ns) and the spread inside one tap (0.199 ns) are
   the largest parts of the remaining 0.458 ns (run record "Release 1.5 run").
-* The repair stage's check of the macro leads after routing moves a late macro's
-  leaf onto the net above it. With the heads of release 1.5 that net is the
-  head's own input, so the leaf would bypass its head, leave the head without a
-  load and hang its long wire on a tree net again. No macro was late in the
-  release 1.5 run, so the check moved nothing.
-* The macros' heads stand beside the tree buffers that they hang on, so clock
-  buffers gather there (design review CR-15). The drop maps of release 1.5 put
-  the worst drop of both rails at the tree builder's buffers under the STS_1 tap
-  (VDD 5.25 mV, VSS 5.20 mV); the drop at the heads was not read on its own.
+* The repair stage's lead check after routing now trims a late macro's lead
+  below its head (run record "Macro lead check below the heads"). Only the
+  macros with a trim buffer between head and leaf can gain more than the
+  leaf's size gives (about 0.036 ns), so a macro made later than that is only
+  listed there, and only the tree stage can hang its head higher. The check
+  reads the slow corner only.
+* `make clock-drop` calls a cluster of clock cells a local hot spot when its
+  drop is more than 20% above the ring 10 to 50 um around it. The 20% was set
+  on release 1.5's map, where 0.4% of the logic cells stand that far above
+  their own ring, and has not been tried on another design.
+* The global-route stage repairs no hold, because its hold pass stopped the
+  release 1.6 trial with DRT-9419 on a hold buffer that it had just placed
+  (run record "Release 1.6 trials"). Hold is repaired at the tree stage and
+  on the routed extraction, which now takes the whole hold repair of the
+  routed layout.
+* Unused spare registers are off the scan chains, and their tie nets are not
+  marked `dont_touch` (the antenna repair must be able to add a diode), so
+  only the cells are held against repair. The IDCODE pairs are placed `FIRM`,
+  and a later script must lift that status to move them.
 * The proof that would set aside the mutant `u_waveform.tail is never reset`
   takes about a minute and is undecided on a loaded machine, so the mutant
   counts as a survivor there (release 1.5 run, and the landing check); release
@@ -231,9 +241,14 @@ the release 1.5 run.
 * `u_waveform.input_data[25:16]` is written but no longer read since the bin
   compare was retimed; synthesis removes it.
 * The mutant of a clock gate's test enable stuck at 1
-  (`u_lane_7.u_gate_datapath`) survives. It changes no port and no macro pin in any
-  cycle, only clock power, so no test from the ports or the memory models can
-  catch it.
+  (`u_lane_7.u_gate_datapath`) changes no port and no macro pin, only clock
+  power, so sign-off's mutant run counts it as a survivor: its bench may not
+  reach inside the design. Sign-off's help says that it sets aside a mutant
+  that shows only when a clock gate's test pin rises where `[[inserted]]`
+  holds that input at 0, as it holds `scan_en`, but it did not set this one
+  aside. The own probe `make clock-gates` catches it (2,100,820 extra gated
+  edges on a copy with the pin tied high). The probe never sees `scan_en` at
+  1, since no bench run drives it.
 * The bench runs with its own models of the two SRAMs (`tb/memory_models.sv`),
   written to behave like the kit's functional model, so that the BIST runs can
   put a stuck-at cell in any memory. The BIST netlist run uses the kit's models.
