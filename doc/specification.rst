@@ -950,11 +950,15 @@ routed up to 0.37 ns earlier than the tree stage had balanced them.
 
 Routing can move a macro's clock against its registers' by more than the lead
 (0.13 ns on ``event_a_high`` in the compare-box run). The first round of the
-repair after routing therefore checks every lead on the routed extraction, and
-a macro that leads by less than 0.03 ns has its leaf hung one level up the tree,
-about 0.15 ns earlier. This only makes a macro clock earlier, which adds hold
-slack at the macro's inputs, and the round's routed verdict judges the setup of
-those inputs.
+repair after routing therefore checks every lead on the routed extraction at
+the slow corner. A macro that leads by less than 0.03 ns keeps its head and has
+its lead trimmed below it, as the tree stage trims it: trim buffers between the
+head and the leaf are taken out from the leaf's end and the leaf is sized among
+``buf_2``, ``buf_4`` and ``buf_8``, and the smallest lead of at least 0.03 ns with
+a clock slew of at most 0.12 ns is kept. A macro that no choice brings there is
+listed, since only the tree stage can hang its head higher. This only makes a
+macro clock earlier, which adds hold slack at the macro's inputs, and the
+round's routed verdict judges the setup of those inputs.
 
 Resets
 ------
