@@ -18,6 +18,14 @@ run's database): the grid columns at the west and east edges, the stacks at the
 ends of the spine, the logic in the spine, and the wires that cross the macros
 east to west on Metal5 (red).
 
+## Release 1.6, in its release run
+
+Release 1.6 puts spare cells and a metal-programmable IDCODE into the base
+layout (section "Metal-only changes" below). Its release run builds commit
+2894b5a from a clean clone (run record "Release 1.6 trials" for the trial
+before it). Until that run ends, every figure in this README is release 1.5's,
+whose layout has no spares, and the closed and open items are release 1.5's.
+
 ## Release 1.5
 
 Release 1.5 is the layout of commit 6f645ba. Its release run (`make signoff
