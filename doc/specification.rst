@@ -146,6 +146,15 @@ cells in place of 6,282. The 16 bins fewer than the first
 synthesis saved about 1,750 synthesized cells, or about 110 a bin against the 74
 planned.
 
+The plan's estimate of 31,000 placed cells remains the specification's figure,
+and every bin count lies above it. Corrected by these runs, the planned size at
+48 bins is about 45,300 cells synthesized (36,000 without buffers and tie cells)
+and about 47,300 standard cells placed with the clock tree and every repair
+(release 1.6: 45,304 synthesized, 47,262 placed without the spares, 818,931
+um2). The spares of the section on metal-only changes come on top of that, 884
+cells and 11,721 um2, which gives 48,146 placed cells and 830,652 um2 in
+release 1.6.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 11 13 11 43

@@ -632,6 +632,15 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 
      - 
      - `Release 1.6 trials <release-1.6-trials.rst>`_
+   * - release 1.6 (2894b5a)
+     - sign-off, whole: SIGNOFF PASS; every own layout check passes (skew 0.517 ns, utilization 56.1% with the spares)
+     - +0.18 at the tree stage, +0.314 at global route, +0.288 extracted, +0.286 and +0.284 after two repair rounds, +0.663 at sign-off
+     - 0
+     - -0.045 at global route (no hold repair there), -0.042 extracted, -0.003 and +0.032 after the rounds, +0.042 at sign-off (fast)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 0.831
+     - `Release 1.6 run <release-1.6.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels
