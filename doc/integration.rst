@@ -12,7 +12,7 @@ clock tree and the power grid in *Event reconstructor specification*.
 Every table below that says it is generated is written by ``make
 integration-tables`` from the signed database, the final netlist and the sign-off
 run of the same layout. Every generated table of this revision comes from the
-layout of release 1.5 (6f645ba) and its release run (run record "Release 1.5
+layout of release 1.6 (2894b5a) and its release run (run record "Release 1.6
 run"), written after that run, which sign-off and every own layout check passed.
 
 Outline and pins
@@ -264,9 +264,8 @@ spares and 4 tie cells. Every spare is named ``spare_<region>_<cell>_<n>`` and i
 tie cells ``spare_<region>_tielo_<n>`` and ``spare_<region>_tiehi_<n>``, so
 ``get_cells spare_lane_3_*`` finds one cluster. The cell of each kind and the units
 behind each region are listed in *Event reconstructor specification*, Metal-only
-changes. The tables below are generated from the signed database. Release 1.5
-carries no spares, so they are first written by the release run of the first
-layout that has them.
+changes. The tables below are generated from the signed database of release
+1.6, the first layout that has them.
 
 .. include:: integration_spares.rst
 
@@ -338,8 +337,8 @@ Known limitations
 -----------------
 
 * The hand-off views were built and read back, and the tables in these notes
-  written, from release 1.5's layout after its release run (run record "Release
-  1.5 run", hand-off section). Its cell count stays above the plan's estimate
+  written, from release 1.6's layout after its release run (run record "Release
+  1.6 run", hand-off section). Its cell count stays above the plan's estimate
   (README, Status, and ``signoff/pending``).
 * The flow's own final netlist leaves out the antenna diodes (1,064 in release 1.0), whose pins
   the parasitics name, so the views carry the netlist that sign-off exports

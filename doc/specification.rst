@@ -1399,14 +1399,17 @@ above their surroundings. TopMetal1 and the rail stacks were the largest shares,
 which the wider straps, the four-cut stacks and the spread clock buffers above
 address. The widened grid with the spread clock buffers dropped 5.43 mV on VDD
 and 5.16 mV on VSS on release 1.0, 5.45 and 5.17 mV on release 1.3 and 5.47 and
-5.31 mV on release 1.4 at 113.73 mW, and 5.25 and 5.20 mV on release 1.5 at
-112.03 mW (sign-off's drop check; run records "Drop of the columns power grid",
-"Release 1.3 run", "Release 1.4 run" and "Release 1.5 run"): the spine's level
-stayed, and the spots above it went. ``doc/ir_after.png`` maps release 1.5's drop
-on the limit's scale, and ``doc/ir_after_own_scale.png`` on the scale of its own
-worst drop, where the worst spots stand at the clock buffers under the STS_1 tap
-near (1,300, 140) um. Each rail's five taps carry 93.3 mA (VDD) and 93.4 mA
-(VSS), 35.2 and 35.1 mA of it at the centre taps.
+5.31 mV on release 1.4 at 113.73 mW, 5.25 and 5.20 mV on release 1.5 at 112.03
+mW, and 5.42 and 5.39 mV on release 1.6 at 113.78 mW (sign-off's drop check;
+run records "Drop of the columns power grid", "Release 1.3 run", "Release 1.4
+run", "Release 1.5 run" and "Release 1.6 run"): the spine's level stayed, and
+the spots above it went. ``doc/ir_after.png`` maps release 1.6's drop on the
+limit's scale, and ``doc/ir_after_own_scale.png`` on the scale of its own worst
+drop, where the worst spots stand at the clock buffers under the STS_1 tap near
+(1,300, 120) um. Each rail's five taps carry 94.8 mA, 36.4 (VDD) and 36.6 mA
+(VSS) of it at the centre taps. Since release 1.6 each macro's head stands 20 um
+from the tree buffer it hangs on, and no head is a local hot spot (``make
+clock-drop``).
 
 Known risks
 -----------
