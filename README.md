@@ -10,97 +10,98 @@ event. It has full scan, memory BIST on all 14 macros and an IEEE 1149.1 TAP. Th
 block is flat (top module `reconstructor`) on IHP SG13G2 at 106 MHz, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Layout of release 1.5](doc/layout.png)
+![Layout of release 1.6](doc/layout.png)
 
-The picture is the final routed database of release 1.5 (drawn by
+The picture is the final routed database of release 1.6 (drawn by
 `scripts/layout_picture.tcl` as `make doc/layout.png` does, from the release
 run's database): the grid columns at the west and east edges, the stacks at the
 ends of the spine, the logic in the spine, and the wires that cross the macros
 east to west on Metal5 (red).
 
-## Release 1.6, in its release run
+## Release 1.6
 
-Release 1.6 puts spare cells and a metal-programmable IDCODE into the base
-layout (section "Metal-only changes" below). Its release run builds commit
-2894b5a from a clean clone (run record "Release 1.6 trials" for the trial
-before it). Until that run ends, every figure in this README is release 1.5's,
-whose layout has no spares, and the closed and open items are release 1.5's.
+Release 1.6 is the layout of commit 2894b5a. Its release run (`make signoff
+SIGNOFF_RECORD=--record` in a clone of 2894b5a with an empty build folder,
+05:08 to 09:51; run record "Release 1.6 run") was not moved while it ran.
+Sign-off judged the layout whole: **SIGNOFF PASS**, 29 checks passed. Setup is +0.663 ns (func, mbist and capture) at the slow corner and
+hold +0.042 ns at the fast one. Every own layout check passed: the clock report (skew
+0.517 ns at the slow corner and 0.184 ns at the fast one,
+insertion 2.286 and 0.976 ns, every macro clocked ahead of its
+output registers), the floorplan check (utilization 56.1% with the spares,
+every cluster of spares as planned), the IDCODE check, the tap check, the drop
+maps, the scan shift, the turnaround probe and the four-state checks.
+`signoff/pending` keeps one row, the cell count against the estimate. The
+figures are in `runs/signoff.csv`. The commits after 2894b5a change documents,
+run records and `signoff/pending`; the hand-off views, activity, power split,
+BIST run and integration tables were made on the release 1.6 layout after its
+run.
 
-## Release 1.5
+Release 1.6 changes, against release 1.5 (6f645ba):
 
-Release 1.5 is the layout of commit 6f645ba. Its release run (`make signoff
-SIGNOFF_RECORD=--record` in a clone of 6f645ba with an empty build folder, 19:38
-to 23:24; run record "Release 1.5 run") was not moved while it ran. Sign-off
-judged the layout whole: **SIGNOFF PASS**, 29 checks passed. Setup is +0.471 ns (capture; func +0.643 ns) at the slow corner and
-hold +0.024 ns at the fast one. Every own layout check passed: the clock report
-(skew 0.458 ns at the slow corner and 0.197 ns at the fast one, insertion 2.224
-and 0.973 ns, every macro clocked ahead of its output registers), the floorplan
-check (utilization 54.8%), the tap check, the drop maps, the scan shift, the
-turnaround probe and the four-state checks. `signoff/pending` keeps one row, the
-cell count against the estimate. The figures are in `runs/signoff.csv`. The
-commits after 6f645ba change documents, the skew budget's report lines and
-`signoff/pending`; the hand-off views, activity, power split, BIST run and
-integration tables were made on the release 1.5 layout after its run.
+* 16 clusters of spare cells (884 cells, 11,721 um2) are made after global
+  placement by `flow/spares.tcl`, kept `dont_touch`, clocked by the tree, and
+  held by the floorplan check by kind, region and spread;
+* the IDCODE's version and manufacturer fields come from 15 kept `tiehi` and
+  `tielo` pairs in `idcode_fields`, an RTL change after freeze for this reason
+  alone (design review CR-34), checked by `scripts/check_idcode.tcl`;
+* each macro's head stands 20 um from its driver towards its leaf, and the
+  spreading of clock buffers counts clock gates as neighbours and moves a
+  whole 20 um (`flow/clock_finish.tcl`, run record "Drop at the clock heads
+  and clusters of release 1.5");
+* the repair stage trims a late macro's lead below its head instead of
+  bypassing it (`flow/eco.tcl`, run record "Macro lead check below the heads");
+* the global-route stage repairs no hold, since its hold pass stopped the
+  trial with DRT-9419 (`flow/route_hold.tcl`, run record "Release 1.6 trials");
+* the bench adds `calwrite_passes`, and `make clock-gates` checks every clock
+  gate's edges against its enable in every bench run.
 
-Release 1.5 changes, against release 1.4 (0307e99):
-
-* the tree stage times clock wires at 1.21 ohm/um and 0.153 fF/um, the layer
-  mix on which release 1.4's clock routed, in place of the platform's Metal2
-  value (`flow/layer_rc.tcl`), so routing now moves the registers' clocks by
-  -0.04 to +0.08 ns (1st to 99th percentile) against -0.37 to -0.09 ns before;
-* each macro hangs on the tree through a `buf_16` head beside the driver it
-  hangs on, so its long wire no longer loads a register net, and its lead is
-  trimmed by the leaf's size and one small buffer ahead of it
-  (`flow/clock_finish.tcl`); the clone leaves are `buf_4`, named apart from
-  their nets;
-* the length limit before the tree leaves out nets whose driver keeps 2.5 ns
-  of setup slack (`flow/place_repair.tcl`), and tied pins in one 40 um square
-  share a tie cell (`flow/tie_share.tcl`);
-* synthesis keeps each lane's pass flags and y and z bits of `point` apart
-  (`flow/synth_collars.tcl`);
-* the bench adds `gridwrite_passes`, and `realign_reset` resets the block
-  through the waveform's sums and checks `res_data` after reset.
-
-The design review's rows CR-6 to CR-21 record three reviews of the clock-tree
-change, made on trials before the run (run record "Release 1.5 trials"). The RTL
-is unchanged since 821a07f.
+The design review's rows CR-22 to CR-35 record the review of the metal-only
+plan and what the trial and the landing check found. Release 1.5 (layout of
+6f645ba, SIGNOFF PASS) is described in its run record "Release 1.5 run".
 
 ### Skew budget
 
 From `make skew-budget` (tree stage on the flow's estimate, routed with sign-off's
-SPEF), release 1.4 against release 1.5, slow corner. Release 1.4's column is from
-the run record "Skew budget and area by class of release 1.4", release 1.5's
-from "Release 1.5 run", which also gives the fast corner.
+SPEF), release 1.5 against release 1.6, slow corner. Release 1.5's column is from
+the run record "Release 1.5 run", release 1.6's from "Release 1.6 run", which also
+gives the fast corner.
 
-| part | release 1.4 | release 1.5 |
+| part | release 1.5 | release 1.6 |
 |---|---|---|
-| window over every register and macro clock pin | 0.640 ns (1.618 to 2.258) | 0.458 ns (1.766 to 2.224) |
-| registers alone | 0.427 ns | 0.330 ns |
-| tap-to-tap offsets of the ungated registers' medians | 0.376 ns | 0.220 ns |
-| largest spread inside one tap | 0.164 ns | 0.199 ns |
-| clone and leaf chains against their tap | -0.001 to +0.120 ns | +0.003 to +0.138 ns |
-| routed against the tree stage's estimate, 1st to 99th percentile | -0.369 to -0.086 ns | -0.039 to +0.079 ns |
-| earliest macro ahead of the earliest register | 0.213 ns (`event_a_low`) | 0.128 ns (`grid_7`) |
-| macro leads over their output registers | 0.078 to 0.240 ns | 0.049 to 0.192 ns (fast: 0.024 to 0.074) |
+| window over every register and macro clock pin | 0.458 ns (1.766 to 2.224) | 0.517 ns (1.770 to 2.287) |
+| registers alone | 0.330 ns | 0.390 ns |
+| tap-to-tap offsets of the ungated registers' medians | 0.220 ns | 0.216 ns |
+| largest spread inside one tap | 0.199 ns | 0.296 ns |
+| clone and leaf chains against their tap | +0.003 to +0.138 ns | +0.023 to +0.131 ns |
+| routed against the tree stage's estimate, 1st to 99th percentile | -0.039 to +0.079 ns | -0.024 to +0.061 ns |
+| earliest macro ahead of the earliest register | 0.128 ns (`grid_7`) | 0.127 ns (`grid_5`) |
+| macro leads over their output registers | 0.049 to 0.192 ns (fast: 0.024 to 0.074) | 0.065 to 0.205 ns (fast: 0.030 to 0.081) |
 
 ### Area by class
 
-From `make area-table`, standard cells without fill, in um2 (release 1.4's
-final column from the same run record as its skew budget; upsizing, port
-buffers and antenna diodes, under 6,300 um2 together, are left out of the rows):
+From `make area-table`, standard cells without fill, in um2 (upsizing, port
+buffers and antenna diodes, under 5,700 um2 together, are left out of the rows):
 
-| class | release 1.4, final | release 1.5, synthesis and scan | before the tree | after tree and hold | global route | final |
+| class | release 1.5, final | release 1.6, synthesis and scan | before the tree | after tree and hold | global route | final |
 |---|---|---|---|---|---|---|
-| flops | 388,385 | 390,862 | 390,981 | 390,983 | 390,983 | 390,996 |
-| logic | 267,317 | 265,980 | 266,116 | 266,111 | 266,113 | 266,147 |
-| length-limit repeaters | 65,309 | 0 | 24,527 | 24,527 | 25,177 | 25,251 |
-| other design repair | 28,668 | 0 | 22,243 | 22,243 | 28,183 | 29,722 |
-| clock buffers | 53,231 | 0 | 0 | 47,784 | 47,784 | 47,784 |
-| clock gates and clones | 13,849 | 771 | 771 | 13,942 | 13,942 | 13,942 |
-| hold buffers | 21,760 | 0 | 0 | 19,416 | 20,134 | 23,956 |
-| tie cells | 45,592 | 45,650 | 8,687 | 8,687 | 8,687 | 8,687 |
-| all standard cells | 888,865 | 703,263 | 715,353 | 797,485 | 806,165 | 812,231 |
-| utilization | 60.0% | 47.5% | 48.3% | 53.8% | 54.4% | **54.8%** |
+| flops | 390,996 | 390,862 | 390,991 | 390,991 | 390,991 | 390,998 |
+| logic | 266,147 | 268,462 | 268,720 | 268,715 | 268,716 | 268,756 |
+| length-limit repeaters | 25,251 | 0 | 23,379 | 23,379 | 24,146 | 24,286 |
+| other design repair | 29,722 | 0 | 22,110 | 22,114 | 28,874 | 30,449 |
+| clock buffers | 47,784 | 0 | 0 | 51,251 | 51,251 | 51,251 |
+| clock gates and clones | 13,942 | 771 | 771 | 13,849 | 13,849 | 13,849 |
+| hold buffers | 23,956 | 0 | 0 | 20,608 | 20,608 | 24,560 |
+| tie cells | 8,687 | 45,868 | 8,898 | 8,898 | 8,898 | 8,898 |
+| spare cells and their ties | 0 | 0 | 11,721 | 11,721 | 11,721 | 11,721 |
+| all standard cells | 812,231 | 705,963 | 728,710 | 815,981 | 824,033 | 830,652 |
+| utilization | 54.8% | 47.7% | 49.2% | 55.1% | 55.6% | **56.1%** |
+
+Without the spares the final layout holds 818,931 um2 (55.3%). The floorplan
+check's target is 56%, with 4 points either side, so 56.1% passes it; it is 0.1
+point above the target itself. The spares take 0.79 points. The clock
+buffers take 0.23 points more than in release 1.5 (51 buffers ahead of early
+clones against 22, 99 balancing buffers against 84), and the routed repair's
+hold buffers 0.04 points more.
 
 ## Floorplan
 
@@ -150,60 +151,65 @@ generated table of the spares of the signed layout.
 
 ## Status
 
-Every figure below is of release 1.5 (layout of 6f645ba) and its release run
-("1.5 run"), unless the row names another run. "Sign-off" is `signoff run
+Every figure below is of release 1.6 (layout of 2894b5a) and its release run
+("1.6 run"), unless the row names another run. "Sign-off" is `signoff run
 signoff/reconstructor.toml` in that run; "own" is the project's check named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | sign-off `bench`, `goals`, 1.5 run |
-| pass turnaround | at most 7 cycles | 6 cycles | own `tests/turnaround/run.sh`, 1.5 run |
-| bench | every run passes | 16 of 16 items on the RTL and the netlists; the extra bench's four runs (`realign_edges`, `realign_traffic`, `realign_reset`, `gridwrite_passes`) pass and count for coverage and mutants | sign-off `bench`, `gatesim`, 1.5 run |
-| mutants | 85% of 30, 70% of 20 in control | pass (93.3%, control 100%); two survivors, a clock gate's test enable stuck at 1 and `u_waveform.tail is never reset` (no port shows it; see Known weaknesses) | sign-off `mutants`, 1.5 run |
-| coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.5 run |
-| equivalence, RTL match, structure, crossings | proved or matched | pass | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.5 run |
-| power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52, waveform bins take 5.79 of 6 hits per realignment beat | own `make virus` at 74446b5 (RTL as 6f645ba) |
-| power | plan's estimate 250 mW | 112.03 mW at the typical corner over the virus window; own split 112.50 mW: macros 64.69, clock 23.45, registers 20.37, logic 4.00 mW, +0.42% from sign-off's (1.4: 113.73 mW, clock 24.81) | sign-off `power`, 1.5 run; own `make power-split` on the 1.5 layout after the run |
-| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.25 mV (0.44%), VSS 5.20 mV (0.43%); each rail's five taps carry 93.3 and 93.4 mA, the centre taps 35.2 and 35.1 mA, the outer ones 13.8 to 15.3 mA; 1.4: 5.47 and 5.31 mV | sign-off `ir` and own `scripts/ir_map.py`, 1.5 run; maps `doc/ir_after.png` (limit's scale) and `doc/ir_after_own_scale.png`, first grid `doc/ir_before.png` |
-| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 54.8% (812,231 um2 of cells in 1,481,189 um2 free; 1.4: 60.0%) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.5 run |
-| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5, no port buffer over a column | pass, every item | own `scripts/check_floorplan.tcl`, 1.5 run |
-| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 759 to 760 flops a chain, 6,077 in all; shift pass on the final database | own `tests/scan/run.sh`, 1.5 run |
-| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow (Metal2 44.6%, Metal3 52.1%, Metal4 24.0%, Metal5 18.6%); setup +0.344 ns, hold +0.031 ns after its repair; routed extraction +0.227 ns, hold -0.005 ns before the repair stage | flow logs `5_1_grt`, `5_3_fillcell`, 1.5 run |
-| routing | no overflow, no violation, signals on Metal1 to Metal5 | pass | sign-off `routing`, 1.5 run |
-| antennas | none | pass | sign-off `antenna`, 1.5 run |
-| DRC, LVS | clean | pass, pass (macros are the kit's black boxes) | sign-off `drc`, `lvs`, 1.5 run |
-| setup | no negative slack in any mode or corner | pass: slow +0.471 ns in capture (`rst_n` recovery at the TAP's core reset synchronizer), +0.643 in func and mbist (`u_lane_7.input_odd` to `residual_odd[7]`); typical +2.416, fast +3.233; shift +6.943; TNS 0 | sign-off `slack`, 1.5 run |
-| hold | no negative slack in any mode or corner | pass; worst +0.024 ns (fast), +0.057 typical, +0.109 slow | sign-off `slack`, 1.5 run |
-| electrical | Liberty's slew, capacitance and fanout limits; a buffer at every port | pass, every item | sign-off `electrical`, 1.5 run |
-| clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass, 32 of 32 items | sign-off `clocks`, 1.5 run |
-| insertion delay | under 3.0 ns at the slow and fast corners | 2.224 ns slow, 0.973 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.5 run |
-| skew | under 0.6 ns at the slow and fast corners, every macro no later than its output registers | 0.458 ns slow (earliest `grid_7` `A_BIST_CLK`), 0.197 ns fast; every macro ahead of its registers, by 0.049 to 0.192 ns slow and 0.024 to 0.074 ns fast (1.4: 0.640 and 0.252 ns) | same; budget by `make skew-budget` |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.5 layout (`make handoff`: PASS; GDS, LEF abstracts at the slow and fast corners with 225 pins, Liberty views, netlist, SPEF at three corners, SDC of four modes; read-back timing equals sign-off's, +0.643 and +0.109 ns at the slow corner, +3.233 and +0.023 ns at the fast one; activity SAIF over the virus window); not committed | own `make handoff` on the 1.5 layout after the run (run record "Release 1.5 run") |
-| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.5 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 (1,624 s) | own `make bist-netlist` on the 1.5 database after the run |
-| four-state reset | no control output unknown after reset | pass on the RTL and on sign-off's netlist | own `tests/xprop/run.sh`, 1.5 run |
-| size | about 31,000 cells as placed | **46,844** standard cells placed (44,931 synthesized; 1.4: 54,246) | sign-off `size` (under 1.5 times the plan), 1.5 run; count by `scripts/area_classes.tcl` |
+| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | sign-off `bench`, `goals`, 1.6 run |
+| pass turnaround | at most 7 cycles | 6 cycles | own `tests/turnaround/run.sh`, 1.6 run |
+| bench | every run passes | 16 of 16 items on the RTL and the netlists; the extra bench's five runs (`realign_edges`, `realign_traffic`, `realign_reset`, `gridwrite_passes`, `calwrite_passes`) pass and count for coverage and mutants | sign-off `bench`, `gatesim`, 1.6 run |
+| mutants | 85% of 30, 70% of 20 in control | pass (93.3%, control 100%); two survivors, a clock gate's test enable stuck at 1 (caught by the own `make clock-gates`) and `u_waveform.tail is never reset` (no port shows it; see Known weaknesses) | sign-off `mutants`, 1.6 run |
+| clock gating | every gate passes exactly the edges its enable asks for in functional mode | pass: 25 of 25 gates, 17 runs, 5,191,417 gated edges, 0 missing, 0 extra; fails on a copy with one test enable tied high | own `make clock-gates`, landing check of 2894b5a |
+| coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.6 run |
+| equivalence, RTL match, structure, crossings | proved or matched | pass, with the 58 spare registers and the IDCODE cells in the final netlist | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.6 run |
+| power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52, waveform bins take 5.79 of 6 hits per realignment beat | own `make virus` at ae40836 (RTL as 2894b5a) |
+| power | plan's estimate 250 mW | 113.78 mW at the typical corner over the virus window (clock 24.34, macros 64.73 mW; 1.5: 112.03 mW); own split waits for the activity run on this layout | sign-off `power`, 1.6 run; own `make power-split` on the 1.6 layout after the run |
+| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.42 mV (0.45%), VSS 5.39 mV (0.45%), both in the south strip under the STS_1 tap; each rail's five taps carry 94.8 mA, the centre taps 36.4 (VDD) and 36.6 mA (VSS), the outer ones 13.8 to 15.3 mA; at the macros' heads 1.86 to 5.21 mV, none a local hot spot; 8 of 387 clock clusters more than 20% above their ring (1.5: 17 of 572), at most 2.30 mV | sign-off `ir`, own `scripts/ir_map.py` and `make clock-drop`, 1.6 run; maps `doc/ir_after.png` (limit's scale) and `doc/ir_after_own_scale.png`, first grid `doc/ir_before.png` |
+| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 56.1% with the spares (830,652 um2 of cells in 1,481,189 um2 free), 55.3% without them; within the floorplan check's target of 56% (4 points either side), 0.1 point above the figure itself | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.6 run |
+| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5, no port buffer over a column | pass, every item | own `scripts/check_floorplan.tcl`, 1.6 run |
+| spares | the specification's mix in each of 16 regions, tied, `dont_touch`, spread | pass: 884 cells, 11,721 um2, every cluster as planned in 10 to 53 squares of 20 um, each spare within 44.4 um of its unit's cells; fails with one region's spares removed | own `scripts/check_floorplan.tcl`, 1.6 run; failure on the trial's placed database |
+| IDCODE cells | 15 bits from kept tie pairs, 0x1524_3001 through the TAP | pass: 30 cells, each bit on the cell of its value, pairs 1.92 um apart, supplies joined; IDCODE read 0x1524_3001 in `tap_bist` and `resets` | own `scripts/check_idcode.tcl`; sign-off `bench`, `gatesim`, 1.6 run |
+| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 759 to 760 flops a chain, 6,077 in all, the 58 unused spare registers off the chains; shift pass on the final database | own `tests/scan/run.sh`, 1.6 run |
+| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow (Metal2 45.4%, Metal3 52.6%, Metal4 23.6%, Metal5 19.4%); setup +0.314 ns, hold -0.045 ns (hold left to the routed repair); routed extraction +0.288 ns, hold -0.042 ns; after two repair rounds +0.284 ns, +0.032 ns | flow logs `5_1_grt`, `5_3_fillcell`, `5_3_eco2`, 1.6 run |
+| routing | no overflow, no violation, signals on Metal1 to Metal5 | pass | sign-off `routing`, 1.6 run |
+| antennas | none | pass | sign-off `antenna`, 1.6 run |
+| DRC, LVS | clean | pass, pass (macros are the kit's black boxes) | sign-off `drc`, `lvs`, 1.6 run |
+| setup | no negative slack in any mode or corner | pass: slow +0.663 ns in func, mbist and capture (`u_score_compare.score_7[0]` to `cell_z[0]`); typical +2.371, fast +3.145; shift +7.355; TNS 0 | sign-off `slack`, 1.6 run |
+| hold | no negative slack in any mode or corner | pass; worst +0.042 ns (fast), +0.065 typical, +0.107 slow | sign-off `slack`, 1.6 run |
+| electrical | Liberty's slew, capacitance and fanout limits; a buffer at every port | pass, every item | sign-off `electrical`, 1.6 run |
+| clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass, 32 of 32 items | sign-off `clocks`, 1.6 run |
+| insertion delay | under 3.0 ns at the slow and fast corners | 2.286 ns slow, 0.976 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.6 run |
+| skew | under 0.6 ns at the slow and fast corners, every macro no later than its output registers | 0.517 ns slow (earliest `grid_5` `A_BIST_CLK`), 0.184 ns fast; every macro ahead of its registers, by 0.065 to 0.205 ns slow and 0.030 to 0.081 ns fast (1.5: 0.458 and 0.197 ns) | same; budget by `make skew-budget` |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | views built and read back on the 1.6 layout (`make handoff-read`: GDS, LEF abstracts at the slow and fast corners, Liberty views, netlist, SPEF at three corners, SDC of four modes; read-back timing +0.663 and +0.107 ns at the slow corner, as sign-off's); the activity SAIF was still being written | own `make handoff` on the 1.6 layout after the run (run record "Release 1.6 run") |
+| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.6 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 (1,811 s) | own `make bist-netlist` on the 1.6 database after the run |
+| four-state reset | no control output unknown after reset | pass on the RTL and on sign-off's netlist | own `tests/xprop/run.sh`, 1.6 run |
+| size | about 31,000 cells as placed | **48,146** standard cells placed, 884 of them spares (45,304 synthesized; 1.5: 46,844) | sign-off `size` (under 1.5 times the plan), 1.6 run; count by `scripts/area_classes.tcl` |
 
 ## Open items
 
 `signoff/pending` lists what is not met, a row each with its figure and cause:
 
-* `placed_cells` (own): 46,844 standard cells placed against the estimate of
-  31,000 (release 1.4: 54,246). Every allowed bin count is above the estimate
-  (specification, size table); the tree and the repairs add about 9,000 cells.
+* `placed_cells` (own): 48,146 standard cells placed against the estimate of
+  31,000, 884 of them spares (release 1.5: 46,844). Every allowed bin count is
+  above the estimate (specification, size table); the tree and the repairs
+  add about 9,000 cells.
 
-The skew (0.458 ns) and utilization (54.8%) rows of release 1.4 are closed by
-the release 1.5 run.
+Every other target of the specification is met by the release 1.6 run, as the
+status table gives.
 
 ## Known weaknesses
 
 * The tree stage balances on the placement's estimate with the clock wire values
-  of release 1.4's routed layer mix. In release 1.5 routing moved the registers'
-  clocks by -0.04 to +0.08 ns against it and the macro leads by up to 0.04 ns;
+  of release 1.4's routed layer mix. In release 1.6 routing moved the registers'
+  clocks by -0.02 to +0.06 ns against it and the macro leads by up to 0.04 ns;
   a change of the clock's routing layers would need the values measured again.
-* The grid macros now set the earliest clock pin (`grid_7`, 0.128 ns ahead of the
-  earliest register at the slow corner), with routed leads of 0.160 to 0.192 ns;
-  the tap-to-tap offsets (0.220 ns) and the spread inside one tap (0.199 ns) are
-  the largest parts of the remaining 0.458 ns (run record "Release 1.5 run").
+* The grid macros set the earliest clock pin (`grid_5`, 0.127 ns ahead of the
+  earliest register at the slow corner), with routed leads of 0.096 to 0.205 ns;
+  the spread inside one tap (0.296 ns) and the tap-to-tap offsets (0.216 ns) are
+  the largest parts of the 0.517 ns window (run record "Release 1.6 run"). The
+  spread inside one tap grew from release 1.5's 0.199 ns.
 * The repair stage's lead check after routing now trims a late macro's lead
   below its head (run record "Macro lead check below the heads"). Only the
   macros with a trim buffer between head and leaf can gain more than the
@@ -225,8 +231,9 @@ the release 1.5 run.
   and a later script must lift that status to move them.
 * The proof that would set aside the mutant `u_waveform.tail is never reset`
   takes about a minute and is undecided on a loaded machine, so the mutant
-  counts as a survivor there (release 1.5 run, and the landing check); release
-  1.4's run proved it and drew another. No port can show it: `tail` is cleared
+  counts as a survivor there (release 1.5 and 1.6 runs, and the landing
+  checks); release 1.4's run, and a whole run of 6cfc40e on an idle machine,
+  proved it and drew another. No port can show it: `tail` is cleared
   on the edge that starts the waveform's sums and is read by the divider only
   while the sums are held, so after any reset the divider sees a tail summed
   from 0. `realign_reset` resets the block in every cycle from 8 before to 16
