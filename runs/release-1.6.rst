@@ -21,6 +21,9 @@ What the run has against release 1.5
   and kept ``dont_touch`` (``flow/spares.tcl``).
 * The IDCODE's version and manufacturer fields from 15 kept tie-cell pairs
   (``rtl/idcode_fields.v``, ``flow/keep_cells.tcl``, ``flow/idcode_place.tcl``).
+  This is an RTL change after freeze, made for one reason: the review of the
+  metal-only plan found that a revision mark needed new base layers (design
+  review CR-34). The IDCODE read through the TAP is unchanged (0x1524_3001).
 * Heads 20 um off their drivers and a wider spreading of clock buffers
   (``flow/clock_finish.tcl``).
 * The lead check of the repair stage trims below the head
