@@ -1368,7 +1368,9 @@ the repeaters of the repair before routing add to the registers and the logic,
 and the clock draws 0.86 mW less. On release 1.5 sign-off reads 112.03 mW and
 ``make power-split`` 112.50 mW: macros 64.69 mW, clock 23.45 mW, registers
 20.37 mW and logic 4.00 mW. The clock draws 1.36 mW less than on release 1.4,
-with smaller clone leaves and fewer clock buffers. The macros take
+with smaller clone leaves and fewer clock buffers. On release 1.6 sign-off reads 113.78 mW
+and ``make power-split`` 114.28 mW: macros 64.69 mW, clock 24.91 mW, registers
+20.61 mW and logic 4.06 mW, with the spare registers on the tree. The macros take
 less than half of the 136 mW estimated for them: the estimate counted every
 macro busy on every cycle, while the virus keeps the grid macros busy on 81 to
 82% of the cycles and the event stores on 52% (``make virus``), and the kit's

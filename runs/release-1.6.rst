@@ -244,4 +244,12 @@ After the run, on the same database
   0.82 duty, calibration 1.0, event stores 0.52, waveform bins 5.79 of 6 hits
   per realignment beat. The only RTL change since release 1.5 is the IDCODE's
   source, which the workload does not read.
-* ``make activity`` on sign-off's netlist: built in 2,699 s, its first run of the workload passed, and the traced run over 173,605 to 229,184 ns was still running when this was written.
+* ``make activity`` on sign-off's netlist: built in 2,699 s on a loaded
+  machine, the workload passed, and the traced run wrote a SAIF of 19 MB over
+  173,605 to 229,184 ns (not committed).
+* ``make power-split`` (typical corner, virus window): macros 64.691, clock
+  24.910, registers 20.614, logic 4.063 mW, 114.278 mW in all, 45.7% of the
+  plan's 250 mW and +0.44% from sign-off's 113.780 mW (tolerance 5%). The
+  clock draws 1.46 mW more than in release 1.5, with 154 more clock cells and
+  the 58 spare registers.
+* ``make handoff``: ``handoff: PASS``, with the activity of the line above.

@@ -165,7 +165,7 @@ signoff/reconstructor.toml` in that run; "own" is the project's check named.
 | coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.6 run |
 | equivalence, RTL match, structure, crossings | proved or matched | pass, with the 58 spare registers and the IDCODE cells in the final netlist | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.6 run |
 | power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52, waveform bins take 5.79 of 6 hits per realignment beat | own `make virus` at ae40836 (RTL as 2894b5a) |
-| power | plan's estimate 250 mW | 113.78 mW at the typical corner over the virus window (clock 24.34, macros 64.73 mW; 1.5: 112.03 mW); own split waits for the activity run on this layout | sign-off `power`, 1.6 run; own `make power-split` on the 1.6 layout after the run |
+| power | plan's estimate 250 mW | 113.78 mW at the typical corner over the virus window (clock 24.34, macros 64.73 mW; 1.5: 112.03 mW); own split 114.28 mW: macros 64.69, clock 24.91, registers 20.61, logic 4.06 mW, +0.44% from sign-off's (1.5: 112.50 mW, clock 23.45) | sign-off `power`, 1.6 run; own `make power-split` on the 1.6 layout after the run |
 | static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.42 mV (0.45%), VSS 5.39 mV (0.45%), both in the south strip under the STS_1 tap; each rail's five taps carry 94.8 mA, the centre taps 36.4 (VDD) and 36.6 mA (VSS), the outer ones 13.8 to 15.3 mA; at the macros' heads 1.86 to 5.21 mV, none a local hot spot; 8 of 387 clock clusters more than 20% above their ring (1.5: 17 of 572), at most 2.30 mV | sign-off `ir`, own `scripts/ir_map.py` and `make clock-drop`, 1.6 run; maps `doc/ir_after.png` (limit's scale) and `doc/ir_after_own_scale.png`, first grid `doc/ir_before.png` |
 | outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 56.1% with the spares (830,652 um2 of cells in 1,481,189 um2 free), 55.3% without them; within the floorplan check's target of 56% (4 points either side), 0.1 point above the figure itself | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.6 run |
 | floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5, no port buffer over a column | pass, every item | own `scripts/check_floorplan.tcl`, 1.6 run |
@@ -182,7 +182,7 @@ signoff/reconstructor.toml` in that run; "own" is the project's check named.
 | clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass, 32 of 32 items | sign-off `clocks`, 1.6 run |
 | insertion delay | under 3.0 ns at the slow and fast corners | 2.286 ns slow, 0.976 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.6 run |
 | skew | under 0.6 ns at the slow and fast corners, every macro no later than its output registers | 0.517 ns slow (earliest `grid_5` `A_BIST_CLK`), 0.184 ns fast; every macro ahead of its registers, by 0.065 to 0.205 ns slow and 0.030 to 0.081 ns fast (1.5: 0.458 and 0.197 ns) | same; budget by `make skew-budget` |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | views built and read back on the 1.6 layout (`make handoff-read`: GDS, LEF abstracts at the slow and fast corners, Liberty views, netlist, SPEF at three corners, SDC of four modes; read-back timing +0.663 and +0.107 ns at the slow corner, as sign-off's); the activity SAIF was still being written | own `make handoff` on the 1.6 layout after the run (run record "Release 1.6 run") |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.6 layout (`make handoff`: PASS; GDS, LEF abstracts at the slow and fast corners, Liberty views, netlist, SPEF at three corners, SDC of four modes; read-back timing +0.663 and +0.107 ns at the slow corner, as sign-off's; activity SAIF of 19 MB over the virus window); not committed | own `make handoff` on the 1.6 layout after the run (run record "Release 1.6 run") |
 | BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.6 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 (1,811 s) | own `make bist-netlist` on the 1.6 database after the run |
 | four-state reset | no control output unknown after reset | pass on the RTL and on sign-off's netlist | own `tests/xprop/run.sh`, 1.6 run |
 | size | about 31,000 cells as placed | **48,146** standard cells placed, 884 of them spares (45,304 synthesized; 1.5: 46,844) | sign-off `size` (under 1.5 times the plan), 1.6 run; count by `scripts/area_classes.tcl` |
