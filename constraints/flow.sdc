@@ -9,9 +9,9 @@ set result_budget 4.7
 source constraints/common.sdc
 
 # Core reset
-# rst_n is asserted asynchronously and released through the reset
-# synchronizer, so its paths are bounded instead of timed to a clock edge.
-# The input delay adds the capture mode's budget, where rst_n reaches the
+# rst_n is asynchronous and reaches only the first stage of the reset
+# synchronizer in functional mode, so its path is bounded like a crossing
+# instead of timed to a clock edge. The input delay adds the capture mode's budget, where rst_n reaches the
 # flops directly.
 set_input_delay {*}$core_outside -max $scan_budget [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]

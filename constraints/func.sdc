@@ -13,8 +13,9 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/common.sdc
 
 # Core reset
-# rst_n is asserted asynchronously and released through the reset
-# synchronizer, so its paths are bounded instead of timed to a clock edge.
+# rst_n is asynchronous and reaches only the first stage of the reset
+# synchronizer, which asserts and releases the core reset at clk edges, so
+# its path is bounded like a crossing instead of timed to a clock edge.
 set_max_delay 9.433 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from [get_ports rst_n]

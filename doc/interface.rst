@@ -30,8 +30,8 @@ Every port except ``res_ready`` and the clocks goes straight into a register.
    * - ``rst_n``
      - 1
      - in
-     - core reset, active low, asserted asynchronously, released through a
-       synchronizer
+     - core reset, active low, asynchronous; asserted and released through a
+       synchronizer at ``clk`` edges
    * - ``hit_data``
      - 128
      - in
@@ -535,12 +535,23 @@ Resets
      - all of the above
      - the longer of the two
 
-While ``rst_n`` is asserted, and until two ``clk`` edges after it is released,
-``hit_ready`` and ``res_valid`` are 0. ``res_data`` is 0 from the assertion of
-``rst_n`` until the first result after its release, and a reset that falls while
-an event is in its realignment pass, its waveform sums or its division leaves
-nothing of that event in the next event's result. The first beat can be taken on
-the first edge at which ``hit_ready`` is 1. In test mode (``test_mode`` at 1) ``rst_n``
+``rst_n`` is sampled by a two-stage synchronizer on ``clk``, so the core reset is
+asserted and released at ``clk`` edges, and ``hit_ready``, ``res_valid`` and
+``res_data`` change only at ``clk`` edges. Count the rising ``clk`` edges from the
+first one that samples ``rst_n`` low (a change within a flip-flop's setup and hold
+window can be seen one edge later):
+
+* ``hit_ready`` and ``res_valid`` fall, and ``res_data`` is cleared, at the third
+  edge, and the logic behind both buses is reset just after that edge;
+* a result taken at the third edge or earlier is a normal transfer, and a beat
+  taken then is lost with the rest of the ingest;
+* ``res_data`` stays 0 until the first result after the release.
+
+Counted the same way from the first edge that samples ``rst_n`` high, the core
+leaves reset just after the third edge and ``hit_ready`` rises at the fourth, so
+the first beat can be taken at the fifth. A reset that falls while an event is in
+its realignment pass, its waveform sums or its division leaves nothing of that
+event in the next event's result. In test mode (``test_mode`` at 1) ``rst_n``
 reaches the core registers directly.
 
 ``trst_n`` has no synchronizer. It must be released while ``tck`` is low, so that

@@ -3,6 +3,7 @@
 module hit_port (
   input              clk,
   input              rst_n,
+  input              port_clear,
   input              scan_en,
 
   input      [127:0] hit_data,
@@ -126,7 +127,7 @@ module hit_port (
   // Decide what happens to the head
   wire last_slot    = beat_count == 6'd63;
   wire settled      = ~end_pending & (settle == 3'd0);
-  wire start_ready  = store_bank_free & settled & ~hold_q & read_ready & ~write_busy;
+  wire start_ready  = store_bank_free & settled & read_ready & ~write_busy;
 
   wire abort        = head_command & in_event;
   wire discard_take = head_event & discard;
@@ -140,7 +141,7 @@ module hit_port (
   wire close        = abort | event_ends;
   wire drop         = abort | (event_ends & ~good_end) | (good_end & ~valid_copy);
 
-  assign config_valid = held_pending & held_config & ~in_event & ~discard & ~hold_q;
+  assign config_valid = held_pending & held_config & ~in_event & ~discard;
   assign ingest_quiet = ~in_event & settled;
 
   // Move beats between the bus and held registers
@@ -230,14 +231,20 @@ module hit_port (
 
   // Drive hit_ready
   // During a BIST hold the port still takes the rest of an event that has
-  // started, including the tail of a late event being discarded. It then
-  // offers ready only every other cycle, so that the beat that ends the event
-  // is seen before another one can be taken.
+  // started, one whose first beat is held included, and the tail of a late
+  // event being discarded. It then offers ready only every other cycle, so
+  // that the beat that ends the event is seen before another one can be
+  // taken. Once the ingest is idle it takes nothing until the hold ends, so
+  // no beat reaches a table or a control register during the run.
   wire event_open = in_event_next | discard_next;
-  wire ready_next = ~held_pending_next & ~bus_waiting & (~hold_q | (event_open & ~hit_ready));
+  wire ready_next = ~held_pending_next & ~bus_waiting & ~read_stop &
+                    (~hold_q | (event_open & ~hit_ready));
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  // The port register has no asynchronous reset: port_clear comes from the
+  // reset synchronizer and takes effect at the clk edge at which the core
+  // reset is asserted, so hit_ready changes only at clk edges.
+  always @(posedge clk) begin
+    if (port_clear)
       hit_ready <= 1'b0;
     else
       hit_ready <= ready_next;
@@ -314,8 +321,13 @@ module hit_port (
   end
 
   // Report an idle ingest to the BIST controller
-  // Nothing new can start while hold_q is 1, so the flag stays true once set.
-  assign read_stop = hold_q & ~in_event & ~end_pending & ~write_busy;
+  // Idle means no event open, no beat in the bus or held register, no beat
+  // able to arrive at the next edge, and no event or table write still being
+  // finished. A discard does not count: the run does not wait for it. Once
+  // idle under the hold, hit_ready stays 0, so the flag stays true until the
+  // hold ends.
+  assign read_stop = hold_q & ~hit_ready & ~in_event & ~held_pending & ~bus_beat &
+                     ~end_pending & ~write_busy;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)

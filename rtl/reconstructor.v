@@ -30,6 +30,7 @@ module reconstructor #(
 
   // Core reset
   wire         rst_core_n;
+  wire         port_clear;
 
   // Hit port and configuration
   wire         config_valid;
@@ -294,13 +295,15 @@ module reconstructor #(
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (rst_core_n)
+    .rst_sync_n (rst_core_n),
+    .port_clear (port_clear)
   );
 
   // Frame the hit bus
   hit_port u_hit_port (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .port_clear      (port_clear),
     .scan_en         (scan_en),
     .hit_data        (hit_data),
     .hit_valid       (hit_valid),
@@ -572,6 +575,7 @@ module reconstructor #(
   result_port u_result_port (
     .clk            (clk),
     .rst_n          (rst_core_n),
+    .port_clear     (port_clear),
     .slot_reserve   (slot_reserve),
     .slot_available (slot_available),
     .result_empty   (result_empty),

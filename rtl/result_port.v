@@ -3,6 +3,7 @@
 module result_port (
   input clk,
   input rst_n,
+  input port_clear,
 
   // Slot reservation and results from the divider
   input slot_reserve,
@@ -32,8 +33,11 @@ module result_port (
   assign result_empty = (slots_used == 2'd0);
 
   // Load the head register
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The port registers have no asynchronous reset: port_clear comes from the
+  // reset synchronizer and takes effect at the clk edge at which the core
+  // reset is asserted, so res_valid and res_data change only at clk edges.
+  always @(posedge clk) begin
+    if (port_clear) begin
       res_data <= 64'd0;
       res_valid <= 1'b0;
     end else if (head_load) begin

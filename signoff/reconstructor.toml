@@ -74,13 +74,13 @@ reason = "the status word is held in core_clk until its acknowledge returns, and
 scheme = "reset"
 modes = ["func", "mbist"]
 from = ["rst_n"]
-to = ["u_reset_core.stage_1", "u_reset_core.stage_2"]
-reason = "rst_n is asserted asynchronously and released through u_reset_core"
+to = ["u_reset_core.stage_1"]
+reason = "rst_n is asynchronous; u_reset_core samples it in two stages, so the core reset is asserted and released at core_clk edges"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func", "mbist"]
-from = ["u_reset_core.stage_2"]
+from = ["u_reset_core.core_q"]
 to = ["u_tap.u_core_reset_sync.stage_1", "u_tap.u_core_reset_sync.stage_2"]
 reason = "the synchronized core reset clears u_tap.u_core_reset_sync at once, which releases it into tck"
 
