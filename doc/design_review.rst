@@ -135,7 +135,7 @@ read, the control registers and the reset rule.
      - serious
      - Every lane reads its own event time before every pass. The read is the
        pass's first grid-table read, so it costs one cycle a pass and the event
-       takes about 499 cycles.
+       takes 491 cycles.
      - geometry run
    * - R2-2
      - With event N-1 in its passes and event N fully taken, a control write meant

@@ -89,8 +89,16 @@ from the mean clock arrival over the block's registers.
    * - ``rst_n``, ``trst_n``
      - asynchronous
      -
-     - ``rst_n`` is released through a synchronizer, and ``trst_n`` must be
-       released while ``tck`` is low
+     - ``trst_n`` must be released while ``tck`` is low; ``rst_n`` is below
+
+``rst_n`` needs no timing relation to ``clk``, but ``clk`` must run while it is
+asserted, for at least the length that *Event reconstructor interface*, Resets,
+gives. The block samples it in a two-stage synchronizer, and both its assertion
+and its release reach the core registers and the ports at ``clk`` edges. A
+neighbour therefore sees ``hit_ready`` and ``res_valid`` fall, and ``res_data``
+cleared, as register outputs within the port budgets above, at the third
+``clk`` edge after ``rst_n`` is sampled low. The constraints bound the path from
+the pin to the synchronizer's first stage to 9.433 ns.
 
 Balance the chip's tree against these arrivals, so that the block's port
 registers are clocked when the registers at the other end of each interface
@@ -238,7 +246,8 @@ The request is taken once the core is idle. The hit bus is stopped after the eve
 in progress, and the events already accepted are finished, so their results must
 still be taken from the result bus. All 14 macros are then tested at once at
 ``core_clk`` speed. Load BIST_STATUS and read the status word until running (bit
-15) is 0 and done (bit 14) is 1. A fail flag in bits 13:0 marks each macro that
+15) is 0 and done (bit 14) is 1. If ``tck`` has been stopped, clock it as
+*Event reconstructor interface*, TAP, gives before each read. A fail flag in bits 13:0 marks each macro that
 read a wrong value. The run overwrites every table and clears ``tables_valid``, so
 the calibration and grid tables must be loaded again over the hit bus before
 events are reconstructed. The full status word is given in *Event reconstructor

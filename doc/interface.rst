@@ -39,7 +39,8 @@ Every port except ``res_ready`` and the clocks goes straight into a register.
    * - ``hit_valid``
      - 1
      - in
-     - hit bus beat valid
+     - hit bus beat valid; a beat that has not transferred may be withdrawn or
+       changed
    * - ``hit_last``
      - 1
      - in
@@ -147,6 +148,9 @@ An event is dropped, with no result, and counted once in the drop counter when:
 * a configuration beat arrives after beat 0 and before beat 63 (interrupted). The
   configuration beat is then handled as any other.
 
+Ingest needs 23 cycles after an event's last beat, a dropped event's included,
+before it starts the next event.
+
 Configuration beats
 -------------------
 
@@ -243,8 +247,9 @@ beat follows the writes on the bus reads them from its first beat on (PMTs 0 and
 writes name the same PMT, the later one is the word that remains. A calibration
 write and a calibration read never meet on a memory.
 
-With two writes held, ``hit_ready`` returns to 1 once both have left. A first beat
-held with a write is taken when the block can start that event, as it would be
+With two writes held behind an event that has started, ``hit_ready`` returns to 1
+at the ninth edge after that event's last beat, so the beat after the writes can
+be taken at the tenth. A first beat held with a write is taken when the block can start that event, as it would be
 from the bus, so the beat after it can wait far longer.
 
 The testbench run ``+test=calwrite_passes`` covers this for PMTs 0, 1, 126 and 127.
@@ -435,6 +440,8 @@ Results leave in the order of their events. ``res_data`` and ``res_valid`` hold
 while ``res_valid`` is 1 and ``res_ready`` is 0. The block holds at most two
 results and starts an event's passes only when a result slot is reserved for it,
 so a receiver that stops taking results stops the passes, then the hit bus.
+With results stalled, the block holds at most four events whose results are not
+yet taken, and the first two beats of the next, before ``hit_ready`` stays 0.
 Dropped events take no slot and give no result; their tags are skipped.
 
 TAP
@@ -462,7 +469,8 @@ IDCODE.
        manufacturer code 0 until the chip assigns one)
    * - BIST_START
      - ``1000``
-     - 1 bit; Update-DR with 1 requests a memory BIST run
+     - 1 bit, captures 0; with 1 shifted in, the request is made at the rising
+       ``tck`` edge that leaves Update-DR
    * - BIST_STATUS
      - ``1001``
      - 34-bit status, captured at Capture-DR
@@ -490,7 +498,10 @@ IDCODE.
    * - 33:18
      - drop counter: dropped events since reset, saturating at ``0xFFFF``
 
-The status word seen by the TAP is at most about 1 us old. While the core is in
+While ``tck`` runs, the status word is at most six ``tck`` periods old. After
+``tck`` has been stopped, it is that fresh from the seventh rising ``tck`` edge
+after the restart, so clock four ``tck`` cycles (in Run-Test/Idle, for example)
+before a DR scan that reads it. While the core is in
 reset (``rst_n`` asserted, or its release not yet seen in the ``tck`` domain) the
 status captures 1 in bit 17 and 0 elsewhere, and Update-DR of a user instruction
 does nothing.
@@ -500,7 +511,12 @@ Memory BIST
 
 A BIST start request is taken once the core is idle. From the request on,
 ``hit_ready`` is 0 after the event in progress on the hit bus (if any) completes.
-Accepted events finish and their results must be taken. Then all 14 macros run a
+An event whose first beat has been taken is in progress, and configuration beats
+taken before ``hit_ready`` falls take effect before the run, in bus order.
+Accepted events finish and their results must be taken. A discard after a late
+event is not an event in progress, so the run does not wait for it. The discard
+ends only at a beat with ``hit_last`` or a configuration beat, and whether the
+block takes such beats during the run is free. Then all 14 macros run a
 March C- test at ``core_clk`` speed through their BIST ports. The run clears the
 fail flags and done, sets running, and at its end sets done and the fail flag of
 every macro that read a wrong value. It clears ``tables_valid``, after which events
@@ -525,7 +541,8 @@ Resets
        registers, a pending or running BIST and its flags, a BIST request in flight
        from the TAP; table contents become undefined; the TAP and its instruction
        are kept
-     - 4 ``tck`` periods and 10 ``clk`` periods, with both clocks running
+     - 4 ``tck`` periods and 10 ``clk`` periods, with both clocks running, or 10
+       ``clk`` periods while ``trst_n`` is asserted, when ``tck`` may be stopped
    * - ``trst_n`` alone
      - the TAP controller, instruction and data registers and the ``tck`` side of
        the crossings; a BIST request not yet taken by the core; a running BIST

@@ -279,15 +279,18 @@ Every pass begins with the event-time read. Each lane reads the grid word that
 holds its candidate's time of flight to the event's earliest PMT ``e`` and
 registers its own event time ``t0_k`` before the first beat reaches it. This is
 the first grid-table read of the pass. The event store is then read one beat a
-cycle for 64 cycles. A beat enters the lane input registers two cycles after its
-read (macro output register, then lane input register), and each lane reads the
-grid word of the beat's two PMTs in step with it. For every PMT the lane forms the
+cycle for 64 cycles. A read is counted at the edge at which the macro takes the
+address, one edge after the lane registers it. A beat enters the lane input
+registers one edge after its read, and each lane reads the grid word of the
+beat's two PMTs in step with it. For every PMT the lane forms the
 residual, looks it up in a fixed likelihood table built in logic, adds the
 acceptance for a PMT with no hit, and accumulates a 16-bit score. The scoring, tie
 and stop rules are in *Event reconstructor interface*, Grid search.
 
 The turnaround is counted from the edge at which the last beat of a pass enters the
-lane input registers (cycle 0) to the next pass's first grid-table read.
+lane input registers (cycle 0) to the edge at which the macro takes the address
+of the next pass's first grid-table read (cycle 6). The limit of seven cycles is
+counted between the same two edges.
 
 .. list-table::
    :header-rows: 1
@@ -314,10 +317,10 @@ The specification's limit is seven cycles, so one cycle is in hand.
 Event budget
 ~~~~~~~~~~~~
 
-A pass takes 1 + 64 + 2 + 6 - 1 = 72 cycles from its first read to the next pass's
-first read: one event-time read, 64 beat reads, two cycles from the last read into
-the lane, and the six cycles of the turnaround, of which the last is the next
-pass's first read.
+A pass takes 1 + 64 + 1 + 6 - 1 = 71 cycles from its first read to the next pass's
+first read: one event-time read, 64 beat reads, one cycle from the last read into
+the lane input registers, and the six cycles of the turnaround, of which the last
+is the next pass's first read.
 
 .. list-table::
    :header-rows: 1
@@ -325,17 +328,15 @@ pass's first read.
 
    * - step
      - cycles
-   * - six search passes, 6 x 72
-     - 432
-   * - realignment pass, 64 reads
-     - 64
-   * - bank switch
-     - about 3
+   * - six search passes, 6 x 71
+     - 426
+   * - realignment pass, one event-time read and 64 beat reads
+     - 65
    * - event
-     - about 499
+     - 491
 
-That is within the 512 cycles an event with about 13 cycles (2.5%) to spare. An
-event that stops early takes 72 cycles less for every pass it does not run. The
+That is within the 512 cycles an event with 21 cycles (4.1%) to spare. An
+event that stops early takes 71 cycles less for every pass it does not run. The
 workload run of the testbench measures cycles per event, which must not exceed 512.
 
 Realignment pass
@@ -1431,9 +1432,9 @@ Known risks
        address broadcast cross the whole block.
      - The compare sits in L3 at the east end of CH2, the eight next origins are
        precomputed, and each lane forms its own address from a registered origin.
-       Long nets are registered at both ends. One turnaround cycle and about 13
-       cycles an event are in hand, and one more broadcast register stage would
-       still fit (505 cycles an event).
+       Long nets are registered at both ends. One turnaround cycle and 21 cycles
+       an event are in hand, and one more broadcast register stage would still
+       fit (497 cycles an event).
    * - Each waveform bin counts up to six hits a cycle, next to clock buffers packed
        between the macros, so the drop gathers there.
      - Metal5 straps run through L3 and every channel, hot spots get added straps
