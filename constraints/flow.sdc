@@ -9,13 +9,15 @@ set result_budget 4.7
 source constraints/common.sdc
 
 # Core reset
-# rst_n is asynchronous and reaches only the first stage of the reset
-# synchronizer in functional mode, so its path is bounded like a crossing
-# instead of timed to a clock edge. The input delay adds the capture mode's budget, where rst_n reaches the
-# flops directly.
+# rst_n takes the capture mode's budget, where it reaches every core flop
+# directly and is checked for recovery. In functional mode it reaches only
+# the reset synchronizer's first stage, which that budget bounds more tightly
+# than the functional mode's 9.433 ns maximum delay, so no maximum delay is
+# set here. One would replace the recovery checks' clock edge and latency
+# with a fixed 9.433 ns while the input delay still counts from the mean
+# clock arrival, which costs those paths the clock latency.
 set_input_delay {*}$core_outside -max $scan_budget [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
-set_max_delay 9.433 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from [get_ports rst_n]
 
