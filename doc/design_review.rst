@@ -637,3 +637,36 @@ the flow's own steps through it. Every fix below is in the specification.
      - ``flow/idcode_place.tcl`` joins their supplies with the mark lifted
        for the moment, and the IDCODE check holds their supply pins.
      - ``make ci-place``, ``scripts/check_idcode.tcl``, sign-off ``lvs``
+   * - CR-36
+     - Found at the ports of release 1.6: a BIST request lost an event whose
+       first beat was already inside the block. With E1 and E2 in both banks
+       and E3's beats 0 and 1 held, a request made while ``hit_ready`` was 0
+       let the run start with E3 held, and E3 was dropped after it (drop
+       counter 1, no result). A first beat taken as the request reached the
+       core, or held with a grid write, was lost the same way, and a grid
+       write and a ``tables_valid`` write held behind an event's passes were
+       applied after the run, so ``tables_valid`` read 1 after it. The
+       ingest's start and configuration paths waited for the hold, and its
+       idle flag ignored the bus and held registers.
+     - serious
+     - A held first beat starts its event under the hold and the event is
+       taken whole; held writes are applied before the run in bus order. The
+       ingest is idle only with both registers empty and ``hit_ready`` at 0,
+       and once idle it takes nothing until the run ends.
+     - bench ``bist_full_rate``, ``bist_first_beat``,
+       ``bist_grid_first_beat``, ``bist_held_writes`` (each fails on the RTL
+       of release 1.6)
+   * - CR-37
+     - Found at the ports of release 1.6: ``rst_n`` cleared the reset
+       synchronizer at once, so ``hit_ready``, ``res_valid`` and all of
+       ``res_data`` fell through the reset tree and ``RESET_B`` at a time
+       unrelated to ``clk``. A neighbour sampling them near its edge could
+       take a half-cleared result word or go metastable, and no constraint
+       timed those paths.
+     - serious
+     - The synchronizer samples ``rst_n`` for its assertion as for its
+       release, and a third register drives the tree. The three port
+       registers have no asynchronous reset and are cleared from the
+       synchronizer at the edge at which the tree falls, on timed paths.
+     - bench ``reset_ports`` (fails on the RTL of release 1.6), the reset
+       monitors of every run, sign-off ``slack``

@@ -17,14 +17,14 @@ model = "tb/memory_models.sv"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = "tb/memory_models.sv"
 
-# The realignment and table-write runs
+# The realignment, table-write, BIST-request and reset-port runs
 # design.json may list at most twelve runs, so these run as a second bench of
 # the same top, which counts for coverage and mutants.
 [[extra_bench]]
 top = "reconstructor_tb"
 files = ["tb/reconstructor_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=realign_edges", "+test=realign_traffic", "+test=realign_reset", "+test=gridwrite_passes", "+test=calwrite_passes"]
+plusargs = ["+test=realign_edges", "+test=realign_traffic", "+test=realign_reset", "+test=gridwrite_passes", "+test=calwrite_passes", "+test=bist_full_rate", "+test=bist_first_beat", "+test=bist_grid_first_beat", "+test=bist_held_writes", "+test=reset_ports"]
 
 # Scan chains are stitched by placement; the RTL ties scan_out low.
 [[inserted]]

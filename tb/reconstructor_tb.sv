@@ -21,6 +21,7 @@ module reconstructor_tb;
   localparam int RESET_DENSE_END = 48;
   localparam int RESET_SUM_START = 8;
   localparam int RESET_AFTER = 16;
+  localparam int RESET_SAMPLES = 6;
   localparam int LANE_COUNT = 8;
   localparam int CALIBRATION_WRITE_PMTS = 4;
 
@@ -162,7 +163,13 @@ module reconstructor_tb;
   int           results_taken = 0;
   longint       last_result_cycle = 0;
   int           release_edges = 0;
+  int           reset_edges = 0;
   int           accept_release_edges = 0;
+  bit           ports_cleared = 1'b0;
+  int           reset_beats = 0;
+  int           reset_results = 0;
+  logic         reset_hit_ready [RESET_SAMPLES];
+  logic         reset_res_valid [RESET_SAMPLES];
   bit           checks_armed = 1'b0;
   bit           hold_pending = 1'b0;
   logic [63:0]  held_data = '0;
@@ -172,6 +179,7 @@ module reconstructor_tb;
   bit           watch_seen = 1'b0;
   bit           result_since_reset = 1'b0;
   realtime      last_clk_edge = 0;
+  realtime      last_rise_time = 0;
 
   // Traffic control
   int           ready_mode = READY_ALWAYS;
@@ -190,34 +198,56 @@ module reconstructor_tb;
 
   // Monitors
 
+  // Check reset behaviour of the handshakes
+  // Edges are counted from the first one that samples rst_n low or high. The
+  // ports are cleared at the third low edge and stay 0 up to and including
+  // the fourth high edge, so ports_cleared covers the samples from the fourth
+  // low edge to the fourth high edge. Transfers at the first three low edges
+  // are normal ones.
   always @(posedge clk) begin
     cycle = cycle + 1;
+    if (rst_n) begin
+      reset_edges = 0;
+      if (release_edges < 1000000)
+        release_edges = release_edges + 1;
+    end else begin
+      release_edges = 0;
+      if (reset_edges < 1000000)
+        reset_edges = reset_edges + 1;
+    end
 
-    // Check reset behaviour of the handshakes
     if (checks_armed) begin
-      if (!rst_n || release_edges < 2) begin
+      if (ports_cleared) begin
         if (hit_ready !== 1'b0)
-          fail($sformatf("hit_ready is %b in reset or within two edges of its release", hit_ready));
+          fail($sformatf("hit_ready is %b after the third edge of rst_n and before the fifth edge of its release",
+                         hit_ready));
         if (res_valid !== 1'b0)
-          fail($sformatf("res_valid is %b in reset or within two edges of its release", res_valid));
+          fail($sformatf("res_valid is %b after the third edge of rst_n and before the fifth edge of its release",
+                         res_valid));
       end
       if (rst_n && ($isunknown(hit_ready) || $isunknown(res_valid)))
         fail("hit_ready or res_valid unknown after reset");
       if (rst_n && res_valid === 1'b1 && $isunknown(res_data))
         fail("res_data unknown while res_valid is 1");
       if (!result_since_reset && res_valid !== 1'b1 && res_data !== 64'd0)
-        fail($sformatf("res_data is %016h after rst_n and before the first result", res_data));
+        fail($sformatf("res_data is %016h after the third edge of rst_n and before the first result", res_data));
     end
-    if (!rst_n)
-      result_since_reset = 1'b0;
-    else if (res_valid === 1'b1)
+    if (!ports_cleared && res_valid === 1'b1)
       result_since_reset = 1'b1;
 
+    // Record the port samples around the last rst_n assertion
+    if (reset_edges >= 1 && reset_edges <= RESET_SAMPLES) begin
+      reset_hit_ready[reset_edges - 1] = hit_ready;
+      reset_res_valid[reset_edges - 1] = res_valid;
+    end
+
     // Count hit bus transfers
-    if (rst_n && hit_valid && hit_ready === 1'b1) begin
+    if (checks_armed && !ports_cleared && hit_valid && hit_ready === 1'b1) begin
       beats_taken = beats_taken + 1;
       last_beat_cycle = cycle;
       accept_release_edges = release_edges;
+      if (!rst_n)
+        reset_beats = reset_beats + 1;
       if (offered_first)
         first_beat_cycles.push_back(cycle);
       if (watch_armed && !watch_seen) begin
@@ -227,17 +257,17 @@ module reconstructor_tb;
     end
 
     // Check that a shown result holds until taken
-    if (rst_n && hold_pending) begin
+    if (checks_armed && !ports_cleared && hold_pending) begin
       if (res_valid !== 1'b1)
         fail("res_valid fell while the result was not taken");
       else if (res_data !== held_data)
         fail($sformatf("res_data changed from %016h to %016h while not taken", held_data, res_data));
     end
-    hold_pending = rst_n && res_valid === 1'b1 && !res_ready;
+    hold_pending = !ports_cleared && res_valid === 1'b1 && !res_ready;
     held_data = res_data;
 
     // Compare every result taken
-    if (rst_n && res_valid === 1'b1 && res_ready) begin
+    if (checks_armed && !ports_cleared && res_valid === 1'b1 && res_ready) begin
       if (expected_queue.size() == 0)
         fail($sformatf("unexpected result %016h after %0d results", res_data, results_taken));
       else begin
@@ -249,17 +279,32 @@ module reconstructor_tb;
       results_taken = results_taken + 1;
       last_result_cycle = cycle;
       result_cycles.push_back(cycle);
+      if (!rst_n)
+        reset_results = reset_results + 1;
     end
 
-    if (!rst_n)
-      release_edges = 0;
-    else if (release_edges < 1000000)
-      release_edges = release_edges + 1;
+    // Drop the ingest and the results at the third edge of rst_n
+    if (reset_edges == 3) begin
+      ports_cleared = 1'b1;
+      result_since_reset = 1'b0;
+      hold_pending = 1'b0;
+      core_reset_bookkeeping();
+    end
+    if (release_edges == 4)
+      ports_cleared = 1'b0;
   end
 
   always @(negedge clk) begin
-    if (checks_armed && !rst_n && (hit_ready !== 1'b0 || res_valid !== 1'b0))
-      fail("hit_ready or res_valid not 0 while rst_n is asserted");
+    if (checks_armed && ports_cleared && (hit_ready !== 1'b0 || res_valid !== 1'b0 || res_data !== 64'd0))
+      fail($sformatf("hit_ready %b, res_valid %b, res_data %016h after the third edge of rst_n and before the fifth edge of its release",
+                     hit_ready, res_valid, res_data));
+  end
+
+  // Check that the port registers change only at rising clk edges
+  always @(hit_ready or res_valid or res_data) begin
+    if (checks_armed && $realtime != last_rise_time)
+      fail($sformatf("hit_ready %b, res_valid %b, res_data %016h changed %0.3f ns after a rising clk edge",
+                     hit_ready, res_valid, res_data, $realtime - last_rise_time));
   end
 
   // Drive res_ready
@@ -611,13 +656,14 @@ module reconstructor_tb;
     model_fail_flags = '0;
   endtask
 
+  // The monitor keeps comparing results up to the third edge of rst_n and
+  // then drops the bookkeeping
   task automatic assert_core_reset();
     avoid_clk_edge();
     if (traffic_running || expected_queue.size() != 0)
       note($sformatf("rst_n asserted with %0d results outstanding after %0d beats", expected_queue.size(), beats_taken));
     rst_n = 1'b0;
     traffic_abort = traffic_running;
-    core_reset_bookkeeping();
   endtask
 
   // Release rst_n and offer the first beat of event 0 in the same instant
@@ -638,9 +684,10 @@ module reconstructor_tb;
       if (waited > RELEASE_LIMIT)
         fail($sformatf("first beat after rst_n release not taken within %0d cycles", RELEASE_LIMIT));
     end
-    if (accept_release_edges < 2)
-      fail($sformatf("first beat taken %0d edges after rst_n release", accept_release_edges + 1));
-    note($sformatf("first beat after rst_n release taken at edge %0d", accept_release_edges + 1));
+    if (accept_release_edges != 5)
+      fail($sformatf("first beat offered at rst_n release taken at edge %0d of the release, not at the fifth",
+                     accept_release_edges));
+    note($sformatf("first beat after rst_n release taken at edge %0d", accept_release_edges));
     send_event_beats(0, 1, EVENT_BEATS - 1);
     bus_idle();
   endtask
@@ -668,12 +715,13 @@ module reconstructor_tb;
     note($sformatf("power-on reset, clk %0.3f ns, tck phase %0.1f ns", clk_period_ns, tck_phase_ns));
     bus_idle();
     #(1.0);
+    avoid_clk_edge();
     rst_n = 1'b0;
     trst_n = 1'b0;
     tms = 1'b1;
-    core_reset_bookkeeping();
     repeat (3)
       @(posedge clk);
+    #(DRIVE_SKEW_NS);
     checks_armed = 1'b1;
     #(5.0 * TCK_PERIOD_NS);
     @(negedge tck);
@@ -1732,6 +1780,348 @@ module reconstructor_tb;
     check_status("end of run");
   endtask
 
+  // BIST requests against hit-bus traffic
+
+  localparam int EVENT_FINISH_LIMIT = 3000;
+  localparam int FIRST_BEAT_WAIT = 300;
+
+  bit           sender_busy = 1'b0;
+  longint       sent_cycles [$];
+
+  // Offer events back to back from a given beat, keeping hit_valid at 1
+  // between them, and record the cycle at which each beat is taken
+  task automatic sender_events(input int index, input int count, input int first_beat);
+    int start;
+    for (int event_number = 0; event_number < count; event_number++) begin
+      start = event_first_beats[(index + event_number) % result_count];
+      for (int i = (event_number == 0 ? first_beat : 0); i < EVENT_BEATS; i++) begin
+        send_item(beat_mem[start + i], i == 0, 1'b0);
+        if (traffic_abort)
+          break;
+        sent_cycles.push_back(last_beat_cycle);
+      end
+      if (traffic_abort)
+        break;
+    end
+    bus_idle();
+    sender_busy = 1'b0;
+  endtask
+
+  task automatic start_sender(input int index, input int count, input int first_beat);
+    sent_cycles.delete();
+    sender_busy = 1'b1;
+    fork
+      sender_events(index, count, first_beat);
+    join_none
+  endtask
+
+  // Require the event in progress to finish well inside the time of a BIST run
+  task automatic wait_sender(input string where, input longint start, input int first_beat, input string since);
+    int position;
+    while (sender_busy) begin
+      clock_step();
+      if (cycle - start > EVENT_FINISH_LIMIT) begin
+        position = first_beat + sent_cycles.size();
+        fail($sformatf("%s: event %0d of the sequence stops at beat %0d, not taken %0d cycles after %s",
+                       where, position / EVENT_BEATS + 1, position % EVENT_BEATS, EVENT_FINISH_LIMIT, since));
+      end
+    end
+  endtask
+
+  // Offer an event behind the one in progress, which must wait for the run
+  task automatic offer_after_request(input int index);
+    model_tables_valid = 1'b0;
+    watch_seen = 1'b0;
+    watch_armed = 1'b1;
+    start_background_event(index);
+  endtask
+
+  task automatic finish_bist_run(input string where);
+    realtime last_running;
+    wait_bist_done(where, 1'b0, last_running);
+    check_no_beat_before(last_running - STATUS_AGE_NS, where);
+    wait (!background_busy && !sender_busy);
+    wait_cycles(10);
+    check_status($sformatf("%s, after the run", where));
+  endtask
+
+  // Check that a case holds a table load, a search write of six passes
+  // without early stop, and then plain events
+  task automatic check_six_pass_layout();
+    logic [135:0] search;
+    if (!case_parse_agrees || event_first_beats.size() != result_count || result_count < 4 || case_drops != 0)
+      fail($sformatf("case %s is not a table load followed by well-formed events", case_name));
+    table_load_end = event_first_beats[0];
+    for (int i = 0; i < table_load_end; i++)
+      if (!beat_mem[i][129])
+        fail($sformatf("case %s has an event beat inside its table load", case_name));
+    search = beat_mem[table_load_end - 1];
+    if (search[83:64] != 20'h0_0000 || search[3:0] != 4'b0110)
+      fail($sformatf("case %s does not end its table load with max_passes 6 and early_stop 0", case_name));
+    if (beat_mem[table_load_end - 2][83:64] != 20'h0_0002 || !beat_mem[table_load_end - 2][0])
+      fail($sformatf("case %s does not set tables_valid before its search write", case_name));
+    if (beat_mem[table_load_end - 3][83:80] != 4'd2)
+      fail($sformatf("case %s has no grid word before tables_valid", case_name));
+    for (int i = 0; i < result_count; i++)
+      if (result_mem[i][63:56] != i[7:0])
+        fail($sformatf("case %s result %0d has tag %0d", case_name, i, result_mem[i][63:56]));
+  endtask
+
+  // Three six-pass events at full rate fill both event-store banks, and the
+  // third one waits for a bank after two beats while the request arrives
+  task automatic run_bist_full_rate();
+    longint request_cycle;
+    int third;
+    load_case("workload");
+    check_six_pass_layout();
+    power_on();
+    send_range(0, table_load_end - 1, 1'b0);
+    model_tables_valid = 1'b1;
+    ready_mode = READY_ALWAYS;
+    for (int i = 0; i < 3; i++)
+      book_event(i);
+    start_sender(0, 3, 0);
+    third = 2 * EVENT_BEATS;
+    while (sent_cycles.size() < third + 2) begin
+      clock_step();
+      if (!sender_busy)
+        fail("the three events ended before the third one waited");
+    end
+    clock_step();
+    if (sent_cycles[third] != sent_cycles[third - 1] + 1 || sent_cycles[third + 1] != sent_cycles[third] + 1 ||
+        sent_cycles.size() != third + 2)
+      fail($sformatf("third event: beats 0 to 2 taken %0d, %0d and %0d cycles after the last beat of the second",
+                     sent_cycles[third] - sent_cycles[third - 1], sent_cycles[third + 1] - sent_cycles[third - 1],
+                     sent_cycles.size() > third + 2 ? sent_cycles[third + 2] - sent_cycles[third - 1] : -1));
+    note("third event waits for a bank after beats 0 and 1");
+
+    // Request the run while the third event waits
+    request_bist();
+    request_cycle = cycle;
+    if (sent_cycles.size() != third + 2)
+      fail("the third event went on before Update-DR, so the request did not meet it waiting");
+    note($sformatf("BIST requested %0d cycles after beat 1 of the third event", request_cycle - sent_cycles[third + 1]));
+    wait_sender("full-rate traffic", request_cycle, 0, "the BIST request");
+    note($sformatf("third event completed %0d cycles after the request", last_beat_cycle - request_cycle));
+    wait_results("three events before the run");
+    offer_after_request(3);
+    finish_bist_run("full-rate traffic");
+  endtask
+
+  // Offer a first beat at a sweep of times around the request's arrival in
+  // the core. An event whose first beat is taken must finish before the run,
+  // and one whose first beat waits is taken only after it and dropped.
+  task automatic run_bist_first_beat();
+    logic [63:0] data_out;
+    longint update_cycle;
+    longint offer_cycle;
+    int index;
+    int finished;
+    int waited;
+    load_case("basic");
+    check_basic_layout();
+    power_on();
+    finished = 0;
+    waited = 0;
+    for (int offset = 5; offset <= 14; offset++) begin
+      index = offset % result_count;
+      load_tables();
+      load_ir(IR_BIST_START);
+      fork
+        shift_dr(1, 64'd1, data_out);
+        begin
+          wait (tap_marker);
+          wait (!tap_marker);
+          wait (tap_marker);
+          @(negedge tck);
+          update_cycle = cycle;
+          repeat (offset)
+            @(posedge clk);
+          #(DRIVE_SKEW_NS);
+          offer_cycle = cycle;
+          watch_seen = 1'b0;
+          watch_armed = 1'b1;
+          start_sender(index, 1, 0);
+        end
+      join
+      while (sent_cycles.size() == 0 && cycle - offer_cycle < FIRST_BEAT_WAIT)
+        clock_step();
+      if (sent_cycles.size() != 0) begin
+        note($sformatf("offset %0d: first beat taken %0d edges after Update-DR", offset,
+                       sent_cycles[0] - update_cycle));
+        watch_armed = 1'b0;
+        watch_seen = 1'b0;
+        expected_queue.push_back(with_tag(result_mem[index], next_tag));
+        next_tag++;
+        wait_sender($sformatf("offset %0d", offset), sent_cycles[0], 0, "its first beat");
+        wait_results($sformatf("offset %0d, event before the run", offset));
+        model_tables_valid = 1'b0;
+        finish_bist_run($sformatf("offset %0d", offset));
+        finished++;
+      end else begin
+        note($sformatf("offset %0d: first beat waits for the run", offset));
+        expected_drops++;
+        next_tag++;
+        model_tables_valid = 1'b0;
+        finish_bist_run($sformatf("offset %0d", offset));
+        waited++;
+      end
+    end
+    note($sformatf("%0d events finished before the run, %0d waited for it", finished, waited));
+    if (finished == 0 || waited == 0)
+      fail("the sweep did not cross the arrival of the request in the core");
+  endtask
+
+  // Hold a grid write and the next event's first beat behind an event in its
+  // passes, then request the run
+  task automatic run_bist_grid_first_beat();
+    logic [135:0] flip;
+    longint last_beat;
+    longint request_cycle;
+    load_case("gridwrite");
+    check_write_layout(4'd2, LANE_COUNT);
+    power_on();
+    load_tables();
+    load_ir(IR_BIST_START);
+    flip = without_idle(beat_mem[flip_write_beat[0]]);
+    send_event(0);
+    last_beat = last_beat_cycle;
+    book_event(1);
+    send_item(flip, 1'b0, 1'b0);
+    send_item(beat_mem[event_first_beats[1]], 1'b1, 1'b0);
+    if (last_beat_cycle != last_beat + 2)
+      fail($sformatf("grid write and first beat taken up to %0d cycles after the last beat, not on the next two edges",
+                     last_beat_cycle - last_beat));
+    start_sender(1, 1, 1);
+    request_bist();
+    request_cycle = cycle;
+    if (sent_cycles.size() != 0 || request_cycle - last_beat >= 2 * EVENT_BEATS)
+      fail($sformatf("beat 1 went on before Update-DR, %0d cycles after the held beats", request_cycle - last_beat));
+    note($sformatf("BIST requested %0d cycles after the last beat, with a grid write and a first beat held",
+                   request_cycle - last_beat));
+    wait_sender("held first beat", request_cycle, 1, "the BIST request");
+    wait_results("event with the written table");
+    note("event behind the held grid write completed with the written table");
+    offer_after_request(2);
+    finish_bist_run("held first beat");
+  endtask
+
+  // Hold a grid write and a tables_valid write behind a six-pass event, then
+  // request the run. Both must land before it, so the run leaves
+  // tables_valid at 0.
+  task automatic run_bist_held_writes();
+    longint last_beat;
+    longint request_cycle;
+    load_case("workload");
+    check_six_pass_layout();
+    power_on();
+    send_range(0, table_load_end - 1, 1'b0);
+    model_tables_valid = 1'b1;
+    load_ir(IR_BIST_START);
+    send_event(0);
+    last_beat = last_beat_cycle;
+    send_item(without_idle(beat_mem[table_load_end - 3]), 1'b0, 1'b0);
+    send_item(config_item(4'd0, 16'd2, 64'd1), 1'b0, 1'b0);
+    bus_idle();
+    if (last_beat_cycle != last_beat + 2)
+      fail($sformatf("the two writes taken up to %0d cycles after the last beat, not on the next two edges",
+                     last_beat_cycle - last_beat));
+    request_bist();
+    request_cycle = cycle;
+    if (hit_ready !== 1'b0 || request_cycle - last_beat >= 6 * EVENT_BEATS)
+      fail($sformatf("the writes may have left before Update-DR, %0d cycles after the last beat (hit_ready %b)",
+                     request_cycle - last_beat, hit_ready));
+    note($sformatf("BIST requested %0d cycles after the last beat, with two writes held", request_cycle - last_beat));
+    wait_results("six-pass event");
+    model_tables_valid = 1'b0;
+    finish_bist_run("held writes");
+    send_event(1);
+    check_status("event after the run");
+  endtask
+
+  // Core reset against the ports
+
+  // Assert rst_n at several points of a clk period with results waiting and
+  // an event streaming in. Per step: res_ready set with rst_n, held through
+  // the reset, or set after the second edge so that the result leaves at the
+  // third. The monitors check when the ports move.
+  task automatic run_reset_ports();
+    real offsets [4];
+    int kind;
+    longint start;
+    string ready_text [3];
+    offsets = '{1.6, 3.0, 6.0, 8.5};
+    ready_text = '{"res_ready 1", "res_ready held at 0", "res_ready set after the second edge"};
+    load_case("basic");
+    check_basic_layout();
+    power_on();
+    load_tables();
+    for (int step = 0; step < 12; step++) begin
+      kind = step % 3;
+
+      // Fill both result slots and stream the next event
+      ready_mode = READY_HOLD;
+      send_event(step % result_count);
+      send_event((step + 1) % result_count);
+      wait_cycles(2 * EVENT_PERIOD_LIMIT);
+      if (res_valid !== 1'b1)
+        fail("no result waiting before the reset");
+      book_event((step + 2) % result_count);
+      start_sender((step + 2) % result_count, 1, 0);
+      start = cycle;
+      while (sent_cycles.size() < 8) begin
+        clock_step();
+        if (cycle - start > STALL_LIMIT)
+          fail("the event behind two waiting results was not taken");
+      end
+
+      // Assert rst_n at the chosen point after a rising edge
+      reset_beats = 0;
+      reset_results = 0;
+      @(posedge clk);
+      #(offsets[step / 3]);
+      rst_n = 1'b0;
+      if (kind == 0) begin
+        ready_mode = READY_ALWAYS;
+        res_ready = 1'b1;
+      end
+      note($sformatf("rst_n asserted %0.2f ns after a rising edge, %s", $realtime - last_rise_time,
+                     ready_text[kind]));
+      if (kind == 2) begin
+        wait (reset_edges == 2);
+        ready_mode = READY_ALWAYS;
+      end
+      wait (reset_edges == RESET_SAMPLES);
+      traffic_abort = 1'b1;
+      wait (!sender_busy);
+      traffic_abort = 1'b0;
+
+      // Check the samples at the edges of the reset
+      for (int edge_number = 1; edge_number <= RESET_SAMPLES; edge_number++) begin
+        if (reset_hit_ready[edge_number - 1] !== (edge_number <= 3))
+          fail($sformatf("hit_ready %b at edge %0d of rst_n with a beat offered", reset_hit_ready[edge_number - 1],
+                         edge_number));
+        if (kind != 0 && reset_res_valid[edge_number - 1] !== (edge_number <= 3))
+          fail($sformatf("res_valid %b at edge %0d of rst_n with a result held", reset_res_valid[edge_number - 1],
+                         edge_number));
+        if (kind == 0 && edge_number > 3 && reset_res_valid[edge_number - 1] !== 1'b0)
+          fail($sformatf("res_valid %b at edge %0d of rst_n", reset_res_valid[edge_number - 1], edge_number));
+      end
+      if (reset_beats != 3)
+        fail($sformatf("%0d beats taken at the first three edges of rst_n, 3 offered", reset_beats));
+      if ((kind == 0 && reset_results == 0) || (kind == 1 && reset_results != 0) || (kind == 2 && reset_results != 1))
+        fail($sformatf("%0d results taken at the first three edges of rst_n", reset_results));
+      note($sformatf("%0d beats and %0d results taken at the first three edges, ports 0 from the third",
+                     reset_beats, reset_results));
+
+      // Release and check the next events against the model
+      ready_mode = READY_ALWAYS;
+      #(4.0 * TCK_PERIOD_NS);
+      release_core_reset_with_beat();
+      reload_and_run($sformatf("events after reset step %0d", step));
+    end
+  endtask
+
   // Main
 
   initial begin : main
@@ -1755,6 +2145,8 @@ module reconstructor_tb;
         #(clk_period_ns / 2.0);
         clk = !clk;
         last_clk_edge = $realtime;
+        if (clk)
+          last_rise_time = $realtime;
       end
       begin
         #(tck_phase_ns);
@@ -1779,6 +2171,11 @@ module reconstructor_tb;
       "realign_reset": run_realign_reset();
       "gridwrite_passes": run_write_passes("gridwrite", 4'd2, LANE_COUNT);
       "calwrite_passes": run_write_passes("calwrite", 4'd1, CALIBRATION_WRITE_PMTS);
+      "bist_full_rate": run_bist_full_rate();
+      "bist_first_beat": run_bist_first_beat();
+      "bist_grid_first_beat": run_bist_grid_first_beat();
+      "bist_held_writes": run_bist_held_writes();
+      "reset_ports": run_reset_ports();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -26,6 +26,11 @@ runs=(
   "+test=realign_reset"
   "+test=gridwrite_passes"
   "+test=calwrite_passes"
+  "+test=bist_full_rate"
+  "+test=bist_first_beat"
+  "+test=bist_grid_first_beat"
+  "+test=bist_held_writes"
+  "+test=reset_ports"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
