@@ -471,6 +471,55 @@ if {$round == 1} {
   }
 }
 puts "eco: $trimmed [expr {$trimmed == 1 ? "macro lead" : "macro leads"}] trimmed below the heads, $short [expr {$short == 1 ? "macro" : "macros"}] left under $lead_floor ns"
+
+# Buffer macro inputs that stay over their slew limit
+# A macro input driven from far away can stay over the macro's limit of
+# 0.5952 ns after repair_design: in the run of cfb799c event_a_high's
+# A_ADDR[5], driven by a buf_8 about 700 um off, kept 0.60 ns through all
+# three rounds, and sign-off read 0.607 ns. Each such pin gets a buffer of
+# its own just outside the halo of the macro edge that holds the pin, so
+# only a short wire is left at the pin and the long one ends at a cell input,
+# whose limit is 2.5 ns.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set slew_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set unit [[$block getTech] getDbUnitsPerMicron]
+set pin_clearance [expr {round(22.0 * $unit)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set slew_buffers 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+  set macro [$block findInst $inst_name]
+  if {$macro eq "NULL" || ![[$macro getMaster] isBlock]} continue
+  set term [$macro findITerm $pin_name]
+  if {$term eq "NULL" || ![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+  set net [$term getNet]
+  set box [$macro getBBox]
+  set pin_box [$term getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
+    set y [expr {[$box yMin] - $pin_clearance - $row_height}]
+  } else {
+    set y [expr {[$box yMax] + $pin_clearance}]
+  }
+  set name eco_slew_buffer_$slew_buffers
+  set buffer [odb::dbInst_create $block $slew_buffer $name]
+  set pin_net [odb::dbNet_create $block eco_slew_net_$slew_buffers]
+  $pin_net setSigType SIGNAL
+  $term disconnect
+  $term connect $pin_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $pin_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "eco: %s/%s buffered by %s at (%.1f, %.1f) um, fed from %s" $inst_name $pin_name $name \
+    [expr {double($x) / $unit}] [expr {double($y) / $unit}] [$net getName]]
+  incr slew_buffers
+}
+puts "eco: $slew_buffers macro [expr {$slew_buffers == 1 ? "input" : "inputs"}] buffered for slew"
+report_check_types -max_slew -violators
+
 set after [cell_masters]
 
 # List the changes
