@@ -670,3 +670,24 @@ the flow's own steps through it. Every fix below is in the specification.
        synchronizer at the edge at which the tree falls, on timed paths.
      - bench ``reset_ports`` (fails on the RTL of release 1.6), the reset
        monitors of every run, sign-off ``slack``
+   * - CR-38
+     - Found by sign-off of the first release 1.7 layout: the repair stage
+       left ``event_a_high``'s ``A_ADDR[5]`` at 0.607 ns against the macro's
+       0.5952 ns. A ``buf_8`` about 680 um off drives it, and
+       ``repair_design`` changed nothing on that net in three rounds.
+     - moderate
+     - After the repairs, each macro input still over its slew limit gets a
+       ``buf_8`` of its own just outside the macro's halo at the pin.
+     - sign-off ``electrical``, release 1.7 run
+   * - CR-39
+     - Found with the reset fix: once ``rst_n`` fed the synchronizer's D
+       input, the functional and BIST constraints left that input
+       unconstrained (a maximum delay from a port without an input delay
+       starts no path), and the flow's maximum delay on ``rst_n`` dropped the
+       capture clock's latency from the recovery checks, so the tree stage
+       read -0.13 ns where capture has over 1 ns.
+     - moderate
+     - A zero input delay starts the path under the 9.433 ns maximum delay in
+       ``func`` and ``mbist``. The flow's constraints time ``rst_n`` by the
+       capture budget alone.
+     - ``make ci-place`` mode checks, sign-off ``constrained`` and ``slack``

@@ -153,7 +153,8 @@ and about 47,300 standard cells placed with the clock tree and every repair
 (release 1.6: 45,304 synthesized, 47,262 placed without the spares, 818,931
 um2). The spares of the section on metal-only changes come on top of that, 884
 cells and 11,721 um2, which gives 48,146 placed cells and 830,652 um2 in
-release 1.6.
+release 1.6, and 48,300 placed cells (45,441 synthesized) and 830,255 um2 in
+release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -1371,7 +1372,8 @@ and the clock draws 0.86 mW less. On release 1.5 sign-off reads 112.03 mW and
 20.37 mW and logic 4.00 mW. The clock draws 1.36 mW less than on release 1.4,
 with smaller clone leaves and fewer clock buffers. On release 1.6 sign-off reads 113.78 mW
 and ``make power-split`` 114.28 mW: macros 64.69 mW, clock 24.91 mW, registers
-20.61 mW and logic 4.06 mW, with the spare registers on the tree. The macros take
+20.61 mW and logic 4.06 mW, with the spare registers on the tree. On release
+1.7 sign-off reads 114.21 mW (macros 64.73 mW). The macros take
 less than half of the 136 mW estimated for them: the estimate counted every
 macro busy on every cycle, while the virus keeps the grid macros busy on 81 to
 82% of the cycles and the event stores on 52% (``make virus``), and the kit's
@@ -1403,15 +1405,17 @@ which the wider straps, the four-cut stacks and the spread clock buffers above
 address. The widened grid with the spread clock buffers dropped 5.43 mV on VDD
 and 5.16 mV on VSS on release 1.0, 5.45 and 5.17 mV on release 1.3 and 5.47 and
 5.31 mV on release 1.4 at 113.73 mW, 5.25 and 5.20 mV on release 1.5 at 112.03
-mW, and 5.42 and 5.39 mV on release 1.6 at 113.78 mW (sign-off's drop check;
-run records "Drop of the columns power grid", "Release 1.3 run", "Release 1.4
-run", "Release 1.5 run" and "Release 1.6 run"): the spine's level stayed, and
-the spots above it went. ``doc/ir_after.png`` maps release 1.6's drop on the
-limit's scale, and ``doc/ir_after_own_scale.png`` on the scale of its own worst
-drop, where the worst spots stand at the clock buffers under the STS_1 tap near
-(1,300, 120) um. Each rail's five taps carry 94.8 mA, 36.4 (VDD) and 36.6 mA
-(VSS) of it at the centre taps. Since release 1.6 each macro's head stands 20 um
-from the tree buffer it hangs on, and no head is a local hot spot (``make
+mW, 5.42 and 5.39 mV on release 1.6 at 113.78 mW, and 5.41 and 5.38 mV on
+release 1.7 at 114.21 mW (sign-off's drop check; run records "Drop of the
+columns power grid", "Release 1.3 run" to "Release 1.7 run"): the spine's
+level stayed, and the spots above it went. ``doc/ir_after.png`` maps release
+1.7's drop on the limit's scale, and ``doc/ir_after_own_scale.png`` on the
+scale of its own worst drop, where the worst spots stand in the south strip
+under the STS_1 and STS_2 taps, near (1,330, 125) um and (1,580, 130) um. On
+release 1.6 each rail's five taps carried 94.8 mA, 36.4 (VDD) and 36.6 mA (VSS)
+of it at the centre taps. Since release 1.6 each macro's head stands 20 um from
+the tree buffer it hangs on. No head was a local hot spot on release 1.6; on
+release 1.7 one is (``grid_1``, 21.4% above its ring on VDD at 2.25 mV, ``make
 clock-drop``).
 
 Known risks

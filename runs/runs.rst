@@ -641,6 +641,33 @@ overflow where it ran. Area is the standard-cell area in mm2, macros aside.
      - 0 router, DRC and LVS pass
      - 0.831
      - `Release 1.6 run <release-1.6.rst>`_
+   * - release 1.7 start (e81790a)
+     - tree stage, then stopped in global route: ``rst_n`` through the reset tree at -0.13 ns against the flow's maximum delay
+     - -0.11 at the tree stage
+     - 
+     - +0.03 at the tree stage
+     - 
+     - 
+     - 
+     - `Release 1.7 run <release-1.7.rst>`_
+   * - release 1.7, first layout (flow cfb799c, sign-off e2dddbc)
+     - sign-off, whole: SIGNOFF FAIL, ``electrical`` alone (``event_a_high`` ``A_ADDR[5]`` slew 0.607 ns against 0.5952 ns)
+     - +0.40 at the tree stage, +0.341 at global route, +0.026 extracted, +0.403 after three repair rounds, +0.382 at sign-off (capture)
+     - 0
+     - -0.006 at global route, -0.035 extracted, +0.016 after the rounds, +0.035 at sign-off (fast)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 0.830
+     - `Release 1.7 run <release-1.7.rst>`_
+   * - release 1.7 (142cab5; repair and final stages on the first layout's routed database)
+     - sign-off, whole: SIGNOFF PASS; every own layout check passes (skew 0.589 ns, utilization 56.1% with the spares)
+     - +0.409, +0.388 and +0.388 after three repair rounds, +0.369 at sign-off (capture; func +0.452)
+     - 0
+     - -0.010, +0.018 and +0.029 after the rounds, +0.049 at sign-off (fast)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 0.830
+     - `Release 1.7 run <release-1.7.rst>`_
 
 Two floorplan stages were settled before these runs: `Macro placer and halo
 blockages <macro-placer-blockages.rst>`_ and `Metal5 straps in the channels

@@ -153,6 +153,9 @@ proc classify {inst} {
   }
 
   # Repair cells
+  # The repair stage names the buffer that it puts at a macro input over
+  # its slew limit eco_slew_buffer_N.
+  if {$buffer && [regexp {^eco_slew_buffer_[0-9]+$} $name]} { return design }
   if {[llength $parts]} {
     if {$prefix eq "hold"} { return hold }
     if {$prefix in $timing_repair_names} { return setup }

@@ -10,98 +10,102 @@ event. It has full scan, memory BIST on all 14 macros and an IEEE 1149.1 TAP. Th
 block is flat (top module `reconstructor`) on IHP SG13G2 at 106 MHz, built with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Layout of release 1.6](doc/layout.png)
+![Layout of release 1.7](doc/layout.png)
 
-The picture is the final routed database of release 1.6 (drawn by
+The picture is the final routed database of release 1.7 (drawn by
 `scripts/layout_picture.tcl` as `make doc/layout.png` does, from the release
 run's database): the grid columns at the west and east edges, the stacks at the
 ends of the spine, the logic in the spine, and the wires that cross the macros
 east to west on Metal5 (red).
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is the layout of commit 2894b5a. Its release run (`make signoff
-SIGNOFF_RECORD=--record` in a clone of 2894b5a with an empty build folder,
-05:08 to 09:51; run record "Release 1.6 run") was not moved while it ran.
-Sign-off judged the layout whole: **SIGNOFF PASS**, 29 checks passed. Setup is +0.663 ns (func, mbist and capture) at the slow corner and
-hold +0.042 ns at the fast one. Every own layout check passed: the clock report (skew
-0.517 ns at the slow corner and 0.184 ns at the fast one,
-insertion 2.286 and 0.976 ns, every macro clocked ahead of its
-output registers), the floorplan check (utilization 56.1% with the spares,
-every cluster of spares as planned), the IDCODE check, the tap check, the drop
-maps, the scan shift, the turnaround probe and the four-state checks.
-`signoff/pending` keeps one row, the cell count against the estimate. The
-figures are in `runs/signoff.csv`. The commits after 2894b5a change documents,
-run records and `signoff/pending`; the hand-off views, activity, power split,
-BIST run and integration tables were made on the release 1.6 layout after its
-run.
+Release 1.7 is the layout of commit 142cab5 (run record "Release 1.7 run").
+Its flow ran in a clone of cfb799c with an empty build folder (`make final`,
+18:28 to 20:40). That layout's sign-off failed on one macro input's slew, so
+142cab5 adds a step to the repair stage, and the run's build folder was copied
+to a clone of 142cab5, where the stage hooks redid the repair and final stages
+and `make signoff SIGNOFF_RECORD=--record` ran (20:56 to 22:48). Every earlier
+stage is the clean run's, with the same inputs. Sign-off judged the layout
+whole: **SIGNOFF PASS**, 29 checks passed. Setup is +0.452 ns (func and mbist; capture +0.369 ns) at the slow corner and hold
++0.049 ns at the fast one. Every own layout check passed: the clock report (skew 0.589 ns at the slow corner and 0.220 ns at the fast one, insertion 2.367 and 1.009 ns, every macro clocked ahead of its output registers), the floorplan check (utilization 56.1% with the spares, every cluster of spares as planned), the IDCODE check, the tap check, the drop maps, the scan shift, the turnaround probe and the four-state checks. `signoff/pending` keeps one row, the cell count against the estimate. The figures are in
+`runs/signoff.csv`. The commits after 142cab5 change documents, run records,
+`signoff/pending` and the area-class script (`scripts/area_classes.tcl`,
+which now names the repair stage's slew buffers).
 
-Release 1.6 changes, against release 1.5 (6f645ba):
+Release 1.7 changes, against release 1.6 (2894b5a):
 
-* 16 clusters of spare cells (884 cells, 11,721 um2) are made after global
-  placement by `flow/spares.tcl`, kept `dont_touch`, clocked by the tree, and
-  held by the floorplan check by kind, region and spread;
-* the IDCODE's version and manufacturer fields come from 15 kept `tiehi` and
-  `tielo` pairs in `idcode_fields`, an RTL change after freeze for this reason
-  alone (design review CR-34), checked by `scripts/check_idcode.tcl`;
-* each macro's head stands 20 um from its driver towards its leaf, and the
-  spreading of clock buffers counts clock gates as neighbours and moves a
-  whole 20 um (`flow/clock_finish.tcl`, run record "Drop at the clock heads
-  and clusters of release 1.5");
-* the repair stage trims a late macro's lead below its head instead of
-  bypassing it (`flow/eco.tcl`, run record "Macro lead check below the heads");
-* the global-route stage repairs no hold, since its hold pass stopped the
-  trial with DRT-9419 (`flow/route_hold.tcl`, run record "Release 1.6 trials");
-* the bench adds `calwrite_passes`, and `make clock-gates` checks every clock
-  gate's edges against its enable in every bench run.
+* the ingest finishes a BIST request's held beats before the run: a first
+  beat already in the bus or held register starts its event, held
+  configuration beats are applied in bus order, and the ingest counts as idle
+  only with both registers empty and `hit_ready` at 0 (`rtl/hit_port.v`,
+  design review CR-36);
+* the reset synchronizer samples `rst_n` for its assertion as for its
+  release, a third register drives the reset tree, and `hit_ready`,
+  `res_valid` and `res_data` are cleared from the synchronizer at the edge at
+  which the tree falls, so they change only at `clk` edges on timed paths
+  (`rtl/reset_sync.v`, `rtl/result_port.v`, design review CR-37); the
+  interface's Resets section gives the edges;
+* `rst_n` reaches only the synchronizer's first stage in functional and BIST
+  mode, with a zero input delay under its 9.433 ns maximum delay, and the
+  flow's constraints time it by the capture budget alone;
+* the repair stage buffers every macro input still over its slew limit
+  after the repairs (`flow/eco.tcl`);
+* the bench adds `bist_full_rate`, `bist_first_beat`,
+  `bist_grid_first_beat`, `bist_held_writes` and `reset_ports`, and its reset
+  monitors follow the new edges, with a check in every run that the three
+  port groups change only at a rising `clk` edge;
+* the locked limits set the planned 31,000 cells, so sign-off's size check
+  allows 46,500 synthesized cells.
 
-The design review's rows CR-22 to CR-35 record the review of the metal-only
-plan and what the trial and the landing check found. Release 1.5 (layout of
-6f645ba, SIGNOFF PASS) is described in its run record "Release 1.5 run".
+Release 1.6 (layout of 2894b5a, SIGNOFF PASS) is described in its run record
+"Release 1.6 run", and release 1.5 (6f645ba) in "Release 1.5 run".
 
 ### Skew budget
 
 From `make skew-budget` (tree stage on the flow's estimate, routed with sign-off's
-SPEF), release 1.5 against release 1.6, slow corner. Release 1.5's column is from
-the run record "Release 1.5 run", release 1.6's from "Release 1.6 run", which also
-gives the fast corner.
+SPEF), release 1.6 against release 1.7, slow corner. Release 1.6's column is from
+the run record "Release 1.6 run", release 1.7's from "Release 1.7 run"; the
+per-tap tables of both corners are in `runs/release-1.7-skew-slow.txt` and
+`runs/release-1.7-skew-fast.txt`.
 
-| part | release 1.5 | release 1.6 |
+| part | release 1.6 | release 1.7 |
 |---|---|---|
-| window over every register and macro clock pin | 0.458 ns (1.766 to 2.224) | 0.517 ns (1.770 to 2.287) |
-| registers alone | 0.330 ns | 0.390 ns |
-| tap-to-tap offsets of the ungated registers' medians | 0.220 ns | 0.216 ns |
-| largest spread inside one tap | 0.199 ns | 0.296 ns |
-| clone and leaf chains against their tap | +0.003 to +0.138 ns | +0.023 to +0.131 ns |
-| routed against the tree stage's estimate, 1st to 99th percentile | -0.039 to +0.079 ns | -0.024 to +0.061 ns |
-| earliest macro ahead of the earliest register | 0.128 ns (`grid_7`) | 0.127 ns (`grid_5`) |
-| macro leads over their output registers | 0.049 to 0.192 ns (fast: 0.024 to 0.074) | 0.065 to 0.205 ns (fast: 0.030 to 0.081) |
+| window over every register and macro clock pin | 0.517 ns (1.770 to 2.287) | 0.589 ns (1.778 to 2.366) |
+| registers alone | 0.390 ns | 0.501 ns |
+| tap-to-tap offsets of the ungated registers' medians | 0.216 ns | 0.177 ns |
+| largest spread inside one tap | 0.296 ns | 0.288 ns |
+| clone and leaf chains against their tap | +0.023 to +0.131 ns | +0.015 to +0.090 ns |
+| routed against the tree stage's estimate, 1st to 99th percentile | -0.024 to +0.061 ns | -0.013 to +0.094 ns (median +0.042) |
+| earliest macro ahead of the earliest register | 0.127 ns (`grid_5`) | 0.088 ns (`cal_even`) |
+| macro leads over their output registers | 0.065 to 0.205 ns (fast: 0.030 to 0.081) | 0.080 to 0.191 ns (fast: 0.040 to 0.074) |
+
+Routing moved the registers' clocks later against the tree stage's estimate
+than in release 1.6 (median +0.042 ns), which takes the latest register to
+2.366 ns.
 
 ### Area by class
 
 From `make area-table`, standard cells without fill, in um2 (upsizing, port
-buffers and antenna diodes, under 5,700 um2 together, are left out of the rows):
+buffers and antenna diodes, about 5,200 um2 together, are left out of the rows):
 
-| class | release 1.5, final | release 1.6, synthesis and scan | before the tree | after tree and hold | global route | final |
+| class | release 1.6, final | release 1.7, synthesis and scan | before the tree | after tree and hold | global route | final |
 |---|---|---|---|---|---|---|
-| flops | 390,996 | 390,862 | 390,991 | 390,991 | 390,991 | 390,998 |
-| logic | 266,147 | 268,462 | 268,720 | 268,715 | 268,716 | 268,756 |
-| length-limit repeaters | 25,251 | 0 | 23,379 | 23,379 | 24,146 | 24,286 |
-| other design repair | 29,722 | 0 | 22,110 | 22,114 | 28,874 | 30,449 |
-| clock buffers | 47,784 | 0 | 0 | 51,251 | 51,251 | 51,251 |
-| clock gates and clones | 13,942 | 771 | 771 | 13,849 | 13,849 | 13,849 |
-| hold buffers | 23,956 | 0 | 0 | 20,608 | 20,608 | 24,560 |
-| tie cells | 8,687 | 45,868 | 8,898 | 8,898 | 8,898 | 8,898 |
-| spare cells and their ties | 0 | 0 | 11,721 | 11,721 | 11,721 | 11,721 |
-| all standard cells | 812,231 | 705,963 | 728,710 | 815,981 | 824,033 | 830,652 |
-| utilization | 54.8% | 47.7% | 49.2% | 55.1% | 55.6% | **56.1%** |
+| flops | 390,998 | 390,925 | 390,925 | 391,058 | 391,058 | 391,076 |
+| logic | 268,756 | 268,145 | 268,145 | 268,303 | 268,304 | 268,337 |
+| length-limit repeaters | 24,286 | 0 | 23,253 | 23,253 | 23,339 | 23,342 |
+| other design repair | 30,449 | 0 | 23,226 | 23,226 | 28,541 | 30,418 |
+| clock buffers | 51,251 | 0 | 0 | 52,153 | 52,153 | 52,153 |
+| clock gates and clones | 13,849 | 771 | 771 | 13,541 | 13,541 | 13,541 |
+| hold buffers | 24,560 | 0 | 0 | 20,722 | 20,722 | 25,344 |
+| tie cells | 8,898 | 46,362 | 9,072 | 9,072 | 9,072 | 9,072 |
+| spare cells and their ties | 11,721 | 0 | 11,721 | 11,721 | 11,721 | 11,721 |
+| all standard cells | 830,652 | 706,203 | 729,438 | 815,255 | 822,800 | 830,255 |
+| utilization | 56.1% | 47.7% | 49.2% | 55.0% | 55.5% | **56.1%** |
 
-Without the spares the final layout holds 818,931 um2 (55.3%). The floorplan
-check's target is 56%, with 4 points either side, so 56.1% passes it; it is 0.1
-point above the target itself. The spares take 0.79 points. The clock
-buffers take 0.23 points more than in release 1.5 (51 buffers ahead of early
-clones against 22, 99 balancing buffers against 84), and the routed repair's
-hold buffers 0.04 points more.
+Without the spares the final layout holds 818,534 um2 (55.3%). The floorplan
+check's target is 56%, with 4 points either side. The five slew buffers of the
+repair stage are counted with the other design repair.
 
 ## Floorplan
 
@@ -151,65 +155,93 @@ generated table of the spares of the signed layout.
 
 ## Status
 
-Every figure below is of release 1.6 (layout of 2894b5a) and its release run
-("1.6 run"), unless the row names another run. "Sign-off" is `signoff run
+Every figure below is of release 1.7 (layout of 142cab5) and its release run
+("1.7 run"), unless the row names another run. "Sign-off" is `signoff run
 signoff/reconstructor.toml` in that run; "own" is the project's check named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | sign-off `bench`, `goals`, 1.6 run |
-| pass turnaround | at most 7 cycles | 6 cycles | own `tests/turnaround/run.sh`, 1.6 run |
-| bench | every run passes | 16 of 16 items on the RTL and the netlists; the extra bench's five runs (`realign_edges`, `realign_traffic`, `realign_reset`, `gridwrite_passes`, `calwrite_passes`) pass and count for coverage and mutants | sign-off `bench`, `gatesim`, 1.6 run |
-| mutants | 85% of 30, 70% of 20 in control | pass (93.3%, control 100%); two survivors, a clock gate's test enable stuck at 1 (caught by the own `make clock-gates`) and `u_waveform.tail is never reset` (no port shows it; see Known weaknesses) | sign-off `mutants`, 1.6 run |
-| clock gating | every gate passes exactly the edges its enable asks for in functional mode | pass: 25 of 25 gates, 17 runs, 5,191,417 gated edges, 0 missing, 0 extra; fails on a copy with one test enable tied high | own `make clock-gates`, landing check of 2894b5a |
-| coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.6 run |
-| equivalence, RTL match, structure, crossings | proved or matched | pass, with the 58 spare registers and the IDCODE cells in the final netlist | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.6 run |
+| throughput | one event per 512 cycles | 491 cycles (bench `workload`, six passes) | sign-off `bench`, `goals`, 1.7 run |
+| pass turnaround | at most 7 cycles | 6 cycles | own `tests/turnaround/run.sh`, 1.7 run |
+| bench | every run passes | 16 of 16 items on the RTL and the netlists; the extra bench's ten runs (`realign_edges`, `realign_traffic`, `realign_reset`, `gridwrite_passes`, `calwrite_passes`, `bist_full_rate`, `bist_first_beat`, `bist_grid_first_beat`, `bist_held_writes`, `reset_ports`) pass and count for coverage and mutants | sign-off `bench`, `gatesim`, 1.7 run |
+| mutants | 85% of 30, 70% of 20 in control | pass (96.7%, control 100%); one survivor, a clock gate's test enable stuck at 1 (caught by the own `make clock-gates`; see Known weaknesses) | sign-off `mutants`, 1.7 run |
+| clock gating | every gate passes exactly the edges its enable asks for in functional mode | pass: 25 of 25 gates, 22 runs, 6,278,787 gated edges, 0 missing, 0 extra; fails on a copy with one test enable tied high | own `make clock-gates` on the RTL of 142cab5 (as e0900b0) |
+| coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.7 run |
+| equivalence, RTL match, structure, crossings | proved or matched | pass, with the spare registers and the IDCODE cells in the final netlist | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.7 run |
 | power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52, waveform bins take 5.79 of 6 hits per realignment beat | own `make virus` at ae40836 (RTL as 2894b5a) |
-| power | plan's estimate 250 mW | 113.78 mW at the typical corner over the virus window (clock 24.34, macros 64.73 mW; 1.5: 112.03 mW); own split 114.28 mW: macros 64.69, clock 24.91, registers 20.61, logic 4.06 mW, +0.44% from sign-off's (1.5: 112.50 mW, clock 23.45) | sign-off `power`, 1.6 run; own `make power-split` on the 1.6 layout after the run |
-| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.42 mV (0.45%), VSS 5.39 mV (0.45%), both in the south strip under the STS_1 tap; each rail's five taps carry 94.8 mA, the centre taps 36.4 (VDD) and 36.6 mA (VSS), the outer ones 13.8 to 15.3 mA; at the macros' heads 1.86 to 5.21 mV, none a local hot spot; 8 of 387 clock clusters more than 20% above their ring (1.5: 17 of 572), at most 2.30 mV | sign-off `ir`, own `scripts/ir_map.py` and `make clock-drop`, 1.6 run; maps `doc/ir_after.png` (limit's scale) and `doc/ir_after_own_scale.png`, first grid `doc/ir_before.png` |
-| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 56.1% with the spares (830,652 um2 of cells in 1,481,189 um2 free), 55.3% without them; within the floorplan check's target of 56% (4 points either side), 0.1 point above the figure itself | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.6 run |
-| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5, no port buffer over a column | pass, every item | own `scripts/check_floorplan.tcl`, 1.6 run |
-| spares | the specification's mix in each of 16 regions, tied, `dont_touch`, spread | pass: 884 cells, 11,721 um2, every cluster as planned in 10 to 53 squares of 20 um, each spare within 44.4 um of its unit's cells; fails with one region's spares removed | own `scripts/check_floorplan.tcl`, 1.6 run; failure on the trial's placed database |
-| IDCODE cells | 15 bits from kept tie pairs, 0x1524_3001 through the TAP | pass: 30 cells, each bit on the cell of its value, pairs 1.92 um apart, supplies joined; IDCODE read 0x1524_3001 in `tap_bist` and `resets` | own `scripts/check_idcode.tcl`; sign-off `bench`, `gatesim`, 1.6 run |
-| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 759 to 760 flops a chain, 6,077 in all, the 58 unused spare registers off the chains; shift pass on the final database | own `tests/scan/run.sh`, 1.6 run |
-| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow (Metal2 45.4%, Metal3 52.6%, Metal4 23.6%, Metal5 19.4%); setup +0.314 ns, hold -0.045 ns (hold left to the routed repair); routed extraction +0.288 ns, hold -0.042 ns; after two repair rounds +0.284 ns, +0.032 ns | flow logs `5_1_grt`, `5_3_fillcell`, `5_3_eco2`, 1.6 run |
-| routing | no overflow, no violation, signals on Metal1 to Metal5 | pass | sign-off `routing`, 1.6 run |
-| antennas | none | pass | sign-off `antenna`, 1.6 run |
-| DRC, LVS | clean | pass, pass (macros are the kit's black boxes) | sign-off `drc`, `lvs`, 1.6 run |
-| setup | no negative slack in any mode or corner | pass: slow +0.663 ns in func, mbist and capture (`u_score_compare.score_7[0]` to `cell_z[0]`); typical +2.371, fast +3.145; shift +7.355; TNS 0 | sign-off `slack`, 1.6 run |
-| hold | no negative slack in any mode or corner | pass; worst +0.042 ns (fast), +0.065 typical, +0.107 slow | sign-off `slack`, 1.6 run |
-| electrical | Liberty's slew, capacitance and fanout limits; a buffer at every port | pass, every item | sign-off `electrical`, 1.6 run |
-| clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass, 32 of 32 items | sign-off `clocks`, 1.6 run |
-| insertion delay | under 3.0 ns at the slow and fast corners | 2.286 ns slow, 0.976 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.6 run |
-| skew | under 0.6 ns at the slow and fast corners, every macro no later than its output registers | 0.517 ns slow (earliest `grid_5` `A_BIST_CLK`), 0.184 ns fast; every macro ahead of its registers, by 0.065 to 0.205 ns slow and 0.030 to 0.081 ns fast (1.5: 0.458 and 0.197 ns) | same; budget by `make skew-budget` |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.6 layout (`make handoff`: PASS; GDS, LEF abstracts at the slow and fast corners, Liberty views, netlist, SPEF at three corners, SDC of four modes; read-back timing +0.663 and +0.107 ns at the slow corner, as sign-off's; activity SAIF of 19 MB over the virus window); not committed | own `make handoff` on the 1.6 layout after the run (run record "Release 1.6 run") |
-| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.6 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 (1,811 s) | own `make bist-netlist` on the 1.6 database after the run |
-| four-state reset | no control output unknown after reset | pass on the RTL and on sign-off's netlist | own `tests/xprop/run.sh`, 1.6 run |
-| size | about 31,000 cells as placed | **48,146** standard cells placed, 884 of them spares (45,304 synthesized; 1.5: 46,844) | sign-off `size` (under 1.5 times the plan), 1.6 run; count by `scripts/area_classes.tcl` |
+| power | plan's estimate 250 mW | 114.21 mW at the typical corner over the virus window (macros 64.73 mW; 1.6: 113.78 mW) | sign-off `power`, 1.7 run |
+| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.41 mV (0.45%), VSS 5.38 mV (0.45%), both in the south strip under the STS taps; at the macros' heads 1.94 to 5.21 mV, one head more than 20% above its ring (`grid_1`, 2.25 mV, +21.4% on VDD; 1.6: none); 13 of 357 clock clusters more than 20% above their ring (1.6: 8 of 387), at most 3.78 mV | sign-off `ir`, own `scripts/ir_map.py` and `make clock-drop`, 1.7 run; maps `doc/ir_after.png` (limit's scale) and `doc/ir_after_own_scale.png`, first grid `doc/ir_before.png` |
+| outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 56.1% with the spares (830,255 um2 of cells in 1,481,189 um2 free); within the floorplan check's target of 56% (4 points either side) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.7 run |
+| floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5, no port buffer over a column | pass, every item | own `scripts/check_floorplan.tcl`, 1.7 run |
+| spares | the specification's mix in each of 16 regions, tied, `dont_touch`, spread | pass: 884 cells, 11,721 um2, every cluster as planned in 8 to 56 squares of 20 um, each spare within 22.8 um of its unit's cells | own `scripts/check_floorplan.tcl`, 1.7 run |
+| IDCODE cells | 15 bits from kept tie pairs, 0x1524_3001 through the TAP | pass: 30 cells, each bit on the cell of its value, pairs 1.92 um apart; IDCODE read 0x1524_3001 in `tap_bist` and `resets` | own `scripts/check_idcode.tcl`; sign-off `bench`, `gatesim`, 1.7 run |
+| scan chains (DR-4) | eight balanced chains, each ending on a flop that reset clears, shift intact | 759 to 760 flops a chain, 6,078 in all, the 58 unused spare registers off the chains; shift pass on the final database | own `tests/scan/run.sh`, 1.7 run |
+| global route | no overflow, setup within about 0.1 ns before detailed routing | 0 overflow (Metal2 45.4%, Metal3 52.9%, Metal4 23.1%, Metal5 19.1%); setup +0.341 ns, hold -0.006 ns (hold left to the routed repair); routed extraction +0.026 ns, hold -0.035 ns; after three repair rounds +0.388 ns, +0.029 ns | flow logs `5_1_grt`, `5_3_fillcell`, `5_3_eco2`, `5_3_eco3`, 1.7 run |
+| routing | no overflow, no violation, signals on Metal1 to Metal5 | pass | sign-off `routing`, 1.7 run |
+| antennas | none | pass | sign-off `antenna`, 1.7 run |
+| DRC, LVS | clean | pass, pass (macros are the kit's black boxes) | sign-off `drc`, `lvs`, 1.7 run |
+| setup | no negative slack in any mode or corner | pass: slow +0.452 ns in func and mbist (the reset release, `u_reset_core.core_q` to the recovery check of `u_lane_2.grid_addr[2]`), +0.369 ns in capture (`rst_n` from the tester to the same check); typical +2.552 (capture +2.351), fast +3.241; shift +7.006; TNS 0 | sign-off `slack`, 1.7 run |
+| hold | no negative slack in any mode or corner | pass; worst +0.049 ns (fast, the reset at `u_waveform.bin_count[47]`), +0.081 typical, +0.150 slow | sign-off `slack`, 1.7 run |
+| electrical | Liberty's slew, capacitance and fanout limits; a buffer at every port | pass, 37 of 37 items (the first 1.7 layout failed on one macro input's slew; see the run record) | sign-off `electrical`, 1.7 run |
+| clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass, 32 of 32 items | sign-off `clocks`, 1.7 run |
+| insertion delay | under 3.0 ns at the slow and fast corners | 2.367 ns slow, 1.009 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.7 run |
+| skew | under 0.6 ns at the slow and fast corners, every macro no later than its output registers | 0.589 ns slow (earliest `cal_even` `A_CLK`), 0.220 ns fast; every macro ahead of its registers, by 0.080 to 0.191 ns slow and 0.040 to 0.073 ns fast (1.6: 0.517 and 0.184 ns) | same |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.6 layout (`make handoff`: PASS); not yet rebuilt on the 1.7 layout | own `make handoff` on the 1.6 layout (run record "Release 1.6 run") |
+| BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.7 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 (1,118 s) | own `make bist-netlist` on the 1.7 database after the run |
+| four-state reset | no control output unknown after reset | pass on the RTL and on sign-off's netlist | own `tests/xprop/run.sh`, 1.7 run |
+| size | about 31,000 cells as placed | **48,300** standard cells placed, 884 of them spares; 45,441 synthesized, under sign-off's ceiling of 1.5 times the planned 31,000 (46,500) | sign-off `size`, 1.7 run; count by `scripts/area_classes.tcl` |
 
 ## Open items
 
 `signoff/pending` lists what is not met, a row each with its figure and cause:
 
-* `placed_cells` (own): 48,146 standard cells placed against the estimate of
-  31,000, 884 of them spares (release 1.5: 46,844). Every allowed bin count is
+* `placed_cells` (own): 48,300 standard cells placed against the estimate of
+  31,000, 884 of them spares (release 1.6: 48,146). Every allowed bin count is
   above the estimate (specification, size table); the tree and the repairs
-  add about 9,000 cells.
+  add about 9,200 cells.
 
-Every other target of the specification is met by the release 1.6 run, as the
-status table gives.
+Every other target of the specification is met by the release 1.7 run, as the
+status table gives. Sign-off's size check (1.5 times the planned 31,000, so
+46,500 synthesized cells) passes with 45,441.
 
 ## Known weaknesses
 
+* The slow corner's clock window is 0.589 ns against the 0.6 ns limit in
+  release 1.7 (release 1.6: 0.517 ns): the latest register moved from 2.287 to
+  2.367 ns and the earliest pin is `cal_even`'s `A_CLK` at 1.778 ns. It was not
+  traced in this run, and a later layout change can take it over the limit.
+* The reset tree's release is now the worst setup path (+0.452 ns at the slow
+  corner, `u_reset_core.core_q` to the recovery checks in `u_lane_2`), since
+  it starts at a register and crosses the die in one cycle.
+* A beat taken at the third `clk` edge after `rst_n` is sampled low is lost
+  with the ingest, as the interface's Resets section states; a neighbour that
+  counts it as delivered loses that event's remaining beats too.
+* The repair stage's slew step buffers only the macro inputs that the flow's
+  own timer lists over their limit (slow corner capacitance scaled by 1.12); a
+  pin just under it there but over it in sign-off's extraction would be left.
+  In the first release 1.7 layout the pin was over the limit in both.
+* The release 1.7 layout was continued from the clean run's routed database
+  in a copy of its build folder (run record "Release 1.7 run"); only the repair
+  and final stages, and sign-off, ran at 142cab5.
+* The four BIST-request runs fail on the RTL of 2894b5a at power-on, on the
+  new reset edges, before their own cases start. Their failure on the lost
+  event and the late writes was seen on 2894b5a with only the reset fix added,
+  a tree made for the purpose and not kept. `bist_held_writes` cannot see at
+  the ports whether the held grid write landed before the run, since the run
+  overwrites the tables; `bist_grid_first_beat` covers a grid write applied
+  before the run.
+* `make clock-drop` lists one macro head more than 20% above its ring in
+  release 1.7 (`grid_1`, 2.25 mV, +21.4% on VDD), and 13 clusters of clock
+  cells (at most 3.78 mV).
 * The tree stage balances on the placement's estimate with the clock wire values
-  of release 1.4's routed layer mix. In release 1.6 routing moved the registers'
-  clocks by -0.02 to +0.06 ns against it and the macro leads by up to 0.04 ns;
+  of release 1.4's routed layer mix. In release 1.7 routing moved the registers'
+  clocks by -0.01 to +0.09 ns against it;
   a change of the clock's routing layers would need the values measured again.
-* The grid macros set the earliest clock pin (`grid_5`, 0.127 ns ahead of the
-  earliest register at the slow corner), with routed leads of 0.096 to 0.205 ns;
-  the spread inside one tap (0.296 ns) and the tap-to-tap offsets (0.216 ns) are
-  the largest parts of the 0.517 ns window (run record "Release 1.6 run"). The
-  spread inside one tap grew from release 1.5's 0.199 ns.
+* The macros set the earliest clock pin (`cal_even`, 0.088 ns ahead of the
+  earliest register at the slow corner); the spread inside one tap (0.288 ns)
+  and the tap-to-tap offsets (0.177 ns) are the largest parts of the 0.589 ns
+  window, and routing moved the registers' clocks by -0.013 to +0.094 ns
+  against the tree stage's estimate (run record "Release 1.7 run").
 * The repair stage's lead check after routing now trims a late macro's lead
   below its head (run record "Macro lead check below the heads"). Only the
   macros with a trim buffer between head and leaf can gain more than the
@@ -231,9 +263,9 @@ status table gives.
   and a later script must lift that status to move them.
 * The proof that would set aside the mutant `u_waveform.tail is never reset`
   takes about a minute and is undecided on a loaded machine, so the mutant
-  counts as a survivor there (release 1.5 and 1.6 runs, and the landing
-  checks); release 1.4's run, and a whole run of 6cfc40e on an idle machine,
-  proved it and drew another. No port can show it: `tail` is cleared
+  counts as a survivor there (release 1.5 and 1.6 runs); release 1.4's run, a
+  whole run of 6cfc40e on an idle machine and the release 1.7 run proved it
+  and drew another. No port can show it: `tail` is cleared
   on the edge that starts the waveform's sums and is read by the divider only
   while the sums are held, so after any reset the divider sees a tail summed
   from 0. `realign_reset` resets the block in every cycle from 8 before to 16
