@@ -168,7 +168,7 @@ signoff/reconstructor.toml` in that run; "own" is the project's check named.
 | clock gating | every gate passes exactly the edges its enable asks for in functional mode | pass: 25 of 25 gates, 22 runs, 6,278,787 gated edges, 0 missing, 0 extra; fails on a copy with one test enable tied high | own `make clock-gates` on the RTL of 142cab5 (as e0900b0) |
 | coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.7 run |
 | equivalence, RTL match, structure, crossings | proved or matched | pass, with the spare registers and the IDCODE cells in the final netlist | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.7 run |
-| power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52, waveform bins take 5.79 of 6 hits per realignment beat | own `make virus` at ae40836 (RTL as 2894b5a) |
+| power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52, waveform bins take 5.79 of 6 hits per realignment beat | own `make virus` at 142cab5 (the release 1.7 RTL) |
 | power | plan's estimate 250 mW | 114.21 mW at the typical corner over the virus window (macros 64.73 mW; 1.6: 113.78 mW) | sign-off `power`, 1.7 run |
 | static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.41 mV (0.45%), VSS 5.38 mV (0.45%), both in the south strip under the STS taps; at the macros' heads 1.94 to 5.21 mV, one head more than 20% above its ring (`grid_1`, 2.25 mV, +21.4% on VDD; 1.6: none); 13 of 357 clock clusters more than 20% above their ring (1.6: 8 of 387), at most 3.78 mV | sign-off `ir`, own `scripts/ir_map.py` and `make clock-drop`, 1.7 run; maps `doc/ir_after.png` (limit's scale) and `doc/ir_after_own_scale.png`, first grid `doc/ir_before.png` |
 | outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 56.1% with the spares (830,255 um2 of cells in 1,481,189 um2 free); within the floorplan check's target of 56% (4 points either side) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.7 run |
