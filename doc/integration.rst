@@ -12,7 +12,7 @@ clock tree and the power grid in *Event reconstructor specification*.
 Every table below that says it is generated is written by ``make
 integration-tables`` from the signed database, the final netlist and the sign-off
 run of the same layout. Every generated table of this revision comes from the
-layout of release 1.6 (2894b5a) and its release run (run record "Release 1.6
+layout of release 1.7 (142cab5) and its release run (run record "Release 1.7
 run"), written after that run, which sign-off and every own layout check passed.
 
 Outline and pins
@@ -346,8 +346,8 @@ Known limitations
 -----------------
 
 * The hand-off views were built and read back, and the tables in these notes
-  written, from release 1.6's layout after its release run (run record "Release
-  1.6 run", hand-off section). Its cell count stays above the plan's estimate
+  written, from release 1.7's layout after its release run (run record "Release
+  1.7 run"). Its cell count stays above the plan's estimate
   (README, Status, and ``signoff/pending``).
 * The flow's own final netlist leaves out the antenna diodes (1,064 in release 1.0), whose pins
   the parasitics name, so the views carry the netlist that sign-off exports

@@ -1412,8 +1412,8 @@ level stayed, and the spots above it went. ``doc/ir_after.png`` maps release
 1.7's drop on the limit's scale, and ``doc/ir_after_own_scale.png`` on the
 scale of its own worst drop, where the worst spots stand in the south strip
 under the STS_1 and STS_2 taps, near (1,330, 125) um and (1,580, 130) um. On
-release 1.6 each rail's five taps carried 94.8 mA, 36.4 (VDD) and 36.6 mA (VSS)
-of it at the centre taps. Since release 1.6 each macro's head stands 20 um from
+release 1.7 each rail's five taps carry 95.2 mA, 36.4 (VDD) and 36.7 mA (VSS)
+of it at the centre taps (release 1.6: 94.8 mA, 36.4 and 36.6 mA). Since release 1.6 each macro's head stands 20 um from
 the tree buffer it hangs on. No head was a local hot spot on release 1.6; on
 release 1.7 one is (``grid_1``, 21.4% above its ring on VDD at 2.25 mV, ``make
 clock-drop``).

@@ -170,7 +170,7 @@ signoff/reconstructor.toml` in that run; "own" is the project's check named.
 | equivalence, RTL match, structure, crossings | proved or matched | pass, with the spare registers and the IDCODE cells in the final netlist | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.7 run |
 | power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52, waveform bins take 5.79 of 6 hits per realignment beat | own `make virus` at 142cab5 (the release 1.7 RTL) |
 | power | plan's estimate 250 mW | 114.21 mW at the typical corner over the virus window (macros 64.73 mW; 1.6: 113.78 mW) | sign-off `power`, 1.7 run |
-| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.41 mV (0.45%), VSS 5.38 mV (0.45%), both in the south strip under the STS taps; at the macros' heads 1.94 to 5.21 mV, one head more than 20% above its ring (`grid_1`, 2.25 mV, +21.4% on VDD; 1.6: none); 13 of 357 clock clusters more than 20% above their ring (1.6: 8 of 387), at most 3.78 mV | sign-off `ir`, own `scripts/ir_map.py` and `make clock-drop`, 1.7 run; maps `doc/ir_after.png` (limit's scale) and `doc/ir_after_own_scale.png`, first grid `doc/ir_before.png` |
+| static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.41 mV (0.45%), VSS 5.38 mV (0.45%), both in the south strip under the STS taps; each rail's five taps carry 95.2 mA, the centre taps 36.4 (VDD) and 36.7 mA (VSS), the outer ones 13.8 to 15.4 mA; at the macros' heads 1.94 to 5.21 mV, one head more than 20% above its ring (`grid_1`, 2.25 mV, +21.4% on VDD; 1.6: none); 13 of 357 clock clusters more than 20% above their ring (1.6: 8 of 387), at most 3.78 mV | sign-off `ir`, own `scripts/ir_map.py`, `make clock-drop` and the tap table of `make integration-tables`, 1.7 run; maps `doc/ir_after.png` (limit's scale) and `doc/ir_after_own_scale.png`, first grid `doc/ir_before.png` |
 | outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 56.1% with the spares (830,255 um2 of cells in 1,481,189 um2 free); within the floorplan check's target of 56% (4 points either side) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.7 run |
 | floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5, no port buffer over a column | pass, every item | own `scripts/check_floorplan.tcl`, 1.7 run |
 | spares | the specification's mix in each of 16 regions, tied, `dont_touch`, spread | pass: 884 cells, 11,721 um2, every cluster as planned in 8 to 56 squares of 20 um, each spare within 22.8 um of its unit's cells | own `scripts/check_floorplan.tcl`, 1.7 run |
@@ -186,7 +186,7 @@ signoff/reconstructor.toml` in that run; "own" is the project's check named.
 | clocks | built tree, clock slew at typical at most 150 ps, port registers near the mean arrival | pass, 32 of 32 items | sign-off `clocks`, 1.7 run |
 | insertion delay | under 3.0 ns at the slow and fast corners | 2.367 ns slow, 1.009 ns fast | own `scripts/clock_report.tcl` with sign-off's SPEF, 1.7 run |
 | skew | under 0.6 ns at the slow and fast corners, every macro no later than its output registers | 0.589 ns slow (earliest `cal_even` `A_CLK`), 0.220 ns fast; every macro ahead of its registers, by 0.080 to 0.191 ns slow and 0.040 to 0.073 ns fast (1.6: 0.517 and 0.184 ns) | same |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.6 layout (`make handoff`: PASS); not yet rebuilt on the 1.7 layout | own `make handoff` on the 1.6 layout (run record "Release 1.6 run") |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF per corner, SDC per mode, activity; each read back | built and read back on the 1.7 layout (`make handoff`: PASS; GDS, LEF abstracts at the slow and fast corners, Liberty views, netlist, SPEF at three corners, SDC of four modes; read-back timing +0.452 and +0.150 ns at the slow corner, as sign-off's, and +3.239 and +0.051 ns at the fast one against sign-off's +3.241 and +0.049; activity SAIF of 20 MB over the virus window); not committed | own `make handoff` and `make integration-tables` on the 1.7 layout after the run |
 | BIST through the TAP (DR-2) | March test on all 14 macros, faults flagged by macro | pass on the 1.7 layout with the slow corner's SDF from sign-off's extraction: clean 0x4000, `grid_5` fault 0x4020, `event_b_high` fault 0x6000 (1,118 s) | own `make bist-netlist` on the 1.7 database after the run |
 | four-state reset | no control output unknown after reset | pass on the RTL and on sign-off's netlist | own `tests/xprop/run.sh`, 1.7 run |
 | size | about 31,000 cells as placed | **48,300** standard cells placed, 884 of them spares; 45,441 synthesized, under sign-off's ceiling of 1.5 times the planned 31,000 (46,500) | sign-off `size`, 1.7 run; count by `scripts/area_classes.tcl` |
