@@ -192,3 +192,24 @@ the slow corner (``cal_odd`` the least) and 0.040 to 0.073 ns at the fast one
 the 0.6 ns limit by 0.011 ns: the earliest pin is now ``cal_even``'s ``A_CLK``
 (1.778 ns) where release 1.6 had ``grid_5`` (1.769 ns), and the latest register
 moved from 2.287 to 2.367 ns. The tree was not traced further in this run.
+
+After the run
+-------------
+
+On the release 1.7 layout, in the run's build folder:
+
+* ``make bist-netlist`` (slow corner SDF from sign-off's extraction): PASS,
+  clean 0x4000, ``grid_5`` fault 0x4020, ``event_b_high`` fault 0x6000 (1,118 s).
+* ``make handoff``: PASS; read-back timing +0.452 / +0.150 ns at the slow
+  corner, as sign-off's, and +3.239 / +0.051 ns at the fast one against
+  sign-off's +3.241 / +0.049 ns.
+* ``make integration-tables``: each rail's five taps carry 95.2 mA, the centre
+  taps 36.4 (VDD) and 36.7 mA (VSS).
+* ``make skew-budget`` and ``make area-table``: the README's tables and
+  ``release-1.7-skew-slow.txt`` and ``release-1.7-skew-fast.txt`` beside this
+  record. ``scripts/area_classes.tcl`` first failed on the five slew buffers
+  ("FAIL 5 instances fit no class") and now counts them with the other design
+  repair.
+
+``make virus`` passed at 142cab5 (the release 1.7 RTL). ``make power-split``
+was not run on this layout.
