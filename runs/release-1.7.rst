@@ -213,3 +213,63 @@ On the release 1.7 layout, in the run's build folder:
 
 ``make virus`` passed at 142cab5 (the release 1.7 RTL). ``make power-split``
 was not run on this layout.
+
+Whole run of 15bc5c8
+--------------------
+
+The release 1.7 layout above was continued from the first run's routed
+database in a copied build folder. To show that the committed files alone
+give that layout, ``make signoff SIGNOFF_RECORD=--record`` ran once more,
+whole, in a clean clone of 15bc5c8 with an empty build folder (15 cores,
+flow at 8 threads pinned to 8 of them), from 02:47 to 05:18 on 2026-12-27. The commits between 142cab5 and 15bc5c8
+change no input of a flow stage.
+
+Every stage gave the figures of the release run:
+
+* global route: 0 overflow, +0.341 / -0.006 ns;
+* routed extraction before the repair stage: +0.026 / -0.035 ns;
+* repair round 1: the same five macro inputs buffered for slew, at the same
+  places (``eco_slew_buffer_0`` at (1317.8, 1488.2) um on ``event_a_high``
+  ``A_ADDR[5]``), +0.409 / -0.010 ns; round 2 +0.388 / +0.018 ns with one
+  capacitance violation; round 3 +0.388 / +0.029 ns, verdict met.
+
+Sign-off: ``SIGNOFF PASS reconstructor: 29 passed``. The recorded figures
+were written back to ``runs/signoff.csv`` unchanged (setup 0.368757 ns, hold
+0.048575 ns, 830,255 um2 of cells, 3.8144e+06 um of wire, 45,441 synthesized
+cells, 114.205 mW). The own checks gave the same lines as above (clock
+report 2.367 / 0.589 ns slow and 1.009 / 0.220 ns fast, utilization 56.1%,
+IDCODE, taps, 13 of 357 clock clusters as local hot spots, SCAN PASS,
+turnaround 6 cycles, four-state pass on the RTL and the netlist). ``make
+doc/layout.png`` on that run's database drew the committed picture without
+one pixel changed (ImageMagick ``compare -metric AE``: 0); only the file's
+time stamps differ.
+
+New bench runs on earlier RTL
+-----------------------------
+
+The five new runs of the bench of 15bc5c8 (``tb/run_bench.sh`` with each
+run named) were run on three trees made for the purpose and not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result
+   * - 2894b5a (release 1.6)
+     - all five fail at power-on on the reset rule: ``hit_ready 1, res_valid 0,
+       res_data 0000000000000000 after the third edge of rst_n and before the
+       fifth edge of its release``
+   * - 2894b5a with the reset fix alone (``reset_sync.v``, ``result_port.v``,
+       ``reconstructor.v`` of 15bc5c8 and the port clear of ``hit_port.v``)
+     - ``bist_full_rate``: event 3 stops at beat 2, not taken 3000 cycles after
+       the BIST request; ``bist_first_beat``: offset 10, event 1 stops at beat
+       1; ``bist_grid_first_beat``: held first beat, event 1 stops at beat 1;
+       ``bist_held_writes``: ``tables_valid`` still set after BIST;
+       ``reset_ports`` passes
+   * - 15bc5c8 with release 1.6's assertion put back (synchronizer and port
+       registers cleared by the pin at once, release as in 1.7)
+     - ``reset_ports`` and ``resets`` (seed 1) fail: the ports ``changed 1.600
+       ns after a rising clk edge`` and ``changed 8.898 ns after a rising clk
+       edge``; ``workload`` passes
+   * - 15bc5c8
+     - all five pass

@@ -33,6 +33,13 @@ whole: **SIGNOFF PASS**, 29 checks passed. Setup is +0.452 ns (func and mbist; c
 `signoff/pending` and the area-class script (`scripts/area_classes.tcl`,
 which now names the repair stage's slew buffers).
 
+The same layout was then built by one whole run from a clean clone of
+15bc5c8 with an empty build folder (`make signoff SIGNOFF_RECORD=--record`,
+every stage from synthesis, 2026-12-27): SIGNOFF PASS, 29 checks,
+with `runs/signoff.csv` written back unchanged, the same figures in every
+repair round and own check, and a layout picture without one pixel changed
+(run record "Release 1.7 run", section "Whole run of 15bc5c8").
+
 Release 1.7 changes, against release 1.6 (2894b5a):
 
 * the ingest finishes a BIST request's held beats before the run: a first
@@ -220,13 +227,11 @@ status table gives. Sign-off's size check (1.5 times the planned 31,000, so
   own timer lists over their limit (slow corner capacitance scaled by 1.12); a
   pin just under it there but over it in sign-off's extraction would be left.
   In the first release 1.7 layout the pin was over the limit in both.
-* The release 1.7 layout was continued from the clean run's routed database
-  in a copy of its build folder (run record "Release 1.7 run"); only the repair
-  and final stages, and sign-off, ran at 142cab5.
 * The four BIST-request runs fail on the RTL of 2894b5a at power-on, on the
   new reset edges, before their own cases start. Their failure on the lost
   event and the late writes was seen on 2894b5a with only the reset fix added,
-  a tree made for the purpose and not kept. `bist_held_writes` cannot see at
+  a tree made for the purpose and not kept (run record "Release 1.7 run",
+  "New bench runs on earlier RTL"). `bist_held_writes` cannot see at
   the ports whether the held grid write landed before the run, since the run
   overwrites the tables; `bist_grid_first_beat` covers a grid write applied
   before the run.
