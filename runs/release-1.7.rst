@@ -212,7 +212,7 @@ On the release 1.7 layout, in the run's build folder:
   repair.
 
 ``make virus`` passed at 142cab5 (the release 1.7 RTL). ``make power-split``
-was not run on this layout.
+ran on the same layout in the whole run of 15bc5c8 below.
 
 Whole run of 15bc5c8
 --------------------
@@ -221,8 +221,8 @@ The release 1.7 layout above was continued from the first run's routed
 database in a copied build folder. To show that the committed files alone
 give that layout, ``make signoff SIGNOFF_RECORD=--record`` ran once more,
 whole, in a clean clone of 15bc5c8 with an empty build folder (15 cores,
-flow at 8 threads pinned to 8 of them), from 02:47 to 05:18 on 2026-12-27. The commits between 142cab5 and 15bc5c8
-change no input of a flow stage.
+flow at 8 threads pinned to 8 of them), from 02:47 to 05:18 on 2026-12-27.
+The commits between 142cab5 and 15bc5c8 change no input of a flow stage.
 
 Every stage gave the figures of the release run:
 
@@ -241,8 +241,14 @@ report 2.367 / 0.589 ns slow and 1.009 / 0.220 ns fast, utilization 56.1%,
 IDCODE, taps, 13 of 357 clock clusters as local hot spots, SCAN PASS,
 turnaround 6 cycles, four-state pass on the RTL and the netlist). ``make
 doc/layout.png`` on that run's database drew the committed picture without
-one pixel changed (ImageMagick ``compare -metric AE``: 0); only the file's
-time stamps differ.
+one pixel changed (ImageMagick ``compare -metric AE``: 0), though the two
+files' bytes differ outside the pixels.
+
+After it, in that run's build folder, ``make power-split`` (activity of
+sign-off's netlist built in 1,017 s, SAIF of 19 MB over 173,605 to
+229,184 ns; typical corner): macros 64.691, clock 25.372, registers 20.574,
+logic 4.064 mW, 114.701 mW in all, 45.9% of the plan's 250 mW and +0.43%
+from sign-off's 114.205 mW (tolerance 5%), POWER SPLIT PASS.
 
 New bench runs on earlier RTL
 -----------------------------

@@ -176,7 +176,7 @@ signoff/reconstructor.toml` in that run; "own" is the project's check named.
 | coverage | 90% of lines and of branches | pass (lines 99.4%, branches 96.2%) | sign-off `coverage`, 1.7 run |
 | equivalence, RTL match, structure, crossings | proved or matched | pass, with the spare registers and the IDCODE cells in the final netlist | sign-off `equiv`, `rtl`, `structure`, `crossings`, 1.7 run |
 | power virus | back-to-back full events, three hits on every PMT, six passes, lanes and waveform toggling every beat, 14 macros busy | pass: grid macros 0.81 to 0.82 duty, calibration 1.0, event stores 0.52, waveform bins take 5.79 of 6 hits per realignment beat | own `make virus` at 142cab5 (the release 1.7 RTL) |
-| power | plan's estimate 250 mW | 114.21 mW at the typical corner over the virus window (macros 64.73 mW; 1.6: 113.78 mW) | sign-off `power`, 1.7 run |
+| power | plan's estimate 250 mW | 114.21 mW at the typical corner over the virus window (macros 64.73 mW; 1.6: 113.78 mW); own split 114.70 mW (+0.43%): macros 64.69, clock 25.37, registers 20.57, logic 4.06 mW | sign-off `power`, 1.7 run; own `make power-split` on the whole run of 15bc5c8 |
 | static IR drop (DR-8) | 1.6% (19.2 mV) at virus power, fed only at the five taps | VDD 5.41 mV (0.45%), VSS 5.38 mV (0.45%), both in the south strip under the STS taps; each rail's five taps carry 95.2 mA, the centre taps 36.4 (VDD) and 36.7 mA (VSS), the outer ones 13.8 to 15.4 mA; at the macros' heads 1.94 to 5.21 mV, one head more than 20% above its ring (`grid_1`, 2.25 mV, +21.4% on VDD; 1.6: none); 13 of 357 clock clusters more than 20% above their ring (1.6: 8 of 387), at most 3.78 mV | sign-off `ir`, own `scripts/ir_map.py`, `make clock-drop` and the tap table of `make integration-tables`, 1.7 run; maps `doc/ir_after.png` (limit's scale) and `doc/ir_after_own_scale.png`, first grid `doc/ir_before.png` |
 | outline | 1.6:1, 56% utilization, at most 4,310,000 um2 | 2,624.64 x 1,640.52 um (4,305,774 um2); 56.1% with the spares (830,255 um2 of cells in 1,481,189 um2 free); within the floorplan check's target of 56% (4 points either side) | sign-off `goals`; own `scripts/check_floorplan.tcl`, 1.7 run |
 | floorplan | columns, orientations, halos, keep-outs, pin sides, no signal above Metal5, no port buffer over a column | pass, every item | own `scripts/check_floorplan.tcl`, 1.7 run |
