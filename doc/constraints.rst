@@ -12,9 +12,12 @@ budgets. The flow reads ``flow.sdc`` instead, which is described at the end.
 
 This record lists every exception of the four modes with its reason, and the
 endpoints and startpoints that it matches. You can check from the counts that each
-exception reaches only what its reason names. Every figure here is from the final
-database of the previous layout (macro rows), on which the last full sign-off run
-was made, and must be taken again on the columns layout.
+exception reaches only what its reason names. The figures of the case analysis,
+the path exceptions and the counts are from the final database of release 1.7
+(layout of 142cab5) and the sign-off run on it. The figures under Scan enable,
+and the time of the ``scan_en`` net under Implementation constraints, are from the
+final database of an earlier layout, with the macros in rows, and were not taken
+again.
 
 Case analysis
 -------------
@@ -31,19 +34,20 @@ Case analysis
      - 0 in ``func`` and ``mbist``, 1 in ``shift`` and ``capture``
      - The port selects the reset path in ``reset_sync`` and is static for a whole
        test session.
-     - Its own paths to the 1,354 flops with an asynchronous reset, through the
-       select of the reset multiplexer.
+     - Its own paths, through the select of the reset multiplexer, to the 1,538
+       ``RESET_B`` pins of the core reset: 1,536 core-domain flops and the two
+       flops of the TAP's core-reset synchronizer.
    * - ``scan_en``
      - 0 in ``func``, ``capture`` and ``mbist``
      - The scan enable is low in functional operation, in BIST and from the launch
        to the capture edge.
-     - Its own paths to the ``SCE`` pins of the 5,777 scan flops and the 25 clock
-       gates (5,802 endpoints).
+     - Its own paths to the ``SCE`` pins of the 6,078 scan flops and of the 25
+       clock gates with their 414 clones (6,517 endpoints).
    * - ``rst_n``
      - 1 in ``shift``
      - The reset stays released while the chains shift.
-     - Its paths to the same 1,354 flops and to the two flops of the TAP's
-       core-reset synchronizer (1,356 endpoints).
+     - Its paths to the same 1,538 ``RESET_B`` pins and to ``D`` of
+       ``u_reset_core.stage_1`` (1,539 endpoints).
 
 ``scan_en`` is free in ``shift``, so that its own net is timed there (see Scan
 enable below).
@@ -68,7 +72,8 @@ two registers of one clock.
      - ``trst_n`` is asynchronous to ``tck``. It is released while ``tck`` is
        low, half a period before the next rising edge, so the release must reach
        every register within 9.433 ns, and there is no hold relation.
-     - The ``RESET_B`` pins of the 99 ``tck`` registers of ``u_tap``, from the one
+     - The ``RESET_B`` pins of the 99 ``tck`` registers of ``u_tap`` and the input
+       of one antenna diode on the ``trst_n`` net (100 endpoints), from the one
        startpoint ``trst_n``.
    * - ``common.sdc`` 66 and 68, ``tck`` to ``core_clk``
      - all
@@ -85,13 +90,18 @@ two registers of one clock.
        ``u_start_ack_sync.stage_1`` and of ``u_status_toggle_sync.stage_1``, and
        ``RESET_B`` of both flops of ``u_core_reset_sync``. The 36 startpoints are
        the 33 ``status_held`` bits, ``start_ack``, ``status_toggle`` and
-       ``u_reset_core.stage_2`` (``rst_n`` itself in ``capture``).
-   * - ``func.sdc`` 18 and 20, ``mbist.sdc`` 23 and 25, ``rst_n``
+       ``u_reset_core.core_q`` (``rst_n`` itself in ``capture``).
+   * - ``func.sdc`` 22 and 24, ``mbist.sdc`` 27 and 29, ``rst_n``, each after a
+       zero input delay (``func.sdc`` 21, ``mbist.sdc`` 26)
      - ``func``, ``mbist``
-     - ``rst_n`` is asserted asynchronously and released through ``u_reset_core``.
-     - ``RESET_B`` of ``u_reset_core.stage_1`` and ``stage_2``, and the bypass
-       input of the reset multiplexer, where the path ends because ``test_mode``
-       is 0.
+     - ``rst_n`` is asynchronous to ``clk``. It reaches only the first stage of
+       ``u_reset_core``, which samples it in two stages and asserts and releases
+       the core reset at ``clk`` edges, so its wire delay must stay under one core
+       period and there is no hold relation. The input delay only gives the path a
+       start at the pin.
+     - ``D`` of ``u_reset_core.stage_1``, and the bypass input of the reset
+       multiplexer, where the path ends because ``test_mode`` is 0 (2 endpoints,
+       1 startpoint).
 
 Bit 17 of the status word is set by the TAP itself and never loaded from the core,
 so synthesis removed that bit of ``status_word`` and ``status_held``, and the word
@@ -136,32 +146,32 @@ and the table and the endpoint lists of each mode go to ``EXCEPTION_OUT``
      - endpoints by unit and pin
    * - ``func.sdc:9``
      - case 0
-     - 1354 / 1
+     - 1538 / 1
      - -
      - -
      - -
-     - ``RESET_B`` 1354
+     - ``RESET_B`` 1538
    * - ``func.sdc:11``
      - case 0
-     - 5802 / 1
+     - 6517 / 1
      - -
      - -
      - -
-     - ``SCE`` 5802
+     - ``SCE`` 6517
    * - ``common.sdc:58``
      - max delay 9.433
-     - 99 / 1
-     - 99 / 1
-     - 99 / 1
-     - 99 / 1
-     - ``u_tap RESET_B`` 99
+     - 100 / 1
+     - 100 / 1
+     - 100 / 1
+     - 100 / 1
+     - ``top A`` 1, ``u_tap RESET_B`` 99
    * - ``common.sdc:60``
      - false path, hold
-     - 99 / 1
-     - 99 / 1
-     - 99 / 1
-     - 99 / 1
-     - ``u_tap RESET_B`` 99
+     - 100 / 1
+     - 100 / 1
+     - 100 / 1
+     - 100 / 1
+     - ``top A`` 1, ``u_tap RESET_B`` 99
    * - ``common.sdc:66``
      - max delay 9.433
      - 2 / 2
@@ -190,88 +200,88 @@ and the table and the endpoint lists of each mode go to ``EXCEPTION_OUT``
      - 37 / 36
      - 37 / 36
      - ``u_tap D`` 35, ``u_tap RESET_B`` 2
-   * - ``func.sdc:18``
+   * - ``func.sdc:22``
      - max delay 9.433
-     - 3 / 1
+     - 2 / 1
      - -
      - -
      - -
-     - ``top A1`` 1, ``u_reset_core RESET_B`` 2
-   * - ``func.sdc:20``
+     - ``top A1`` 1, ``u_reset_core D`` 1
+   * - ``func.sdc:24``
      - false path, hold
-     - 3 / 1
+     - 2 / 1
      - -
      - -
      - -
-     - ``top A1`` 1, ``u_reset_core RESET_B`` 2
+     - ``top A1`` 1, ``u_reset_core D`` 1
    * - ``shift.sdc:9``
      - case 1
      - -
-     - 1354 / 1
+     - 1538 / 1
      - -
      - -
-     - ``RESET_B`` 1354
+     - ``RESET_B`` 1538
    * - ``shift.sdc:11``
      - case 1
      - -
-     - 1356 / 1
+     - 1539 / 1
      - -
      - -
-     - ``RESET_B`` 1356
+     - ``D`` 1, ``RESET_B`` 1538
    * - ``capture.sdc:9``
      - case 1
      - -
      - -
-     - 1354 / 1
+     - 1538 / 1
      - -
-     - ``RESET_B`` 1354
+     - ``RESET_B`` 1538
    * - ``capture.sdc:14``
      - case 0
      - -
      - -
-     - 5802 / 1
+     - 6517 / 1
      - -
-     - ``SCE`` 5802
+     - ``SCE`` 6517
    * - ``mbist.sdc:9``
      - case 0
      - -
      - -
      - -
-     - 1354 / 1
-     - ``RESET_B`` 1354
+     - 1538 / 1
+     - ``RESET_B`` 1538
    * - ``mbist.sdc:11``
      - case 0
      - -
      - -
      - -
-     - 5802 / 1
-     - ``SCE`` 5802
-   * - ``mbist.sdc:23``
+     - 6517 / 1
+     - ``SCE`` 6517
+   * - ``mbist.sdc:27``
      - max delay 9.433
      - -
      - -
      - -
-     - 3 / 1
-     - ``top A1`` 1, ``u_reset_core RESET_B`` 2
-   * - ``mbist.sdc:25``
+     - 2 / 1
+     - ``top A1`` 1, ``u_reset_core D`` 1
+   * - ``mbist.sdc:29``
      - false path, hold
      - -
      - -
      - -
-     - 3 / 1
-     - ``top A1`` 1, ``u_reset_core RESET_B`` 2
+     - 2 / 1
+     - ``top A1`` 1, ``u_reset_core D`` 1
 
 Each mode gives endpoints / startpoints. The path exceptions, case analysis
-aside, match 282 endpoints in ``func``, 272 in ``shift``, 276 in ``capture`` and 282 in ``mbist``,
-1112 in all.
+aside, match 282 endpoints in ``func``, 274 in ``shift``, 278 in ``capture`` and 282 in ``mbist``,
+1116 in all.
 
-The sign-off run on this database reported 1,112 excepted endpoints, and the
-script counts 1,112, with the same sum in each mode (282, 272, 276 and 282).
+The sign-off run on this database reported 1,116 excepted endpoints, and the
+script counts 1,116, with the same sum in each mode (282, 274, 278 and 282).
 Sign-off counts every path exception on its own in every mode in which it matches,
 so an endpoint under a ``set_max_delay`` and its hold-only false path is counted
 twice, and the six exceptions of ``common.sdc`` are counted once in each mode. The
-distinct endpoints under a path exception are 141 in ``func`` and ``mbist``, 136 in
-``shift`` and 138 in ``capture``. Case analysis is not part of the figure.
+distinct endpoints under a path exception are 141 in ``func`` and ``mbist``, 137 in
+``shift`` and 139 in ``capture``. Case analysis is not part of the figure.
 
 Scan enable
 -----------
@@ -299,14 +309,15 @@ below, and each step is covered by the constraint named in it.
    ``shift``).
 
 Launch on shift cannot be used, because ``scan_en`` would then have to fall
-within one core period. Its net alone takes up to 10.5 ns inside the block at the
-slow corner on the final database.
+within one core period. Its net alone took up to 10.5 ns inside the block at the
+slow corner on the final database of the macro-rows layout.
 
-Freeing ``scan_en`` in ``shift`` adds only its own 5,802 endpoints. The Liberty
-setup and hold checks on ``D`` of the scan flops carry no condition on ``SCE``, so
-the functional paths were already timed at 40 ns in ``shift`` while ``scan_en``
-was held at 1. The figures below are from OpenROAD on the final database, with the
-parasitics of the sign-off run, the PDK's Liberty and the ``shift`` SDC with and
+Freeing ``scan_en`` in ``shift`` adds only its own endpoints (5,802 on the
+macro-rows layout, 6,517 on release 1.7). The Liberty setup and hold checks on
+``D`` of the scan flops carry no condition on ``SCE``, so the functional paths were
+already timed at 40 ns in ``shift`` while ``scan_en`` was held at 1. The figures
+below are from OpenROAD on the final database of the macro-rows layout, with the
+parasitics of its sign-off run, the PDK's Liberty and the ``shift`` SDC with and
 without the case analysis on ``scan_en``, one session a corner. They come from
 ``report_checks -from [get_ports scan_en]`` and from the worst slack and the
 violating endpoints of the whole mode.
@@ -315,7 +326,7 @@ violating endpoints of the whole mode.
    :header-rows: 1
    :widths: 52 24 24
 
-   * - ``shift``, final database
+   * - ``shift``, final database of the macro-rows layout
      - ``scan_en`` held at 1
      - ``scan_en`` free
    * - ``scan_en`` endpoints (slow, fast)
@@ -364,8 +375,12 @@ exceptions serve repair only and are not part of sign-off:
 
    * - exception
      - reason
-   * - ``rst_n`` bound and hold false path
-     - As in ``func``, with the capture mode's input delay added.
+   * - ``rst_n`` input delay of the capture budget, and hold false path
+     - ``rst_n`` takes the budget of ``capture``, where it reaches every core flop
+       directly and is checked for recovery. In functional mode it reaches only
+       the first stage of ``u_reset_core``, and that budget bounds the path more
+       tightly than the 9.433 ns maximum delay of ``func``, so no maximum delay is
+       set. An asynchronous input has no hold relation.
    * - false path from ``test_mode``
      - ``test_mode`` is static in every mode and held by case analysis in
        sign-off, so its own paths need no repair.
@@ -375,4 +390,4 @@ exceptions serve repair only and are not part of sign-off:
 With 40% of 9.433 ns outside and four core periods, ``flow.sdc`` leaves the
 ``scan_en`` net 33.96 ns inside the block, against 24 ns in ``shift`` (40 ns less
 16 ns outside). Sign-off in ``shift`` is therefore the tighter check. The final
-database needs 10.5 ns.
+database of the macro-rows layout needed 10.5 ns.

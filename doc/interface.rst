@@ -501,10 +501,10 @@ IDCODE.
 While ``tck`` runs, the status word is at most six ``tck`` periods old. After
 ``tck`` has been stopped, it is that fresh from the seventh rising ``tck`` edge
 after the restart, so clock four ``tck`` cycles (in Run-Test/Idle, for example)
-before a DR scan that reads it. While the core is in
-reset (``rst_n`` asserted, or its release not yet seen in the ``tck`` domain) the
-status captures 1 in bit 17 and 0 elsewhere, and Update-DR of a user instruction
-does nothing.
+before a DR scan that reads it. While the core is in reset (from the third
+``clk`` edge that samples ``rst_n`` low, counted as in Resets, until its release
+has been seen in the ``tck`` domain) the status captures 1 in bit 17 and 0
+elsewhere, and Update-DR of a user instruction does nothing.
 
 Memory BIST
 -----------

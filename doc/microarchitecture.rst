@@ -49,9 +49,14 @@ Shared wrappers
    module sync_cell (input clk, input rst_n, input d, output q);
    // two flops, first stage named stage_1_reg, second stage_2_reg
 
-   module reset_sync (input clk, input rst_n, input test_mode, output rst_sync_n);
-   // async assert, release after two clk edges; rst_n passes straight through
-   // while test_mode is 1
+   module reset_sync (input clk, input rst_n, input test_mode,
+                      output rst_sync_n, output port_clear);
+   // stage_1 and stage_2 sample rst_n on clk, and core_q (stage_2 delayed by
+   // one edge) drives rst_sync_n, so the core reset falls at the third edge
+   // that samples rst_n low and rises at the third that samples it high;
+   // port_clear = ~(stage_2 & core_q) clears the port registers at the edge
+   // at which rst_sync_n falls and holds them clear through the edge at which
+   // it rises; no flop has a reset; rst_sync_n is rst_n while test_mode is 1
 
    module sram_grid (
      input clk,
@@ -131,6 +136,16 @@ Test to the other groups
      - from
      - to
      - meaning
+   * - ``rst_core_n``
+     - reset_sync
+     - the core-domain units, tap_controller
+     - core reset, active low: the asynchronous reset of the core registers,
+       and the clear of the TAP's core-reset synchronizer
+   * - ``port_clear``
+     - reset_sync
+     - hit_port, result_port
+     - synchronous clear of ``hit_ready``, ``res_valid`` and ``res_data``, which
+       have no asynchronous reset
    * - ``bist_hold``
      - mbist_controller
      - hit_port

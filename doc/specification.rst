@@ -974,15 +974,16 @@ round's routed verdict judges the setup of those inputs.
 Resets
 ------
 
-``rst_n`` resets the core domain. It is asserted asynchronously and released
-through ``reset_sync``, and it is also synchronized into ``tck`` so that the TAP
-can see that the core is in reset. ``trst_n`` resets the TAP, its registers and the
-``tck`` side of every crossing. ``rst_n`` clears ``tables_valid`` and leaves the
-contents of every table undefined, because a reset asserted during an access can
-corrupt the addressed word. Every table must be reloaded before ``tables_valid`` is
-set again. While ``rst_n`` is asserted or its release is still in the synchronizer,
-``hit_ready`` and ``res_valid`` are low. What each reset does alone, and its minimum
-length, is given in *Event reconstructor interface*, Resets.
+``rst_n`` resets the core domain. ``reset_sync`` samples it in two stages on
+``clk`` and drives the core reset from a third register, so the core reset is
+asserted and released at ``clk`` edges. The core reset also clears a synchronizer
+in the ``tck`` domain, so that the TAP can see that the core is in reset.
+``trst_n`` resets the TAP, its registers and the ``tck`` side of every crossing.
+``rst_n`` clears ``tables_valid`` and leaves the contents of every table undefined,
+because a reset asserted during an access can corrupt the addressed word. Every
+table must be reloaded before ``tables_valid`` is set again. The edges at which
+``hit_ready``, ``res_valid`` and ``res_data`` change, what each reset does alone,
+and its minimum length are given in *Event reconstructor interface*, Resets.
 
 Test
 ----

@@ -250,6 +250,12 @@ sign-off's netlist built in 1,017 s, SAIF of 19 MB over 173,605 to
 logic 4.064 mW, 114.701 mW in all, 45.9% of the plan's 250 mW and +0.43%
 from sign-off's 114.205 mW (tolerance 5%), POWER SPLIT PASS.
 
+Later, on the same database and sign-off report, ``scripts/exception_counts.tcl``
+(constraints as in 15bc5c8, four OpenROAD sessions, about 2 minutes):
+``exception_counts: PASS``, 1,116 excepted endpoints as sign-off reports (282
+in ``func``, 274 in ``shift``, 278 in ``capture``, 282 in ``mbist``). Its table
+replaces that of the macro-rows layout in the constraints record.
+
 New bench runs on earlier RTL
 -----------------------------
 
