@@ -320,6 +320,12 @@ status table gives. Sign-off's size check (1.5 times the planned 31,000, so
   was checked by a unit harness of the BIST controller with two macro models.
 * `early_stop` changes only the pass count, never a result, so its effect is seen
   only in the cycle counts.
+* `.ci/run` takes `$PDK_ROOT`, `$FLOW_HOME` and the tools from the machine's
+  environment, and installs pytest with `python3 -m pip`, so it needs a Python
+  that accepts that install (the machine's pyenv Python). A dry run of 2f0506f
+  with a bare environment (`env -i`, only the system `PATH`) stopped there on
+  Debian's own Python 3.13 ("externally-managed-environment"); with the machine's
+  environment and an empty HOME it passed, 9 of 9 steps in 20.5 minutes.
 
 ## Test command
 
