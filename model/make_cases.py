@@ -278,6 +278,10 @@ def pick_event(case, accept, energy=(2.0, 8.0), attempts=400):
     raise CaseError(f"{case.name}: no event met the selection in {attempts} draws")
 
 
+# Tail starts whose first bin takes each of the four places in a summed group, in groups 0 to 4
+TAIL_EDGE_STARTS = (1, 6, 11, 16)
+
+
 def make_config(detector):
     case = Case("config", detector, seed=14)
     case.load_tables()
@@ -370,6 +374,24 @@ def make_config(detector):
     final = case.result(other)
     require(same(reference, final), "config: restored tables give a different result")
     case.result(records)
+
+    # Register 1 with the tail's first bin at each place in a group of four summed bins, on an
+    # event with hits in that bin and in the bin before it, so that a tail that starts one bin
+    # early or one bin late changes the result
+    def shows_tail_edges(candidate):
+        for start in TAIL_EDGE_STARTS:
+            words = {untagged(case.preview(candidate, tail_start=value).word)
+                     for value in (start - 1, start, start + 1)}
+            if len(words) != 3:
+                return False
+        return True
+
+    edges = pick_event(case, shows_tail_edges)
+    for start in TAIL_EDGE_STARTS:
+        case.add([control_beat(REGISTER_WAVEFORM, start)])
+        case.result(edges)
+    case.add([control_beat(REGISTER_WAVEFORM, 8)])
+    case.result(edges)
     return case
 
 

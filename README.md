@@ -30,8 +30,11 @@ stage is the clean run's, with the same inputs. Sign-off judged the layout
 whole: **SIGNOFF PASS**, 29 checks passed. Setup is +0.452 ns (func and mbist; capture +0.369 ns) at the slow corner and hold
 +0.049 ns at the fast one. Every own layout check passed: the clock report (skew 0.589 ns at the slow corner and 0.220 ns at the fast one, insertion 2.367 and 1.009 ns, every macro clocked ahead of its output registers), the floorplan check (utilization 56.1% with the spares, every cluster of spares as planned), the IDCODE check, the tap check, the drop maps, the scan shift, the turnaround probe and the four-state checks. `signoff/pending` keeps one row, the cell count against the estimate. The figures are in
 `runs/signoff.csv`. The commits after 142cab5 change documents, run records,
-`signoff/pending` and the area-class script (`scripts/area_classes.tcl`,
-which now names the repair stage's slew buffers).
+`signoff/pending`, the area-class script (`scripts/area_classes.tcl`,
+which now names the repair stage's slew buffers) and the bench's `config`
+case, which gains five events at the end for the tail's first bin
+(`model/make_cases.py`; the release run's bench figures are from the case
+before them).
 
 The same layout was then built by one whole run from a clean clone of
 15bc5c8 with an empty build folder (`make signoff SIGNOFF_RECORD=--record`,
